@@ -140,6 +140,17 @@ foreach entry $chains {
     }
   } elseif {[llength $loads] > 0} {
     error "scan_stitch: scan_in\[$chain\] is already connected"
+  } else {
+    # A scan input has no load before stitching, so buffer_ports passed it by: give it a buffer at its pin, as every
+    # other port has, and start the chain from the buffer's output
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "scan_in${chain}_buffer"]
+    [$buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create $block "scan_in${chain}_buffered"]
+    [$buffer findITerm Y] connect $previous
+    set pin_box [$in_port getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMax]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
   }
 
   # Link each flop's scan input to the previous output
