@@ -72,6 +72,40 @@ foreach port [$block getBTerms] {
   puts "eco: buffered [$port getName]"
 }
 
+# Buffer each scan input whose net reaches logic other than a buffer
+# The chains start behind a port buffer from stitching on, and this catches one that a repair took away.
+foreach port [$block getBTerms] {
+  if {![string match "scan_in*" [$port getName]]} {
+    continue
+  }
+  set net [$port getNet]
+  set loads {}
+  set bare 0
+  foreach iterm [$net getITerms] {
+    lappend loads $iterm
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match BUF* $master] && ![string match HB* $master]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set suffix [string map {[ _ ] ""} [$port getName]]
+  set buffer [odb::dbInst_create $block $port_buffer ${suffix}_eco_buffer]
+  set load_net [odb::dbNet_create $block ${suffix}_eco_buffered]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $load_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $load_net
+  set box [$port getBBox]
+  $buffer setLocation [$box xMin] [$box yMax]
+  $buffer setPlacementStatus PLACED
+  puts "eco: buffered [$port getName]"
+}
+
 # Repair slews, then setup and hold, on the extracted parasitics
 # Long routed nets of high fanout came out over the 320 ps slew limit, which the global-route estimate hid. Nets that
 # the repair creates carry only their pin loads until the next extraction, so the repairs keep a margin and the

@@ -142,7 +142,9 @@ foreach entry $chains {
     error "scan_stitch: scan_in\[$chain\] is already connected"
   } else {
     # A scan input has no load before stitching, so buffer_ports passed it by: give it a buffer at its pin, as every
-    # other port has, and start the chain from the buffer's output
+    # other port has, and start the chain from the buffer's output. The buffer is left free: marked do-not-touch, it
+    # stopped hold repair from buffering the port net (RSZ-3009), and the ECO stage buffers again any scan input that
+    # a repair left without one.
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "scan_in${chain}_buffer"]
     [$buffer findITerm A] connect $previous
     set previous [odb::dbNet_create $block "scan_in${chain}_buffered"]
@@ -150,7 +152,6 @@ foreach entry $chains {
     set pin_box [$in_port getBBox]
     $buffer setLocation [$pin_box xMin] [$pin_box yMax]
     $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
   }
 
   # Link each flop's scan input to the previous output
