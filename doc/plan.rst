@@ -872,9 +872,11 @@ check holds the placed design to them.
 Power grid
 ~~~~~~~~~~
 
-Supplies use followpins on M1 and M2, straps on M5, M6 and M7 over the rows and across the macros (M5 reaches the M4
-supply pins of the macros), and a mesh on M8 and M9. The M9 straps are the block's supply pins. Signals route on M1 to
-M7 only.
+Supplies use followpins on M1 and M2, straps on M5, M6 and M7 every 10.8 um over the rows and across the macros (M5
+also every 2.16 um over each macro, where it reaches the M4 supply pins), and a mesh of 1.6 um straps on M8 and M9
+every 21.6 um. The M9 straps are the block's supply pins. Signals route on M1 to M7 only. The first mesh had its M8
+and M9 straps 43.2 um apart and dropped 3.66% in run signoff-1; most of the excess lay in carrying current sideways
+along M7 and M8 to the nearest M9 strap, which the halved pitch cuts to about a quarter (estimate).
 
 Back end
 --------
@@ -900,9 +902,17 @@ follow the tree, and setup and hold are repaired with a hold margin of 10 ps.
 Routing and finish
 ~~~~~~~~~~~~~~~~~~
 
-Signals route on M2 to M7 and clocks on M4 to M7, with a global-route capacity adjustment of 0.25. Slew, setup (10 ps
-in hand) and hold are repaired again on the global-route parasitics before detailed routing, because the placement
-estimate misses the detours around the way RAMs. Detailed routing runs on 8 threads. The finish stage fills the rows
+Signals route on M2 to M7 and clocks on M4 to M7, with a global-route capacity adjustment of 0.25. Slew (20 ps in
+hand), setup (35 ps in hand) and hold (10 ps in hand) are repaired again on the global-route parasitics before detailed
+routing, because the placement estimate misses the detours around the way RAMs. Detailed routing runs on 8 threads.
+
+The ECO stage then reads the routed database with parasitics extracted in a session of its own, gives any scan output
+that a chain's last flop drives directly a buffer of its own, repairs slew, setup and hold on those parasitics with
+small margins, legalizes, clears the wires of the nets that changed and routes them again incrementally. Scan inputs
+get their port buffers earlier, when the chains are stitched after global placement, since buffer_ports passes by a
+port that has no load yet.
+
+The finish stage fills the rows
 with fillers of each threshold voltage, writes the final database, DEF and netlist, extracts parasitics with the
 platform's rules (one set, used for both corners), and writes the abstract LEF, the netlist and the SDC. Each
 corner's Liberty view is written in an OpenROAD session of its own and from the SDC without port drivers, because
