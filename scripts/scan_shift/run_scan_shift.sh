@@ -40,7 +40,8 @@ done
 echo "scan_shift: chain lengths ${lengths[*]//+length/}"
 
 # Model the kit cells from their Liberty functions
-# Liberty gives the clock gate no function, so the project's own model of ICGx1 stands in for it.
+# Liberty gives the clock gate no function, so the project's own model of ICGx1 stands in for it, and for every
+# other size of gate in the netlist (the clock tree stage sizes the unit gates up to ICGx4).
 liberty=$FLOW_HOME/platforms/asap7/lib/NLDM
 reads=""
 for flavour in L R SL; do
@@ -54,7 +55,16 @@ done
 echo "scan_shift: writing cell models from Liberty"
 TMPDIR=/tmp timeout "$models_seconds" yosys -q -l "$work/cells.log" -p "$reads write_verilog -noattr $work/cells.v" \
   > /dev/null 2>&1 || fail "yosys could not write the cell models, log in $work/cells.log"
-sources=("$work/cells.v" "$root/macros/ICGx1_ASAP7_75t_R.v")
+: > "$work/gates.v"
+for gate in $(grep -o '^ *ICG[A-Za-z0-9]*_ASAP7_75t_S\?[LR]' "$netlist" | sort -u); do
+  [ "$gate" = ICGx1_ASAP7_75t_R ] && continue
+  cat >> "$work/gates.v" << EOF
+module $gate (input wire CLK, input wire ENA, input wire SE, output wire GCLK);
+  ICGx1_ASAP7_75t_R gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+EOF
+done
+sources=("$work/cells.v" "$work/gates.v" "$root/macros/ICGx1_ASAP7_75t_R.v")
 for macro in fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64; do
   sources+=("$root/macros/$macro.v")
 done
