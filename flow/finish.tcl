@@ -36,6 +36,22 @@ set ::clock_tree_built 1
 read_sdc constraints/tme_func.sdc
 set block [ord::get_db_block]
 
+# Rename each internal net that carries a port's name
+# When the ECO stage buffers a scan output, the port moves to a new net and the chain's net keeps the port's name,
+# such as scan_out[12]. A Verilog netlist reads that name as the port's bit, which would short the buffer's input to
+# its output.
+foreach port [$block getBTerms] {
+  set net [$block findNet [$port getName]]
+  if {$net ne "NULL" && $net ne [$port getNet]} {
+    set new_name "[string map {[ _ ] {}} [$port getName]]_internal"
+    if {[$block findNet $new_name] ne "NULL"} {
+      error "cannot rename net [$port getName]: $new_name exists"
+    }
+    $net rename $new_name
+    puts "finish: renamed net [$port getName] to $new_name"
+  }
+}
+
 # Fill every row gap with fillers of each threshold flavour
 # The filler placer matches each gap's threshold implant. Filler cells carry no metal beyond the rails, unlike the
 # decaps, whose M1 shapes could meet routed wires.
