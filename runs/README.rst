@@ -90,6 +90,16 @@ global route and detailed route.
      - 0
      - 0
      - 28,883 um2, 47%
+   * - route-3
+     - 032016d, flow of 4d54e31, finish of e84d6b7
+     - 1.30 ns
+     - detailed route, ECO stage, finish, GDS and views
+     - +19.5 ps (before the ECO stage), +35.7 ps after finish
+     - 0
+     - -11.9 ps before the ECO stage, +6.9 ps after finish
+     - 0
+     - 0
+     - 28,886 um2, 47%
 
 The records below give the cause and the fix of each run that changed the design.
 
@@ -102,3 +112,5 @@ The records below give the cause and the fix of each run that changed the design
    signoff-1
    route-2
    signoff-2
+   route-3
+   signoff-3

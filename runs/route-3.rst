@@ -51,3 +51,10 @@ left free (4d54e31) and the run restarted from placement.
 
 The route stage took 82 minutes on 8 threads (20.9 GB peak), the ECO stage 25 minutes (22.1 GB), the finish stage
 about 10 minutes. No scan input needed the ECO stage's buffer: the stitched ones survived every repair.
+
+A full sign-off of this database, started after the finish stage, found loops and fighting drivers at scan_out[12]
+and scan_out[14] (structure) and two registers whose next state differed from the synthesized netlist (equiv): the
+last flops of those two chains. The ECO stage had moved each of those ports to a new net behind its buffer, and the
+chain's net kept the port's name, which the Verilog netlist reads as the port's bit. That run was stopped. The
+finish stage now renames such nets (e84d6b7), and it was run again on the same ECO database: two nets renamed,
+the same slack. The GDS and the views were written again from it.
