@@ -16,11 +16,12 @@ Every check passed except slack, which failed on hold alone at three scan input 
         2 of 30649 endpoints miss
    (the same in mode shift)
 
-Sign-off refers the minimum input delay of a scan input to the earliest register clock arrival (309 ps at SS on
-this path), while the flow's SDC refers port budgets to the mean arrival, so the ECO and finish stages saw these
-paths with positive hold slack (+6.9 ps worst hold in the finish stage). They stand in ``signoff/pending`` until an
-ECO round repairs port paths with a hold margin that covers the difference. Both misses lie behind the new scan input
-buffers, directly on the first flop of a chain.
+The scan inputs' port budgets count from the mean clock arrival at the registers (the SDC's at_mean_arrival). The
+ECO stage reads the SDC before the extracted parasitics, and the finish stage before its extraction, so in both the
+mean arrival was taken without the extracted wires, and the ECO stage repaired these paths to a different reference; it
+reported +8.0 ps of hold, and the finish stage +6.9 ps. Timed again in OpenROAD on the final database with both
+SPEF files read before the SDC, the scan_in[2] path shows -8.4 ps at the slow corner, as sign-off does. The miss
+stands in ``signoff/pending`` until the ECO stage reads the SDC after the SPEF and repairs these paths again.
 
 .. list-table::
    :header-rows: 1

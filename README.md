@@ -56,9 +56,10 @@ routing, DRC, electrical, parasitics, corners, clocks, sdc, constraints, excepti
 on the same database (`make own_checks`): the four-state reset simulation, the scan shift through every chain, the
 SLVT share, the idle power ratio and the clock report. RTL freeze is declared at 9b80a46.
 
-Open: hold at three scan input paths (pending in `signoff/pending`). Sign-off refers a scan input's minimum delay to
-the earliest register clock arrival and the flow's SDC to the mean, so the flow's ECO stage saw these paths at
-+6.9 ps; the next ECO round must repair port paths with a margin that covers the difference. `make signoff` has not
+Open: hold at three scan input paths (pending in `signoff/pending`). The port budgets count from the mean clock
+arrival, and the ECO and finish stages read the SDC before the extracted parasitics, so they took that mean
+without the extracted wires and saw these paths at +6.9 to +8.0 ps; with the SPEF read first, OpenROAD shows -8.4 ps on the worst
+path, as sign-off does. The fix, not yet made or run, is for the ECO stage to read the SDC after the SPEF. `make signoff` has not
 yet been run end to end from a clean checkout: signoff-3 ran the sign-off command and `make own_checks` side by side
 on the database that `make gds views` built. The timing ECO to 1.25 ns has not started. The four surviving mutants
 change only clock gating or the wake-up of the FIFO read side by one cycle, which no port shows.
