@@ -61,7 +61,7 @@ arrival, and the ECO and finish stages read the SDC before the extracted parasit
 without the extracted wires and saw these paths at +6.9 to +8.0 ps; with the SPEF read first, OpenROAD shows -8.4 ps on the worst
 path, as sign-off does. The fix, not yet made or run, is for the ECO stage to read the SDC after the SPEF. `make signoff` has not
 yet been run end to end from a clean checkout: signoff-3 ran the sign-off command and `make own_checks` side by side
-on the database that `make gds views` built. The timing ECO to 1.25 ns has not started. The four surviving mutants
+on the database that `make gds views` built. The timing ECO to 1.25 ns has not started. CI (`.ci/run`, which runs `make check`) passed in a fresh clone at a25549d. The four surviving mutants
 change only clock gating or the wake-up of the FIFO read side by one cycle, which no port shows.
 
 ## Tools
