@@ -108,15 +108,43 @@ bench:
 early: $(BUILD_DIR)/place.odb
 	signoff run signoff/tme.toml --early $(BUILD_DIR)/place.odb --out $(BUILD_DIR)/signoff_early -j 4
 
-# Full sign-off of the routed block, then the project's own checks
-# Every own check runs even when an earlier one fails, and the target fails if any of them did.
+# Full sign-off of the routed block and of the clock raise, then the project's own checks
+# Two branches run side by side once the base's final database exists: the base's sign-off and then its own checks,
+# and the clock raise, then its sign-off beside its own checks. Every part runs even when another fails: each one
+# writes its exit status, and the target fails if any part failed or left no status.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_STATUS = build/signoff_status
+SIGNOFF_PARTS = signoff_tme own_checks raise_checks signoff_tme_raise
 
-signoff: place check_floorplan gds views raise raise_views
-	@status=0; signoff run signoff/tme.toml --out build/signoff/tme -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/tme_raise.toml --out build/signoff/tme_raise -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own_checks || status=1; \
-	$(MAKE) --no-print-directory raise_checks || status=1; exit $$status
+.PHONY: signoff_parts $(addprefix part_,$(SIGNOFF_PARTS))
+
+signoff:
+	@rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS)
+	@$(MAKE) --no-print-directory -k -j 4 signoff_parts; \
+	failed=""; for part in flow $(SIGNOFF_PARTS); do \
+	  status=$$(cat $(SIGNOFF_STATUS)/$$part 2> /dev/null || echo none); \
+	  echo "signoff: $$part: exit status $$status"; [ "$$status" = 0 ] || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; echo "signoff: every part passed"
+
+signoff_parts: $(addprefix part_,$(SIGNOFF_PARTS))
+
+# The flow: the base through GDS and views, and the raised database with its views
+$(SIGNOFF_STATUS)/flow: place check_floorplan gds views raise raise_views
+	@echo 0 > $@
+
+part_signoff_tme: place check_floorplan gds views
+	@signoff run signoff/tme.toml --out build/signoff/tme -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(SIGNOFF_STATUS)/signoff_tme
+
+part_own_checks: part_signoff_tme
+	@$(MAKE) --no-print-directory own_checks; echo $$? > $(SIGNOFF_STATUS)/own_checks
+
+part_raise_checks: raise
+	@$(MAKE) --no-print-directory raise_checks; echo $$? > $(SIGNOFF_STATUS)/raise_checks
+
+part_signoff_tme_raise: $(SIGNOFF_STATUS)/flow
+	@signoff run signoff/tme_raise.toml --out build/signoff/tme_raise -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
+	echo $$? > $(SIGNOFF_STATUS)/signoff_tme_raise
 
 own_checks: $(BUILD_DIR)/final.odb
 	@failed=""; \
@@ -128,11 +156,12 @@ own_checks: $(BUILD_DIR)/final.odb
 	if [ -n "$$failed" ]; then echo "own_checks: FAILED:$$failed"; exit 1; fi; \
 	echo "own_checks: all passed"
 
-# SLVT share and idle power ratio of the raised database
+# SLVT share and idle power ratio of the raised database, the workload and idle runs at 1.25 ns
 raise_checks: $(RAISE_DIR)/round2/final.odb
 	@failed=""; \
 	$(MAKE) --no-print-directory slvt DB=$(RAISE_DIR)/round2/final.odb CHECKS_DIR=build/checks_raise || failed="$$failed slvt"; \
 	$(MAKE) --no-print-directory idle_power DB=$(RAISE_DIR)/round2/final.odb IDLE_POWER_WORK=build/idle_power_raise \
+	  IDLE_POWER_PERIOD_PS=1250 \
 	  || failed="$$failed idle_power"; \
 	if [ -n "$$failed" ]; then echo "raise_checks: FAILED:$$failed"; exit 1; fi; \
 	echo "raise_checks: all passed"

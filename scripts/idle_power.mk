@@ -5,12 +5,13 @@
 IDLE_POWER_DB ?= $(if $(filter command line environment environment override,$(origin DB)),$(DB),build/tme/place.odb)
 IDLE_POWER_LIMIT ?= 15
 IDLE_POWER_WORK ?= build/idle_power
+IDLE_POWER_PERIOD_PS ?= 1300
 
 .PHONY: idle_power idle_power_bad
 
 # Standard-cell power of the idle window against the workload window
 idle_power:
-	@IDLE_POWER_WORK=$(IDLE_POWER_WORK) bash scripts/idle_power/run_idle_power.sh $(IDLE_POWER_DB) $(IDLE_POWER_LIMIT)
+	@IDLE_POWER_WORK=$(IDLE_POWER_WORK) IDLE_POWER_PERIOD_PS=$(IDLE_POWER_PERIOD_PS) bash scripts/idle_power/run_idle_power.sh $(IDLE_POWER_DB) $(IDLE_POWER_LIMIT)
 
 # Show that the check fails on an idle activity taken from the workload window and on one that lacks some cells
 idle_power_bad:

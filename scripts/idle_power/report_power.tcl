@@ -48,9 +48,12 @@ if {[llength $macros] == 0} {
   fail "$database holds no SRAM macro"
 }
 
-# Read the functional constraints at the base period
+# Read the functional constraints at the period of the run, 1300 ps for the base unless IDLE_POWER_PERIOD_PS is set
 # A clock tree is present once the clock port drives buffers, and its latencies then come from the parasitics.
 set CORE_PERIOD_PS 1300
+if {[info exists ::env(IDLE_POWER_PERIOD_PS)] && $::env(IDLE_POWER_PERIOD_PS) ne ""} {
+  set CORE_PERIOD_PS $::env(IDLE_POWER_PERIOD_PS)
+}
 set ::clock_tree_built 0
 foreach iterm [[$block findNet core_clk] getITerms] {
   if {[regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} {

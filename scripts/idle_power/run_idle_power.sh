@@ -13,7 +13,7 @@ build_seconds=3600
 bench_seconds=1200
 window_seconds=1800
 seed=7
-period_ps=1300
+period_ps=${IDLE_POWER_PERIOD_PS:-1300}
 host_period_ps=1666
 minimum_window_cycles=1000
 
@@ -30,10 +30,13 @@ done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 [ -f "$database" ] || fail "database $database is missing"
 [[ "$limit" =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "limit '$limit' is not a percentage"
+[[ "$period_ps" =~ ^[1-9][0-9]*$ ]] || fail "core_clk period '$period_ps' is not a whole number of ps"
+period_ns=$(awk -v p="$period_ps" 'BEGIN {printf "%.3f", p / 1000}')
+export IDLE_POWER_PERIOD_PS=$period_ps
 mkdir -p "$work" || fail "cannot create $work"
 work=$(cd "$work" && pwd)
 database=$(cd "$(dirname "$database")" && pwd)/$(basename "$database")
-echo "idle_power: $database against $limit%, work in $work"
+echo "idle_power: $database against $limit%, core_clk at $period_ps ps, work in $work"
 
 # Copy the database and its parasitics, so that a rebuild during the check cannot mix two layouts
 spef=${SPEF:-}
@@ -144,7 +147,8 @@ simulate() {
   local seconds=$1
   local name=$2
   shift 2
-  (timeout "$seconds" "$binary" +verilator+seed+$seed +verilator+rand+reset+2 "$@" > "$work/$name.log" 2>&1
+  (timeout "$seconds" "$binary" +verilator+seed+$seed +verilator+rand+reset+2 +period_ns=$period_ns "$@" \
+     > "$work/$name.log" 2>&1
    echo $? > "$work/$name.status") &
 }
 
