@@ -21,7 +21,7 @@ model:
 	model/murphi/run.sh
 
 # Checks of every landing: the bench, the flow through placement, the floorplan check and the early sign-off
-check: bench xcheck place check_floorplan test_check_floorplan scan_shift early
+check: bench xcheck gating place check_floorplan test_check_floorplan scan_shift early
 
 # Record a stage's inputs by content, so that the stage reruns only when one of them changes
 # $(call inputs,STAGE,FILES,SETTINGS)
@@ -148,7 +148,7 @@ part_signoff_tme_raise: $(SIGNOFF_STATUS)/flow
 
 own_checks: $(BUILD_DIR)/final.odb
 	@failed=""; \
-	for check in xcheck "scan_shift SCAN_DB=$(BUILD_DIR)/final.odb" "slvt DB=$(BUILD_DIR)/final.odb" \
+	for check in xcheck gating "scan_shift SCAN_DB=$(BUILD_DIR)/final.odb" "slvt DB=$(BUILD_DIR)/final.odb" \
 	  "idle_power DB=$(BUILD_DIR)/final.odb" "clock_report CLOCK_REPORT_ODB=$(BUILD_DIR)/final.odb"; do \
 	  echo "own_checks: make $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \

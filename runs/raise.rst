@@ -66,8 +66,15 @@ of round 2. Each round's incremental
 detailed route ended with 0 markers (285, 20, 0 in round 1 and 223, 8, 0 in round 2). Round 1 took 37 minutes and
 round 2 40 minutes, with a peak of 21.8 GB.
 
-Note that both rounds found no routed wire on the nets that they changed ("0 wires removed" in the logs), unlike the
-ECO stage of the base, and the cause was not traced. The detailed router rebuilt the connections to the changed cells
-in its first pass. The sign-off of the result checks the routing and the connectivity in full.
+Both rounds found no routed wire on the nets that they changed ("0 wires removed" in the logs), unlike the ECO stage
+of the base. A probe (a copy of ``eco/raise_round1.tcl`` that counts the signal nets with wires after each step and
+stops before the incremental route, run on the same base database at e4addb2 with the same 6 threads) traced it:
+89,492 of 89,614 signal nets had wires after reading the database, after remove_fillers and after
+``global_route -start_incremental``, and 89,451 after ``repair_timing -setup``, with no change through hold repair and
+legalization. repair_timing itself removes the wires of the nets that it touches, so the script's own removal finds
+none. It removed 41 nets' wires where the script counts 37 changed nets; the resizer reports 18 resized instances
+where the script counts 17 cells with a new master, so one cell was probably resized and then restored (not traced
+further). A second probe showed that ``swapMaster`` alone keeps a net's wire. The detailed router routes every net
+left without wires, and the sign-off of the result checks the routing and the connectivity in full.
 
 On the database of round 2, ``make slvt`` gives an SLVT share of 0.61% (536 of 88,542 cells) against 32%.

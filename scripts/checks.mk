@@ -3,7 +3,7 @@
 CHECKS_DIR ?= build/checks
 CHECKS_OPENROAD = openroad -no_init -exit -threads 4
 
-.PHONY: xcheck xcheck-bad slvt slvt-bad slvt-bad-empty checks-bad
+.PHONY: xcheck xcheck-bad slvt slvt-bad slvt-bad-empty checks-bad gating gating-bad gating-probe
 
 # Four-state reset check of the RTL
 xcheck:
@@ -57,3 +57,43 @@ checks-bad:
 	@! $(MAKE) -s -f scripts/checks.mk slvt-bad-empty > $(CHECKS_DIR)/slvt_bad_empty.log 2>&1
 	@grep -q "^FAIL slvt: .* holds no standard cells" $(CHECKS_DIR)/slvt_bad_empty.log
 	@echo "checks-bad: every check failed on its bad input for the expected reason"
+
+# Clock gating check: no gated clock pulses once the ports have been quiet, every gate opens under test_mode
+gating:
+	@bash tests/gating/run_gating.sh . $(CHECKS_DIR)/gating
+
+# Show that it fails on three gates that stay open in idle: the exception queue's busy term inverted, the FIFO read
+# side's enable stuck at 1 and the context gate's test enable stuck at 1. Each case is PATCH:REASON, where REASON is
+# what the check must print. These are three of the four mutants that survive the sign-off's draw.
+GATING_BAD = "gating_exc_out_busy:+test=idle: the exc_out gate pulsed in" \
+  "gating_post_fifo_open:+test=idle: the post_fifo gate pulsed in" \
+  "gating_context_test_enable:+test=idle: the context gate pulsed in"
+
+gating-bad-%:
+	@rm -rf $(CHECKS_DIR)/gating_bad/$*
+	@mkdir -p $(CHECKS_DIR)/gating_bad/$*/copy/tests
+	@cp -r design.json rtl macros model tb $(CHECKS_DIR)/gating_bad/$*/copy/
+	@cp -r tests/gating $(CHECKS_DIR)/gating_bad/$*/copy/tests/
+	@patch -s -d $(CHECKS_DIR)/gating_bad/$*/copy -p1 < tests/cases/$*.patch
+	@bash tests/gating/run_gating.sh $(CHECKS_DIR)/gating_bad/$*/copy $(CHECKS_DIR)/gating_bad/$*
+
+gating-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@for case in $(GATING_BAD); do \
+	  patch=$${case%%:*}; reason=$${case#*:}; \
+	  echo "gating-bad: $$patch, which must fail with: $$reason"; \
+	  if $(MAKE) -s -f scripts/checks.mk gating-bad-$$patch > $(CHECKS_DIR)/$$patch.log 2>&1; then \
+	    echo "gating-bad: FAILED, the check passed $$patch"; exit 1; fi; \
+	  grep "^GATING FAIL" $(CHECKS_DIR)/$$patch.log; \
+	  grep -q -F "GATING FAIL: $$reason" $(CHECKS_DIR)/$$patch.log \
+	    || { echo "gating-bad: FAILED, $$patch failed for another reason"; exit 1; }; \
+	done; \
+	echo "gating-bad: passed, the check failed on each bad gate for the expected reason"
+
+# The fourth surviving mutant, a strict gate enable without its write-back term, as a probe: the check passes it,
+# and this target prints the verdict without judging it
+gating-probe:
+	@mkdir -p $(CHECKS_DIR)
+	@if $(MAKE) -s -f scripts/checks.mk gating-bad-gating_strict_writeback > $(CHECKS_DIR)/gating_strict_writeback.log 2>&1; \
+	then echo "gating-probe: gating_strict_writeback is not caught: the check passes it"; \
+	else grep "^GATING FAIL" $(CHECKS_DIR)/gating_strict_writeback.log; echo "gating-probe: gating_strict_writeback is caught"; fi

@@ -39,13 +39,14 @@ Figures name the run that made them. Runs are described in `runs/`.
 | static IR drop | 3% per rail | 2.05% (14.4 mV) on the base, 2.08% (14.6 mV) after the ECO | runs signoff-5, signoff-raise-1 |
 | slew, port buffers | Liberty's 320 ps; a buffer at every port | passed | runs signoff-5, signoff-raise-1 |
 | power on the workload | reported | 119.5 mW at TT at 1.30 ns (SRAM estimate 91.0 mW, clock 10.9, leakage 2.3); 122.0 mW at 1.25 ns after the ECO | runs signoff-5, signoff-raise-1 |
-| idle power ratio | at most 15% | 4.85% on the base and 4.85% after the ECO | `make signoff` (signoff-5); `make idle_power` on the database of raise-2 |
+| idle power ratio | at most 15% | 4.85% on the base at 1.30 ns, 4.81% after the ECO at 1.25 ns | `make signoff` (signoff-5); `make raise_checks` at e4addb2 on the database of raise-2 |
 | SLVT share | at most 32% (base about 24%) | 0.59% on the base, 0.61% after the ECO | `make signoff` (signoff-5); `make slvt` on the database of raise-2 |
 | utilization | 48%, about 1.5:1 | 47.2%, core 302 x 203 um | run signoff-5 |
 | clock tree | sign-off clocks check | passed; 62.3 ps skew, 335 ps latency at SS | run signoff-5 |
 | cells | about 50,000 (ceiling 100,000) | 84,970 synthesized, 88,541 placed | run signoff-5 |
 | coverage | 90% of lines and branches | 98.8% of lines, 98.1% of branches | run signoff-5 |
-| mutants | 85% of 30, and 70% of 20 in control | 26 of 30, 20 of 20 | run signoff-5 |
+| mutants | 85% of 30, and 70% of 20 in control | 26 of 30, 20 of 20; the own clock gating check catches 3 of the 4 survivors | runs signoff-5, gating-1 |
+| clock gating | plan, section Clock gating and idle power: every gate closed in idle, every gate open under test_mode | passed: no gate pulsed in 2,013 idle cycles, none missed a cycle in 3,156 with test_mode held | run gating-1 |
 
 ## Closed and open
 
@@ -66,11 +67,13 @@ at 4.85%. Both routed databases have GDS and hand-off views (`make views`, `make
 
 Open: `make signoff` includes the clock raise from 3ec7f02, but no clean-checkout run has included it yet: signoff-5
 covered the base only. Round 1 of the raise was timed by its own script and not signed off on its own; the sign-off
-judged the result of round 2. The idle power check on the raised database ran the workload with core_clk at 1.30 ns,
-the period that its script fixes. Neither round found routed wires on the nets that it changed ("0 wires removed"),
-and the cause was not traced; the router rebuilt those connections and the sign-off passed routing and lvs. CI
-(`.ci/run`, which runs `make check`) passed in a fresh clone at 3ec7f02 in 37 minutes. The four surviving mutants
-change only clock gating or the wake-up of the FIFO read side by one cycle, which no port shows.
+judged the result of round 2. The rounds' log line "0 wires removed" is explained (`runs/raise.rst`): repair_timing
+itself removes the wires of the nets that it changes, 41 nets in round 1 against the 37 that the script counts as
+changed, so the script's own removal finds none; the router routes every net left without wires, and the sign-off
+passed routing and lvs. CI (`.ci/run`, which runs `make check`) passed in a fresh clone at 3ec7f02 in 37 minutes. The
+four surviving mutants of the sign-off's draw change only clock gating, which no port shows: the own clock gating check
+(`make gating`) catches three of them applied as patches, and the fourth, the strict gate's write-back term, is caught
+by no test (run gating-1).
 
 ## Tools
 
@@ -82,15 +85,16 @@ OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, the ASAP7 p
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: lock, design, bench, coverage and mutants by `signoff`, the four-state reset check, the flow through placement, the floorplan check and its bad-input test, the scan shift check, and `signoff --early` on the placed database |
+| `make check` | the test command: lock, design, bench, coverage and mutants by `signoff`, the four-state reset check, the clock gating check, the flow through placement, the floorplan check and its bad-input test, the scan shift check, and `signoff --early` on the placed database |
 | `make` | synthesis, floorplan, power grid and placement in `build/tme`, then the floorplan check |
 | `make gds views` | the clock tree, routing, the ECO stage, the finish stage, the GDS and the Liberty views |
-| `make signoff` | everything above and the clock raise, then `signoff run` on `signoff/tme.toml` and `signoff/tme_raise.toml`, the own checks and the raise checks (the base part took 4.1 hours from a clean checkout in run signoff-5: flow 2.5, sign-off one, own checks about 40 minutes; the raise adds about 1.3 hours of ECO rounds, 1.2 of sign-off and 0.6 of checks) |
+| `make signoff` | everything above and the clock raise, then `signoff run` on `signoff/tme.toml` and `signoff/tme_raise.toml`, the own checks and the raise checks; from the base's final database on, the base's sign-off and own checks run beside the raise, its sign-off and its checks (in run signoff-5, before that, the base part took 4.1 hours from a clean checkout: flow 2.5, sign-off one, own checks about 40 minutes; the raise takes about 1.3 hours of ECO rounds and 1.2 of sign-off) |
 | `make raise` | the clock raise to 1.25 ns: ECO rounds 1 and 2 on the final database of the base, and the GDS of round 2 in `build/tme/raise/round2` |
 | `make raise_views` | the Liberty views per corner, LEF, netlist and SDC of the raised database in `build/tme/raise/round2/views` |
 | `make signoff_raise` | `make raise`, then `signoff run signoff/tme_raise.toml`, which times both modes at 1.25 ns and compares the layout with the base |
 | `make raise_checks` | the SLVT share and the idle power ratio of the database after the clock raise |
-| `make own_checks` | the own checks on the final database: four-state reset, scan shift, SLVT share, idle power ratio, clock report |
+| `make own_checks` | the own checks: four-state reset, clock gating, and on the final database scan shift, SLVT share, idle power ratio, clock report |
+| `make gating` | the clock gating check on the RTL and testbench; `make -f scripts/checks.mk gating-bad` shows it failing on three bad gates, and `gating-probe` applies the surviving mutant that it does not catch |
 | `make idle_power DB=...` | the idle power ratio of a database |
 | `make model` | the Murphi models (outside CI, about 5 minutes) |
 | `make CORE_PERIOD_PS=1250 BUILD_DIR=build/p1250 place` | the same flow at 1.25 ns |
