@@ -1520,8 +1520,10 @@ Assertions in the RTL check the following:
 * The posted-receive FIFO takes no word when full and reads none when empty, and its Gray pointers move one step at
   a time.
 
-Beside the bench, the four-state reset check in Icarus (``make xcheck``), the scan shift simulation through all 16
-chains (``make scan_shift``), the floorplan check (``make check_floorplan``) and the SLVT share script (``make slvt``)
-cover the targets that sign-off does not measure. The idle power check (``make idle_power DB=...``) simulates the
+Beside the bench, the four-state reset check in Icarus (``make xcheck``), the clock gating check (``make gating``),
+the scan shift simulation through all 16 chains (``make scan_shift``), the floorplan check (``make check_floorplan``)
+and the SLVT share script (``make slvt``) cover the targets that sign-off does not measure. The clock gating check runs
+the bench's idle, workload and resets runs on the RTL with the seven gated clocks watched: once the ports have been
+quiet for 2,048 core cycles no gated clock may pulse, and with test_mode held every one must pulse in every cycle. The idle power check (``make idle_power DB=...``) simulates the
 netlist of a database under the workload and idle runs, reads the activity of each window into OpenSTA with the
 database's parasitics, and divides the standard-cell power of the idle window by that of the workload window.

@@ -148,3 +148,5 @@ The records below give the cause and the fix of each run that changed the design
    signoff-5
    raise
    signoff-raise-1
+   signoff-6
+   gating-1

@@ -51,3 +51,6 @@ that its script fixes, so its ratio for the raise is taken at the base's clock.
 
 The Liberty views of both corners, the LEF, the netlist and the SDC of the raised database were written afterwards by
 ``make raise_views`` (one session per corner, about two minutes each); this run did not judge them.
+
+Later: from e4addb2 the idle power check takes the period as a setting, and ``make raise_checks`` measures the raised
+database with core_clk at 1.25 ns in both windows: 4.81% (run signoff-6).

@@ -12,12 +12,13 @@ The picture is the placed base database of run route-3 (RTL 032016d, flow of 4d5
 zone with four rows between stacked RAMs, the FIFO RAMs in the north-west corner, and the M8 and M9 supply mesh every
 21.6 um.
 
-The base is **signed off at 1.30 ns**. `make signoff` rebuilt it from a clean checkout (run signoff-5: flow of
-ec01b66, sign-off configuration of ca0cfc5) and `signoff run signoff/tme.toml` ended in SIGNOFF PASS, in both modes
-(func and shift) at the slow, typical and fast corners; the own checks of the same run all passed. The clock raise to
-1.25 ns (two ECO rounds on that database, runs raise-1 and raise-2) is **signed off at 1.25 ns**: `signoff run
-signoff/tme_raise.toml` gave SIGNOFF PASS (run signoff-raise-1), with the layout frozen against the base except for 21
-resized cells and 1 added buffer. The RTL is frozen as of commit 9b80a46.
+The base is **signed off at 1.30 ns** and the clock raise to 1.25 ns is **signed off at 1.25 ns**. One `make
+signoff` in a clean checkout of e4addb2 (run signoff-6, 4.4 hours) rebuilt the base from the RTL, ran the two ECO rounds
+of the raise on its final database (runs raise-1 and raise-2 describe them), and ended with SIGNOFF PASS from `signoff
+run signoff/tme.toml` and from `signoff run signoff/tme_raise.toml`, each in both modes (func and shift) at the slow,
+typical and fast corners, and with every own check passing. The raise keeps the base's layout except for 21 resized
+cells and 1 added buffer. Both databases came out byte for byte equal to the working build's. The RTL is frozen as of
+commit 9b80a46.
 
 ## Targets and results
 
@@ -25,27 +26,27 @@ Figures name the run that made them. Runs are described in `runs/`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core_clk, base, setup | 1.30 ns, no negative slack | met: +30.5 ps at SS, +198.2 ps at TT, +256.2 ps at FF, both modes | run signoff-5 |
-| core_clk, base, hold | no negative slack | met: +7.3 ps at SS, +11.4 ps at TT, +6.9 ps at FF, both modes | run signoff-5 |
-| core_clk, after ECO, setup | 1.25 ns, no negative slack | met: +29.4 ps at SS, +175.0 ps at TT, +234.0 ps at FF, both modes | run signoff-raise-1 |
-| core_clk, after ECO, hold | no negative slack | met: +7.3 ps at SS, +11.4 ps at TT, +6.9 ps at FF, both modes | run signoff-raise-1 |
+| core_clk, base, setup | 1.30 ns, no negative slack | met: +30.5 ps at SS, +198.2 ps at TT, +256.2 ps at FF, both modes | runs signoff-5, signoff-6 |
+| core_clk, base, hold | no negative slack | met: +7.3 ps at SS, +11.4 ps at TT, +6.9 ps at FF, both modes | runs signoff-5, signoff-6 |
+| core_clk, after ECO, setup | 1.25 ns, no negative slack | met: +29.4 ps at SS, +175.0 ps at TT, +234.0 ps at FF, both modes | runs signoff-raise-1, signoff-6 |
+| core_clk, after ECO, hold | no negative slack | met: +7.3 ps at SS, +11.4 ps at TT, +6.9 ps at FF, both modes | runs signoff-raise-1, signoff-6 |
 | ECO rounds | resize, swap, buffer; move at most 3%; no flop added | 21 of 98,447 instances resized and 1 buffer added, none moved, no register added; frozen check passed | runs raise-1, raise-2, signoff-raise-1 |
 | RTL freeze rule | placed slack at least -62 ps at 1.25 ns | +1.0 ps with scan, ideal clocks | run place-5 |
-| relaxed throughput | at least 500 ops per 1000 cycles | 500.0 | run signoff-5, bench run workload |
-| relaxed latency | at most 7 cycles | 6 | run signoff-5, bench run latency |
-| strict walk | at most 2 cycles per entry | 2.00 | run signoff-5, bench run strict |
-| routing | no marker | passed (0 markers) | runs signoff-5, signoff-raise-1 |
-| DRC | no class beyond a stock block's | passed, 0 judged markers (131 of 651 windows) | runs signoff-5, signoff-raise-1 |
-| static IR drop | 3% per rail | 2.05% (14.4 mV) on the base, 2.08% (14.6 mV) after the ECO | runs signoff-5, signoff-raise-1 |
-| slew, port buffers | Liberty's 320 ps; a buffer at every port | passed | runs signoff-5, signoff-raise-1 |
-| power on the workload | reported | 119.5 mW at TT at 1.30 ns (SRAM estimate 91.0 mW, clock 10.9, leakage 2.3); 122.0 mW at 1.25 ns after the ECO | runs signoff-5, signoff-raise-1 |
-| idle power ratio | at most 15% | 4.85% on the base at 1.30 ns, 4.81% after the ECO at 1.25 ns | `make signoff` (signoff-5); `make raise_checks` at e4addb2 on the database of raise-2 |
-| SLVT share | at most 32% (base about 24%) | 0.59% on the base, 0.61% after the ECO | `make signoff` (signoff-5); `make slvt` on the database of raise-2 |
-| utilization | 48%, about 1.5:1 | 47.2%, core 302 x 203 um | run signoff-5 |
-| clock tree | sign-off clocks check | passed; 62.3 ps skew, 335 ps latency at SS | run signoff-5 |
-| cells | about 50,000 (ceiling 100,000) | 84,970 synthesized, 88,541 placed | run signoff-5 |
-| coverage | 90% of lines and branches | 98.8% of lines, 98.1% of branches | run signoff-5 |
-| mutants | 85% of 30, and 70% of 20 in control | 26 of 30, 20 of 20; the own clock gating check catches 3 of the 4 survivors | runs signoff-5, gating-1 |
+| relaxed throughput | at least 500 ops per 1000 cycles | 500.0 | runs signoff-5, signoff-6, bench run workload |
+| relaxed latency | at most 7 cycles | 6 | runs signoff-5, signoff-6, bench run latency |
+| strict walk | at most 2 cycles per entry | 2.00 | runs signoff-5, signoff-6, bench run strict |
+| routing | no marker | passed (0 markers) | runs signoff-5, signoff-raise-1, signoff-6 |
+| DRC | no class beyond a stock block's | passed, 0 judged markers (131 of 651 windows) | runs signoff-5, signoff-raise-1, signoff-6 |
+| static IR drop | 3% per rail | 2.05% (14.4 mV) on the base, 2.08% (14.6 mV) after the ECO | runs signoff-5, signoff-raise-1, signoff-6 |
+| slew, port buffers | Liberty's 320 ps; a buffer at every port | passed | runs signoff-5, signoff-raise-1, signoff-6 |
+| power on the workload | reported | 119.5 mW at TT at 1.30 ns (SRAM estimate 91.0 mW, clock 10.9, leakage 2.3); 122.0 mW at 1.25 ns after the ECO | runs signoff-5, signoff-raise-1, signoff-6 |
+| idle power ratio | at most 15% | 4.85% on the base at 1.30 ns, 4.81% after the ECO at 1.25 ns | `make signoff`, run signoff-6 |
+| SLVT share | at most 32% (base about 24%) | 0.59% on the base, 0.61% after the ECO | `make signoff`, run signoff-6 |
+| utilization | 48%, about 1.5:1 | 47.2%, core 302 x 203 um | runs signoff-5, signoff-6 |
+| clock tree | sign-off clocks check | passed; 62.3 ps skew, 335 ps latency at SS | runs signoff-5, signoff-6 |
+| cells | about 50,000 (ceiling 100,000) | 84,970 synthesized, 88,541 placed | runs signoff-5, signoff-6 |
+| coverage | 90% of lines and branches | 98.8% of lines, 98.1% of branches | runs signoff-5, signoff-6 |
+| mutants | 85% of 30, and 70% of 20 in control | 26 of 30 (27 in signoff-6's base run, where one survivor was set aside by the sign-off's rule), 20 of 20; the own clock gating check catches 3 of the 4 survivors | runs signoff-5, signoff-6, gating-1 |
 | clock gating | plan, section Clock gating and idle power: every gate closed in idle, every gate open under test_mode | passed: no gate pulsed in 2,013 idle cycles, none missed a cycle in 3,156 with test_mode held | run gating-1 |
 
 ## Closed and open
@@ -55,25 +56,23 @@ protocol models (`make model`), the full RTL with WAYS = 4 and all 17 macros, th
 self-checking testbench with its figures, mutants, the func and shift constraints, synthesis, floorplan, power grid,
 scan insertion with 16 stitched chains and buffered scan ports, placement, the clock tree, routing, the ECO stage on
 extracted wires, the finish stage, GDS and the views (LEF, Liberty per corner, netlist, SPEF, SDC), and the sign-off
-of the base: `make signoff` from a clean checkout gave SIGNOFF PASS and passed the own checks (the four-state reset
-simulation, the scan shift through every chain, the SLVT share, the idle power ratio and the clock report). That run
-rebuilt a database byte for byte equal to the working build's. RTL freeze is declared at 9b80a46. `signoff/pending`
-is empty.
+of the base. RTL freeze is declared at 9b80a46. `signoff/pending` is empty.
 
 Closed too: the clock raise to 1.25 ns. Two ECO rounds (`eco/raise_round1.tcl`, `eco/raise_round2.tcl`) on the final
-database of the base took setup from -14.3 ps to +29.4 ps at 1.25 ns by threshold swaps, upsizing and one buffer, and
-the raise signed off with the same locked limits (signoff-raise-1), the SLVT share at 0.61% and the idle power ratio
-at 4.85%. Both routed databases have GDS and hand-off views (`make views`, `make raise_views`).
+database of the base take setup from -14.3 ps to +29.4 ps at 1.25 ns by threshold swaps, upsizing and one buffer, and
+the raise signs off with the same locked limits, the SLVT share at 0.61% and the idle power ratio at 4.81% measured at
+1.25 ns. Both routed databases have GDS and hand-off views (`make views`, `make raise_views`). The whole of it, base
+and raise, sign-offs and own checks, rebuilt from a clean checkout in one `make signoff` (signoff-6). CI (`.ci/run`,
+which runs `make check`) passed in a fresh clone at 4af7bfb in 43 minutes, with HOME set to an empty folder.
 
-Open: `make signoff` includes the clock raise from 3ec7f02, but no clean-checkout run has included it yet: signoff-5
-covered the base only. Round 1 of the raise was timed by its own script and not signed off on its own; the sign-off
-judged the result of round 2. The rounds' log line "0 wires removed" is explained (`runs/raise.rst`): repair_timing
-itself removes the wires of the nets that it changes, 41 nets in round 1 against the 37 that the script counts as
-changed, so the script's own removal finds none; the router routes every net left without wires, and the sign-off
-passed routing and lvs. CI (`.ci/run`, which runs `make check`) passed in a fresh clone at 3ec7f02 in 37 minutes. The
-four surviving mutants of the sign-off's draw change only clock gating, which no port shows: the own clock gating check
+Open: round 1 of the raise was timed by its own script and not signed off on its own; the sign-off judged the result of
+round 2. The rounds' log line "0 wires removed" is explained (`runs/raise.rst`): repair_timing itself removes the wires
+of the nets that it changes, 41 nets in round 1 against the 37 that the script counts as changed, so the script's own
+removal finds none; the router routes every net left without wires, and the sign-off passed routing and lvs. The four
+surviving mutants of the sign-off's draw change only clock gating, which no port shows: the own clock gating check
 (`make gating`) catches three of them applied as patches, and the fourth, the strict gate's write-back term, is caught
-by no test (run gating-1).
+by no test (run gating-1). The sign-off judged mutant 10 differently in signoff-6's two runs of the same draw (set
+aside in one, a survivor in the other), which was not traced. signoff-6 ran at e4addb2, before the clock gating check joined `make own_checks` (4af7bfb).
 
 ## Tools
 
@@ -88,7 +87,7 @@ OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, the ASAP7 p
 | `make check` | the test command: lock, design, bench, coverage and mutants by `signoff`, the four-state reset check, the clock gating check, the flow through placement, the floorplan check and its bad-input test, the scan shift check, and `signoff --early` on the placed database |
 | `make` | synthesis, floorplan, power grid and placement in `build/tme`, then the floorplan check |
 | `make gds views` | the clock tree, routing, the ECO stage, the finish stage, the GDS and the Liberty views |
-| `make signoff` | everything above and the clock raise, then `signoff run` on `signoff/tme.toml` and `signoff/tme_raise.toml`, the own checks and the raise checks; from the base's final database on, the base's sign-off and own checks run beside the raise, its sign-off and its checks (in run signoff-5, before that, the base part took 4.1 hours from a clean checkout: flow 2.5, sign-off one, own checks about 40 minutes; the raise takes about 1.3 hours of ECO rounds and 1.2 of sign-off) |
+| `make signoff` | everything above and the clock raise, then `signoff run` on `signoff/tme.toml` and `signoff/tme_raise.toml`, the own checks and the raise checks; from the base's final database on, the base's sign-off and own checks run beside the raise, its sign-off and its checks (4.4 hours from a clean checkout in run signoff-6: flow 2.0, then the base's sign-off of one hour beside the raise's ECO rounds of 1.3 hours, then the raise's sign-off of 0.9 hours) |
 | `make raise` | the clock raise to 1.25 ns: ECO rounds 1 and 2 on the final database of the base, and the GDS of round 2 in `build/tme/raise/round2` |
 | `make raise_views` | the Liberty views per corner, LEF, netlist and SDC of the raised database in `build/tme/raise/round2/views` |
 | `make signoff_raise` | `make raise`, then `signoff run signoff/tme_raise.toml`, which times both modes at 1.25 ns and compares the layout with the base |
@@ -119,5 +118,5 @@ only when the content of its inputs changes.
 | `doc/` | specification, plan and review |
 
 The figures above come from the runs named in the table, made with the commits named there. This README was last
-brought up to date after commit 59cc972: signoff-5 ran the flow of ec01b66 with the sign-off configuration of
-ca0cfc5, and signoff-raise-1 the configuration of 3ec7f02 on the rounds of dfce732.
+brought up to date after commit 4af7bfb: signoff-6 ran at e4addb2, whose flow, raise scripts and sign-off configuration
+equal those of signoff-5 and signoff-raise-1, and gating-1 at 4af7bfb.
