@@ -10,7 +10,7 @@ OPENROAD = openroad -no_init -exit
 LOGS = $(BUILD_DIR)/logs
 TIME = /usr/bin/time -f "%e s, %M kB peak"
 
-.PHONY: all model check bench early signoff own_checks raise_checks synth floorplan pdn place check_floorplan test_check_floorplan clean FORCE
+.PHONY: all model check check_rtl check_flow bench early signoff own_checks raise_checks synth floorplan pdn place check_floorplan test_check_floorplan clean FORCE
 
 all: place check_floorplan
 
@@ -21,7 +21,15 @@ model:
 	model/murphi/run.sh
 
 # Checks of every landing: the bench, the flow through placement, the floorplan check and the early sign-off
-check: bench xcheck gating place check_floorplan test_check_floorplan scan_shift early
+# The RTL checks and the flow run side by side, each in its own order, to keep CI near 20 minutes.
+check:
+	@$(MAKE) --no-print-directory -j 2 check_rtl check_flow
+
+check_rtl:
+	@$(MAKE) --no-print-directory -j 1 bench xcheck gating
+
+check_flow:
+	@$(MAKE) --no-print-directory -j 1 place check_floorplan test_check_floorplan scan_shift early
 
 # Record a stage's inputs by content, so that the stage reruns only when one of them changes
 # $(call inputs,STAGE,FILES,SETTINGS)
