@@ -26,7 +26,7 @@ check:
 	@$(MAKE) --no-print-directory -j 2 check_rtl check_flow
 
 check_rtl:
-	@$(MAKE) --no-print-directory -j 1 bench xcheck gating
+	@$(MAKE) --no-print-directory -j 1 bench xcheck gating proof
 
 check_flow:
 	@$(MAKE) --no-print-directory -j 1 place check_floorplan test_check_floorplan scan_shift early
@@ -156,7 +156,7 @@ part_signoff_tme_raise: $(SIGNOFF_STATUS)/flow
 
 own_checks: $(BUILD_DIR)/final.odb
 	@failed=""; \
-	for check in xcheck gating "scan_shift SCAN_DB=$(BUILD_DIR)/final.odb" "slvt DB=$(BUILD_DIR)/final.odb" \
+	for check in xcheck gating proof "scan_shift SCAN_DB=$(BUILD_DIR)/final.odb" "slvt DB=$(BUILD_DIR)/final.odb" \
 	  "idle_power DB=$(BUILD_DIR)/final.odb" "clock_report CLOCK_REPORT_ODB=$(BUILD_DIR)/final.odb"; do \
 	  echo "own_checks: make $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \

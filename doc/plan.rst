@@ -1524,6 +1524,21 @@ Beside the bench, the four-state reset check in Icarus (``make xcheck``), the cl
 the scan shift simulation through all 16 chains (``make scan_shift``), the floorplan check (``make check_floorplan``)
 and the SLVT share script (``make slvt``) cover the targets that sign-off does not measure. The clock gating check runs
 the bench's idle, workload and resets runs on the RTL with the seven gated clocks watched: once the ports have been
-quiet for 2,048 core cycles no gated clock may pulse, and with test_mode held every one must pulse in every cycle. The idle power check (``make idle_power DB=...``) simulates the
+quiet for 2,048 core cycles no gated clock may pulse, and with test_mode held every one must pulse in every cycle.
+
+The strict engine's gate enable holds a write-back term that no port or gated clock can show, because a write-back
+waits only while another term keeps the gate open. A proof covers it (``make proof``, ``tests/formal``). SymbiYosys
+reads the whole RTL with test_mode low, both clocks free in phase, the core clock toggling at every solver step and
+either reset asserting at any time for at least four edges of each clock. The RAM outputs and the sweep counter are
+left free, which only adds behaviour. Under these assumptions abc pdr proves that a pending write-back always has
+another term of the strict enable or pipe_active beside it, and that tme_issue then picks the write-back. Two lemmas
+are proved with them: the strict engine and its queue are quiet while the table sweep runs, and its state is a legal
+code. A bounded search (abc bmc3) on the same model then reaches a write-back that waits for an issue slot, to show
+that the assumptions leave that case open. The enable registers of the strict, scan and output-queue gates sample
+strict_busy only ORed with pipe_active, and tme_issue uses it only in its choice of the next operation, which a
+pending write-back always wins. A design without the write-back term therefore behaves identically in functional mode. The proof
+leaves out the shift mode, in which test_mode opens every gate.
+
+The idle power check (``make idle_power DB=...``) simulates the
 netlist of a database under the workload and idle runs, reads the activity of each window into OpenSTA with the
 database's parasitics, and divides the standard-cell power of the idle window by that of the workload window.

@@ -3,7 +3,7 @@
 CHECKS_DIR ?= build/checks
 CHECKS_OPENROAD = openroad -no_init -exit -threads 4
 
-.PHONY: xcheck xcheck-bad slvt slvt-bad slvt-bad-empty checks-bad gating gating-bad gating-probe
+.PHONY: xcheck xcheck-bad slvt slvt-bad slvt-bad-empty checks-bad gating gating-bad gating-probe proof proof-bad
 
 # Four-state reset check of the RTL
 xcheck:
@@ -97,3 +97,23 @@ gating-probe:
 	@if $(MAKE) -s -f scripts/checks.mk gating-bad-gating_strict_writeback > $(CHECKS_DIR)/gating_strict_writeback.log 2>&1; \
 	then echo "gating-probe: gating_strict_writeback is not caught: the check passes it"; \
 	else grep "^GATING FAIL" $(CHECKS_DIR)/gating_strict_writeback.log; echo "gating-probe: gating_strict_writeback is caught"; fi
+
+# Proof that the strict gate's write-back term never alone holds the gate open, so that the fourth surviving mutant
+# changes no gated clock
+proof:
+	@bash tests/formal/run_proof.sh . $(CHECKS_DIR)/proof
+
+# Show that the proof fails on an issue stage that never picks a write-back
+proof-bad:
+	@rm -rf $(CHECKS_DIR)/proof_bad
+	@mkdir -p $(CHECKS_DIR)/proof_bad/copy/tests
+	@cp -r rtl macros $(CHECKS_DIR)/proof_bad/copy/
+	@cp -r tests/formal $(CHECKS_DIR)/proof_bad/copy/tests/
+	@patch -s -d $(CHECKS_DIR)/proof_bad/copy -p1 < tests/cases/proof_writeback_never_picked.patch
+	@echo "proof-bad: proof_writeback_never_picked, which must fail with a counterexample"
+	@if PROOF_TASKS=bmc bash tests/formal/run_proof.sh $(CHECKS_DIR)/proof_bad/copy $(CHECKS_DIR)/proof_bad \
+	  > $(CHECKS_DIR)/proof_bad.log 2>&1; then echo "proof-bad: FAILED, the proof passed a bad issue stage"; exit 1; fi
+	@grep "^proof: \|^PROOF FAIL" $(CHECKS_DIR)/proof_bad.log
+	@grep -q "^PROOF FAIL: task bmc returned FAIL" $(CHECKS_DIR)/proof_bad.log \
+	  || (echo "proof-bad: FAILED, the proof failed for another reason"; exit 1)
+	@echo "proof-bad: passed, the proof failed on the bad issue stage with a counterexample"
