@@ -150,3 +150,4 @@ The records below give the cause and the fix of each run that changed the design
    signoff-raise-1
    signoff-6
    gating-1
+   proof-1

@@ -46,8 +46,9 @@ Figures name the run that made them. Runs are described in `runs/`.
 | clock tree | sign-off clocks check | passed; 62.3 ps skew, 335 ps latency at SS | runs signoff-5, signoff-6 |
 | cells | about 50,000 (ceiling 100,000) | 84,970 synthesized, 88,541 placed | runs signoff-5, signoff-6 |
 | coverage | 90% of lines and branches | 98.8% of lines, 98.1% of branches | runs signoff-5, signoff-6 |
-| mutants | 85% of 30, and 70% of 20 in control | 26 of 30 (27 in signoff-6's base run, where one survivor was set aside by the sign-off's rule), 20 of 20; the own clock gating check catches 3 of the 4 survivors | runs signoff-5, signoff-6, gating-1 |
+| mutants | 85% of 30, and 70% of 20 in control | 26 of 30 (27 in signoff-6's base run, where one survivor was set aside by the sign-off's rule), 20 of 20; the own clock gating check catches 3 of the 4 survivors, and the fourth is proved to change nothing in functional mode | runs signoff-5, signoff-6, gating-1, proof-1 |
 | clock gating | plan, section Clock gating and idle power: every gate closed in idle, every gate open under test_mode | passed: no gate pulsed in 2,013 idle cycles, none missed a cycle in 3,156 with test_mode held | run gating-1 |
+| strict gate write-back term | a pending write-back never alone holds the strict gate open | proved by abc pdr on the RTL in functional mode, in 42 s | run proof-1 |
 
 ## Closed and open
 
@@ -62,29 +63,35 @@ Closed too: the clock raise to 1.25 ns. Two ECO rounds (`eco/raise_round1.tcl`, 
 database of the base take setup from -14.3 ps to +29.4 ps at 1.25 ns by threshold swaps, upsizing and one buffer, and
 the raise signs off with the same locked limits, the SLVT share at 0.61% and the idle power ratio at 4.81% measured at
 1.25 ns. Both routed databases have GDS and hand-off views (`make views`, `make raise_views`). The whole of it, base
-and raise, sign-offs and own checks, rebuilt from a clean checkout in one `make signoff` (signoff-6). CI (`.ci/run`,
-which runs `make check`) passed in a fresh clone at 4af7bfb in 43 minutes, with HOME set to an empty folder.
+and raise, sign-offs and own checks, rebuilt from a clean checkout in one `make signoff` (signoff-6), which ran at
+e4addb2, before the clock gating check and the proof joined `make own_checks`. CI (`.ci/run`, which runs `make
+check`) passed in a fresh clone at 26c181f in 22 minutes (1,317 s), with HOME set to an empty folder, now that `make
+check` runs the RTL checks beside the flow (it took 43 minutes at 4af7bfb).
 
 Open: round 1 of the raise was timed by its own script and not signed off on its own; the sign-off judged the result of
 round 2. The rounds' log line "0 wires removed" is explained (`runs/raise.rst`): repair_timing itself removes the wires
 of the nets that it changes, 41 nets in round 1 against the 37 that the script counts as changed, so the script's own
-removal finds none; the router routes every net left without wires, and the sign-off passed routing and lvs. The four
-surviving mutants of the sign-off's draw change only clock gating, which no port shows: the own clock gating check
-(`make gating`) catches three of them applied as patches, and the fourth, the strict gate's write-back term, is caught
-by no test (run gating-1). The sign-off judged mutant 10 differently in signoff-6's two runs of the same draw (set
-aside in one, a survivor in the other), which was not traced. signoff-6 ran at e4addb2, before the clock gating check joined `make own_checks` (4af7bfb).
+removal finds none; the router routes every net left without wires, and the sign-off passed routing and lvs.
+
+The four surviving mutants of the sign-off's draw change only clock gating, which no port shows. The own clock gating
+check (`make gating`) catches three of them applied as patches (run gating-1). The fourth, the strict gate's
+write-back term, can be caught by no test, because `make proof` shows that the term is redundant in functional mode
+(run proof-1). The sign-off still counts it as a survivor. Some of the sign-off's mutant verdicts depend on the load of
+the machine, because its proofs have a time limit: mutant 10 was set aside in one of signoff-6's two runs of the same
+draw and a survivor in the other, and control mutant 98, proved equivalent in signoff-5 and signoff-6, stayed a
+survivor in the CI run at 26c181f, which ran beside other jobs (19 of 20 in control, still above the bar).
 
 ## Tools
 
 The project needs the `signoff` command (its verdict SIGNOFF PASS is the only sign-off), Yosys with read_slang,
-OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, the ASAP7 platform of OpenROAD-flow-scripts in
+OpenROAD, Verilator, Icarus Verilog, SymbiYosys with yosys-abc and Yices, KLayout with its Python module, the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME`, and rumur for the protocol models.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: lock, design, bench, coverage and mutants by `signoff`, the four-state reset check, the clock gating check, the flow through placement, the floorplan check and its bad-input test, the scan shift check, and `signoff --early` on the placed database |
+| `make check` | the test command: lock, design, bench, coverage and mutants by `signoff`, the four-state reset check, the clock gating check and the write-back proof beside the flow through placement, the floorplan check and its bad-input test, the scan shift check, and `signoff --early` on the placed database |
 | `make` | synthesis, floorplan, power grid and placement in `build/tme`, then the floorplan check |
 | `make gds views` | the clock tree, routing, the ECO stage, the finish stage, the GDS and the Liberty views |
 | `make signoff` | everything above and the clock raise, then `signoff run` on `signoff/tme.toml` and `signoff/tme_raise.toml`, the own checks and the raise checks; from the base's final database on, the base's sign-off and own checks run beside the raise, its sign-off and its checks (4.4 hours from a clean checkout in run signoff-6: flow 2.0, then the base's sign-off of one hour beside the raise's ECO rounds of 1.3 hours, then the raise's sign-off of 0.9 hours) |
@@ -92,8 +99,9 @@ OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, the ASAP7 p
 | `make raise_views` | the Liberty views per corner, LEF, netlist and SDC of the raised database in `build/tme/raise/round2/views` |
 | `make signoff_raise` | `make raise`, then `signoff run signoff/tme_raise.toml`, which times both modes at 1.25 ns and compares the layout with the base |
 | `make raise_checks` | the SLVT share and the idle power ratio of the database after the clock raise |
-| `make own_checks` | the own checks: four-state reset, clock gating, and on the final database scan shift, SLVT share, idle power ratio, clock report |
+| `make own_checks` | the own checks: four-state reset, clock gating, the write-back proof, and on the final database scan shift, SLVT share, idle power ratio, clock report |
 | `make gating` | the clock gating check on the RTL and testbench; `make -f scripts/checks.mk gating-bad` shows it failing on three bad gates, and `gating-probe` applies the surviving mutant that it does not catch |
+| `make proof` | the proof that the strict gate's write-back term never alone holds the gate open (about 2 minutes); `make -f scripts/checks.mk proof-bad` shows it failing on an issue stage that never picks a write-back |
 | `make idle_power DB=...` | the idle power ratio of a database |
 | `make model` | the Murphi models (outside CI, about 5 minutes) |
 | `make CORE_PERIOD_PS=1250 BUILD_DIR=build/p1250 place` | the same flow at 1.25 ns |
