@@ -24,26 +24,8 @@ module strict_writeback_proof (
   logic [15:0]  scan_out;
 
   tme dut (
-    .core_clk    (core_clk),
-    .core_rst_n  (core_rst_n),
-    .host_clk    (host_clk),
-    .host_rst_n  (host_rst_n),
-    .hdr_valid   (hdr_valid),
-    .hdr_ready   (hdr_ready),
-    .hdr_data    (hdr_data),
-    .post_valid  (post_valid),
-    .post_ready  (post_ready),
-    .post_data   (post_data),
-    .match_valid (match_valid),
-    .match_ready (match_ready),
-    .match_data  (match_data),
-    .exc_valid   (exc_valid),
-    .exc_ready   (exc_ready),
-    .exc_data    (exc_data),
-    .scan_en     (scan_en),
-    .test_mode   (1'b0),
-    .scan_in     (scan_in),
-    .scan_out    (scan_out)
+    .*,
+    .test_mode (1'b0)
   );
 
   // Toggle the core clock at every solver step
