@@ -30,14 +30,14 @@ reached frame 325 in 50 minutes without a result, a cover of a pending write-bac
 steps because the sweep alone takes 516, and k-induction (smtbmc, depth 12) failed on a state that no reset reaches:
 the sweep still running while a write-back waits in an illegal strict state (code 14). Cutting the sweep counter,
 shortening the required reset to four edges (which widens the proof) and adding outputs 0 and 1 as lemmas gave a proof
-in 42 seconds, and the whole check takes about two minutes (commit e4d14c7)::
+in 41 seconds, and the whole check takes about two minutes (commit d4046d3)::
 
    proof: Proved output 3 in frame 0 (trivial).
-   proof: Proved output 0 in frame 10.
-   proof: Proved output 2 in frame 29.
+   proof: Proved output 0 in frame 2 (converged).
    proof: Proved output 1 in frame 2 (converged).
+   proof: Proved output 2 in frame 29.
    proof: prove: the four assertions hold in every reachable state
-   proof: Output 0 of miter "model/design_aiger" was asserted in frame 36. Time =    37.36 sec
+   proof: Output 0 of miter "model/design_aiger" was asserted in frame 36. Time =    52.86 sec
    proof: reach: a write-back waits for an issue slot in solver step 36
    PROOF PASS
 
@@ -49,8 +49,8 @@ the waiting case is open to the proof. In that trace the write-back waits at iss
 ``make -f scripts/checks.mk proof-bad`` applies ``tests/cases/proof_writeback_never_picked.patch`` (the issue stage
 never picks a write-back) to a copy and runs a bounded search to 80 steps. It fails in 5.4 minutes on output 3::
 
-   proof: Output 3 of miter "model/design_aiger" was asserted in frame 36. Time =    58.48 sec
-   proof: failed assertion strict_writeback_proof._witness_.check_7968 at strict_writeback_proof.sv:157.7-157.62 step 36
+   proof: Output 3 of miter "model/design_aiger" was asserted in frame 36. Time =    50.35 sec
+   proof: failed assertion strict_writeback_proof._witness_.check_7968 at strict_writeback_proof.sv:139.7-139.62 step 36
    PROOF FAIL: task bmc returned FAIL
    proof-bad: passed, the proof failed on the bad issue stage with a counterexample
 

@@ -48,7 +48,7 @@ Figures name the run that made them. Runs are described in `runs/`.
 | coverage | 90% of lines and branches | 98.8% of lines, 98.1% of branches | runs signoff-5, signoff-6 |
 | mutants | 85% of 30, and 70% of 20 in control | 26 of 30 (27 in signoff-6's base run, where one survivor was set aside by the sign-off's rule), 20 of 20; the own clock gating check catches 3 of the 4 survivors, and the fourth is proved to change nothing in functional mode | runs signoff-5, signoff-6, gating-1, proof-1 |
 | clock gating | plan, section Clock gating and idle power: every gate closed in idle, every gate open under test_mode | passed: no gate pulsed in 2,013 idle cycles, none missed a cycle in 3,156 with test_mode held | run gating-1 |
-| strict gate write-back term | a pending write-back never alone holds the strict gate open | proved by abc pdr on the RTL in functional mode, in 42 s | run proof-1 |
+| strict gate write-back term | a pending write-back never alone holds the strict gate open | proved by abc pdr on the RTL in functional mode, in 41 s | run proof-1 |
 
 ## Closed and open
 
