@@ -54,8 +54,9 @@ never picks a write-back) to a copy and runs a bounded search to 80 steps. It fa
    PROOF FAIL: task bmc returned FAIL
    proof-bad: passed, the proof failed on the bad issue stage with a counterexample
 
-The same bad input failing output 2 needs a far longer trace, because the queue's holding entries keep the gate open
-for several cycles after a lists write. Three other bad inputs were tried for a short failure of output 2: a
+An earlier run of the same bad input, on the harness before output 3 was added, failed the main assertion instead:
+abc bmc3 found output 2 asserted at step 46 after 21 minutes, ten steps after the first write-back, once the queue's
+holding entries and the pipeline had gone quiet. That run is too slow for a routine check. Three other bad inputs were tried for a short failure of output 2: a
 pipe_active without ``relaxed_busy`` or without ``context_busy`` (no failure up to step 42 within 5 minutes), and a
 strict engine that sends no release pulse after an append (no failure up to step 63, because ``holding`` covers the
 write-back). None was kept.
