@@ -65,8 +65,9 @@ the raise signs off with the same locked limits, the SLVT share at 0.61% and the
 1.25 ns. Both routed databases have GDS and hand-off views (`make views`, `make raise_views`). The whole of it, base
 and raise, sign-offs and own checks, rebuilt from a clean checkout in one `make signoff` (signoff-6), which ran at
 e4addb2, before the clock gating check and the proof joined `make own_checks`. CI (`.ci/run`, which runs `make
-check`) passed in a fresh clone at 26c181f in 22 minutes (1,317 s), with HOME set to an empty folder, now that `make
-check` runs the RTL checks beside the flow (it took 43 minutes at 4af7bfb).
+check`) passed in a fresh clone at e4d14c7 in 26 minutes (1,545 s), with HOME set to an empty folder, while a `make
+signoff` run shared the machine. `make check` now runs the RTL checks beside the flow: at 26c181f, before the proof
+joined it, CI took 22 minutes (1,317 s), against 43 minutes at 4af7bfb.
 
 Open: round 1 of the raise was timed by its own script and not signed off on its own; the sign-off judged the result of
 round 2. The rounds' log line "0 wires removed" is explained (`runs/raise.rst`): repair_timing itself removes the wires
