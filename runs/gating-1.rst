@@ -41,3 +41,6 @@ term of the strict gate's enable holds the gate open. The term would then be red
 at the gated clocks can show its loss. It stays a listed survivor.
 
 The sign-off's mutant figure is unchanged by this check (it counts only its own benches), 26 of 30.
+
+Later: run proof-1 proves the strict gate's write-back term redundant in functional mode, so survivor 19 changes no
+gated clock and no issue decision, which is why no test catches it.
