@@ -151,3 +151,4 @@ The records below give the cause and the fix of each run that changed the design
    signoff-6
    gating-1
    proof-1
+   signoff-7

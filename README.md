@@ -13,12 +13,12 @@ zone with four rows between stacked RAMs, the FIFO RAMs in the north-west corner
 21.6 um.
 
 The base is **signed off at 1.30 ns** and the clock raise to 1.25 ns is **signed off at 1.25 ns**. One `make
-signoff` in a clean checkout of e4addb2 (run signoff-6, 4.4 hours) rebuilt the base from the RTL, ran the two ECO rounds
-of the raise on its final database (runs raise-1 and raise-2 describe them), and ended with SIGNOFF PASS from `signoff
-run signoff/tme.toml` and from `signoff run signoff/tme_raise.toml`, each in both modes (func and shift) at the slow,
-typical and fast corners, and with every own check passing. The raise keeps the base's layout except for 21 resized
-cells and 1 added buffer. Both databases came out byte for byte equal to the working build's. The RTL is frozen as of
-commit 9b80a46.
+signoff` in a clean checkout of 26c181f (run signoff-7, 4.2 hours) rebuilt the base from the RTL, ran the two ECO
+rounds of the raise on its final database (runs raise-1 and raise-2 describe them), and ended with SIGNOFF PASS from
+`signoff run signoff/tme.toml` and from `signoff run signoff/tme_raise.toml`, each in both modes (func and shift) at
+the slow, typical and fast corners, and with every own check passing, the clock gating check among them. The raise
+keeps the base's layout except for 21 resized cells and 1 added buffer. Both databases came out byte for byte equal
+to the working build's, as in signoff-6. The RTL is frozen as of commit 9b80a46.
 
 ## Targets and results
 
@@ -26,26 +26,26 @@ Figures name the run that made them. Runs are described in `runs/`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core_clk, base, setup | 1.30 ns, no negative slack | met: +30.5 ps at SS, +198.2 ps at TT, +256.2 ps at FF, both modes | runs signoff-5, signoff-6 |
-| core_clk, base, hold | no negative slack | met: +7.3 ps at SS, +11.4 ps at TT, +6.9 ps at FF, both modes | runs signoff-5, signoff-6 |
-| core_clk, after ECO, setup | 1.25 ns, no negative slack | met: +29.4 ps at SS, +175.0 ps at TT, +234.0 ps at FF, both modes | runs signoff-raise-1, signoff-6 |
-| core_clk, after ECO, hold | no negative slack | met: +7.3 ps at SS, +11.4 ps at TT, +6.9 ps at FF, both modes | runs signoff-raise-1, signoff-6 |
+| core_clk, base, setup | 1.30 ns, no negative slack | met: +30.5 ps at SS, +198.2 ps at TT, +256.2 ps at FF, both modes | runs signoff-5, signoff-6, signoff-7 |
+| core_clk, base, hold | no negative slack | met: +7.3 ps at SS, +11.4 ps at TT, +6.9 ps at FF, both modes | runs signoff-5, signoff-6, signoff-7 |
+| core_clk, after ECO, setup | 1.25 ns, no negative slack | met: +29.4 ps at SS, +175.0 ps at TT, +234.0 ps at FF, both modes | runs signoff-raise-1, signoff-6, signoff-7 |
+| core_clk, after ECO, hold | no negative slack | met: +7.3 ps at SS, +11.4 ps at TT, +6.9 ps at FF, both modes | runs signoff-raise-1, signoff-6, signoff-7 |
 | ECO rounds | resize, swap, buffer; move at most 3%; no flop added | 21 of 98,447 instances resized and 1 buffer added, none moved, no register added; frozen check passed | runs raise-1, raise-2, signoff-raise-1 |
 | RTL freeze rule | placed slack at least -62 ps at 1.25 ns | +1.0 ps with scan, ideal clocks | run place-5 |
 | relaxed throughput | at least 500 ops per 1000 cycles | 500.0 | runs signoff-5, signoff-6, bench run workload |
 | relaxed latency | at most 7 cycles | 6 | runs signoff-5, signoff-6, bench run latency |
 | strict walk | at most 2 cycles per entry | 2.00 | runs signoff-5, signoff-6, bench run strict |
-| routing | no marker | passed (0 markers) | runs signoff-5, signoff-raise-1, signoff-6 |
-| DRC | no class beyond a stock block's | passed, 0 judged markers (131 of 651 windows) | runs signoff-5, signoff-raise-1, signoff-6 |
-| static IR drop | 3% per rail | 2.05% (14.4 mV) on the base, 2.08% (14.6 mV) after the ECO | runs signoff-5, signoff-raise-1, signoff-6 |
-| slew, port buffers | Liberty's 320 ps; a buffer at every port | passed | runs signoff-5, signoff-raise-1, signoff-6 |
-| power on the workload | reported | 119.5 mW at TT at 1.30 ns (SRAM estimate 91.0 mW, clock 10.9, leakage 2.3); 122.0 mW at 1.25 ns after the ECO | runs signoff-5, signoff-raise-1, signoff-6 |
-| idle power ratio | at most 15% | 4.85% on the base at 1.30 ns, 4.81% after the ECO at 1.25 ns | `make signoff`, run signoff-6 |
-| SLVT share | at most 32% (base about 24%) | 0.59% on the base, 0.61% after the ECO | `make signoff`, run signoff-6 |
-| utilization | 48%, about 1.5:1 | 47.2%, core 302 x 203 um | runs signoff-5, signoff-6 |
-| clock tree | sign-off clocks check | passed; 62.3 ps skew, 335 ps latency at SS | runs signoff-5, signoff-6 |
-| cells | about 50,000 (ceiling 100,000) | 84,970 synthesized, 88,541 placed | runs signoff-5, signoff-6 |
-| coverage | 90% of lines and branches | 98.8% of lines, 98.1% of branches | runs signoff-5, signoff-6 |
+| routing | no marker | passed (0 markers) | runs signoff-5, signoff-raise-1, signoff-6, signoff-7 |
+| DRC | no class beyond a stock block's | passed, 0 judged markers (131 of 651 windows) | runs signoff-5, signoff-raise-1, signoff-6, signoff-7 |
+| static IR drop | 3% per rail | 2.05% (14.4 mV) on the base, 2.08% (14.6 mV) after the ECO | runs signoff-5, signoff-raise-1, signoff-6, signoff-7 |
+| slew, port buffers | Liberty's 320 ps; a buffer at every port | passed | runs signoff-5, signoff-raise-1, signoff-6, signoff-7 |
+| power on the workload | reported | 119.5 mW at TT at 1.30 ns (SRAM estimate 91.0 mW, clock 10.9, leakage 2.3); 122.0 mW at 1.25 ns after the ECO | runs signoff-5, signoff-raise-1, signoff-6, signoff-7 |
+| idle power ratio | at most 15% | 4.85% on the base at 1.30 ns, 4.81% after the ECO at 1.25 ns | `make signoff`, run signoff-6, signoff-7 |
+| SLVT share | at most 32% (base about 24%) | 0.59% on the base, 0.61% after the ECO | `make signoff`, run signoff-6, signoff-7 |
+| utilization | 48%, about 1.5:1 | 47.2%, core 302 x 203 um | runs signoff-5, signoff-6, signoff-7 |
+| clock tree | sign-off clocks check | passed; 62.3 ps skew, 335 ps latency at SS | runs signoff-5, signoff-6, signoff-7 |
+| cells | about 50,000 (ceiling 100,000) | 84,970 synthesized, 88,541 placed | runs signoff-5, signoff-6, signoff-7 |
+| coverage | 90% of lines and branches | 98.8% of lines, 98.1% of branches | runs signoff-5, signoff-6, signoff-7 |
 | mutants | 85% of 30, and 70% of 20 in control | 26 of 30 (27 in signoff-6's base run, where one survivor was set aside by the sign-off's rule), 20 of 20; the own clock gating check catches 3 of the 4 survivors, and the fourth is proved to change nothing in functional mode | runs signoff-5, signoff-6, gating-1, proof-1 |
 | clock gating | plan, section Clock gating and idle power: every gate closed in idle, every gate open under test_mode | passed: no gate pulsed in 2,013 idle cycles, none missed a cycle in 3,156 with test_mode held | run gating-1 |
 | strict gate write-back term | a pending write-back never alone holds the strict gate open | proved by abc pdr on the RTL in functional mode, in 41 s | run proof-1 |
@@ -63,8 +63,9 @@ Closed too: the clock raise to 1.25 ns. Two ECO rounds (`eco/raise_round1.tcl`, 
 database of the base take setup from -14.3 ps to +29.4 ps at 1.25 ns by threshold swaps, upsizing and one buffer, and
 the raise signs off with the same locked limits, the SLVT share at 0.61% and the idle power ratio at 4.81% measured at
 1.25 ns. Both routed databases have GDS and hand-off views (`make views`, `make raise_views`). The whole of it, base
-and raise, sign-offs and own checks, rebuilt from a clean checkout in one `make signoff` (signoff-6), which ran at
-e4addb2, before the clock gating check and the proof joined `make own_checks`. CI (`.ci/run`, which runs `make
+and raise, sign-offs and own checks, rebuilt from a clean checkout in one `make signoff`: signoff-6 at e4addb2, and
+signoff-7 at 26c181f, whose own checks include the clock gating check. The write-back proof joined `make own_checks`
+later (e4d14c7) and has run on its own and in CI, not yet inside a whole `make signoff`. CI (`.ci/run`, which runs `make
 check`) passed in a fresh clone at e4d14c7 in 26 minutes (1,545 s), with HOME set to an empty folder, while a `make
 signoff` run shared the machine. `make check` now runs the RTL checks beside the flow: at 26c181f, before the proof
 joined it, CI took 22 minutes (1,317 s), against 43 minutes at 4af7bfb.
@@ -127,5 +128,6 @@ only when the content of its inputs changes.
 | `doc/` | specification, plan and review |
 
 The figures above come from the runs named in the table, made with the commits named there. This README was last
-brought up to date after commit 4af7bfb: signoff-6 ran at e4addb2, whose flow, raise scripts and sign-off configuration
-equal those of signoff-5 and signoff-raise-1, and gating-1 at 4af7bfb.
+brought up to date after commit 146f9dc: signoff-7 ran at 26c181f, whose flow, raise scripts and sign-off configuration
+equal those of signoff-5, signoff-6 and signoff-raise-1; gating-1 ran at 4af7bfb and proof-1 at d4046d3. Commits after 26c181f
+add the proof and its records, and change no RTL, flow script, constraint or sign-off configuration.
