@@ -10,7 +10,8 @@ OPENROAD = openroad -no_init -exit
 LOGS = $(BUILD_DIR)/logs
 TIME = /usr/bin/time -f "%e s, %M kB peak"
 
-.PHONY: all model check check_rtl check_flow bench early signoff own_checks raise_checks synth floorplan pdn place check_floorplan test_check_floorplan clean FORCE
+.PHONY: all model check check_rtl check_flow check_placed bench early signoff own_checks raise_checks handoff synth floorplan pdn place \
+  check_floorplan test_check_floorplan clean FORCE
 
 all: place check_floorplan
 
@@ -29,7 +30,11 @@ check_rtl:
 	@$(MAKE) --no-print-directory -j 1 bench xcheck gating proof
 
 check_flow:
-	@$(MAKE) --no-print-directory -j 1 place check_floorplan test_check_floorplan scan_shift early
+	@$(MAKE) --no-print-directory -j 1 place
+	@$(MAKE) --no-print-directory -j 4 check_placed
+
+# The checks of the placed design, each a single-threaded or four-job run, side by side
+check_placed: check_floorplan test_check_floorplan scan_shift early
 
 # Record a stage's inputs by content, so that the stage reruns only when one of them changes
 # $(call inputs,STAGE,FILES,SETTINGS)
@@ -137,8 +142,8 @@ signoff:
 
 signoff_parts: $(addprefix part_,$(SIGNOFF_PARTS))
 
-# The flow: the base through GDS and views, and the raised database with its views
-$(SIGNOFF_STATUS)/flow: place check_floorplan gds views raise raise_views
+# The flow: the base through GDS and views, and the raised database with its views, listed in the hand-off manifest
+$(SIGNOFF_STATUS)/flow: place check_floorplan handoff
 	@echo 0 > $@
 
 part_signoff_tme: place check_floorplan gds views
@@ -153,6 +158,11 @@ part_raise_checks: raise
 part_signoff_tme_raise: $(SIGNOFF_STATUS)/flow
 	@signoff run signoff/tme_raise.toml --out build/signoff/tme_raise -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
 	echo $$? > $(SIGNOFF_STATUS)/signoff_tme_raise
+
+# Every hand-off view of both databases (GDS, DEF, LEF, Liberty at the slow, typical and fast corners, netlist, SDC and
+# SPEF), listed with sizes and digests
+handoff: gds views raise raise_views
+	@bash scripts/handoff_manifest.sh $(BUILD_DIR) build/handoff/manifest.txt
 
 own_checks: $(BUILD_DIR)/final.odb
 	@failed=""; \

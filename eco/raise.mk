@@ -3,7 +3,7 @@
 RAISE_DIR = $(BUILD_DIR)/raise
 export RAISE_DIR
 
-.PHONY: raise signoff_raise raise_views
+.PHONY: raise signoff_raise signoff_raise_round1 raise_views
 
 # Round 1: setup and hold repair at 1.25 ns, legalization and incremental routing, on 6 threads
 $(BUILD_DIR)/raise.inputs: $(BUILD_DIR)/final.odb FORCE
@@ -25,6 +25,14 @@ $(RAISE_DIR)/round2/final.gds: $(RAISE_DIR)/round2/final.odb
 	$(call stream,raise_gds,$(RAISE_DIR)/round2)
 
 raise: $(RAISE_DIR)/round2/final.gds
+
+# Round 1's GDS and its sign-off on its own, at 1.25 ns against the base
+# Round 1 misses the raised period on its own; round 2 completes it, and make signoff judges round 2.
+$(RAISE_DIR)/final.gds: $(RAISE_DIR)/final.odb
+	$(call stream,raise1_gds,$(RAISE_DIR))
+
+signoff_raise_round1: $(RAISE_DIR)/final.gds
+	signoff run signoff/tme_raise.toml -D round=raise --out build/signoff/tme_raise_round1 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Sign-off of the raised database against the base
 signoff_raise: raise

@@ -1,7 +1,7 @@
 # Hand-off views of the raised tme
 
 # Write the Liberty view of one corner in a session of its own
-# With both corners loaded, the fast view takes the slow clock-to-output and hides hold at the next level up.
+# With several corners loaded, the fast view takes the slow clock-to-output and hides hold at the next level up.
 set corners [list $::env(VIEW_CORNER)]
 source flow/setup.tcl
 set flow_test_inputs_free 0
@@ -14,7 +14,9 @@ read_db $round/final.odb
 # and the next level applies its own drivers.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
-read_spef -corner $::env(VIEW_CORNER) $round/final_$::env(VIEW_CORNER).spef
+# The kit has one set of extraction rules, so the typical view reads the slow corner's file, which equals the fast's.
+set spef_corner [expr {$::env(VIEW_CORNER) eq "typ" ? "slow" : $::env(VIEW_CORNER)}]
+read_spef -corner $::env(VIEW_CORNER) $round/final_$spef_corner.spef
 set ::clock_tree_built 1
 read_sdc constraints/tme_func.sdc
 set_clock_latency -source 0 [all_clocks]

@@ -1,9 +1,9 @@
 # Clock tree, routing, finish and hand-off views of tme, included by the Makefile
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-VIEW_CORNERS = slow fast
+VIEW_CORNERS = slow typ fast
 
-.PHONY: cts clock_report route eco finish gds views
+.PHONY: cts clock_report route eco finish gds views picture
 
 # Clock tree and timing repair at both corners
 $(BUILD_DIR)/cts.inputs: $(BUILD_DIR)/place.odb FORCE
@@ -82,3 +82,7 @@ $(BUILD_DIR)/views/tme_%.lib: $(BUILD_DIR)/views_%.inputs
 	$(call run,views_$*,env VIEW_CORNER=$* $(OPENROAD) flow/finish.tcl)
 
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/tme_$(corner).lib)
+
+# Picture of the routed base for the README, cells, SRAMs and the M8 and M9 mesh
+picture: $(BUILD_DIR)/final.odb
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD_DIR)/final.def doc/layout.png

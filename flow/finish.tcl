@@ -1,7 +1,7 @@
 # Finish and hand-off views of tme
 
 # Write the Liberty view of one corner in a session of its own
-# With both corners loaded, the fast view takes the slow clock-to-output and hides hold at the next level up.
+# With several corners loaded, the fast view takes the slow clock-to-output and hides hold at the next level up.
 if {[info exists ::env(VIEW_CORNER)]} {
   set corners [list $::env(VIEW_CORNER)]
   source flow/setup.tcl
@@ -14,13 +14,21 @@ if {[info exists ::env(VIEW_CORNER)]} {
   rename set_driving_cell sdc_set_driving_cell
   proc set_driving_cell {args} {}
   set ::clock_tree_built 1
-  read_spef -corner $::env(VIEW_CORNER) $build/final_$::env(VIEW_CORNER).spef
+  # The kit has one set of extraction rules, so the typical view reads the slow corner's file, which equals the fast's.
+  set spef_corner [expr {$::env(VIEW_CORNER) eq "typ" ? "slow" : $::env(VIEW_CORNER)}]
+  read_spef -corner $::env(VIEW_CORNER) $build/final_$spef_corner.spef
   read_sdc constraints/tme_func.sdc
   set_clock_latency -source 0 [all_clocks]
 
   file mkdir $build/views
   write_timing_model -library_name tme_$::env(VIEW_CORNER) -cell_name tme $build/views/tme_$::env(VIEW_CORNER).lib
   puts "views: wrote $build/views/tme_$::env(VIEW_CORNER).lib"
+
+  # Write the constraints view once, as the Liberty views read them
+  if {$::env(VIEW_CORNER) eq "slow"} {
+    write_sdc -no_timestamp $build/views/tme.sdc
+    puts "views: wrote $build/views/tme.sdc"
+  }
   exit 0
 }
 
@@ -128,8 +136,7 @@ dict for {flavour count} $flavours {
   puts [format "cells %-2s %6d  %5.1f%%" $flavour $count [expr {100.0 * $count / $counted}]]
 }
 
-# Write the abstract, netlist and constraints views
+# Write the abstract and netlist views
 file mkdir $build/views
 write_abstract_lef -bloat_occupied_layers $build/views/tme.lef
 write_verilog -remove_cells $physical_only $build/views/tme.v
-write_sdc -no_timestamp $build/views/tme.sdc

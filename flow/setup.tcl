@@ -20,7 +20,8 @@ foreach macro $macros {
 if {![info exists corners]} {
   set corners {slow}
 }
-set corner_tags {slow SS fast FF}
+# The typical corner serves only the hand-off's Liberty view.
+set corner_tags {slow SS typ TT fast FF}
 define_corners {*}$corners
 foreach corner $corners {
   set tag [dict get $corner_tags $corner]

@@ -18,7 +18,6 @@ lefdef.lef_files = [os.path.join(platform, "lef", name) for name in
                      "asap7sc7p5t_28_L_1x_220121a.lef",
                      "asap7sc7p5t_28_R_1x_220121a.lef",
                      "asap7sc7p5t_28_SL_1x_220121a.lef",
-                     "asap7sc7p5t_DFFHQNV2X.lef",
                      "fakeram_256x128.lef",
                      "fakeram_256x64.lef",
                      "fakeram7_256x32.lef",
@@ -26,7 +25,6 @@ lefdef.lef_files = [os.path.join(platform, "lef", name) for name in
 lefdef.macro_resolution_mode = 1
 options.lefdef_config = lefdef
 
-# Draw every layer over the whole die
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -34,6 +32,22 @@ view.set_config("text-visible", "false")
 view.load_layout(def_file, options, True)
 view.max_hier()
 view.add_missing_layers()
+
+# Draw the cell outlines, the cells' M1 pins, the SRAM obstructions and the M8 and M9 mesh, and leave the signal wires out
+# The routed wires cover the whole core at this size, so they would hide the floorplan.
+view.clear_layers()
+# KLayout draws the last layer of the list on top.
+for source, fill, frame, pattern in [("31/0@1", 0xffffff, 0xd8d8d8, 1), ("12/2@1", 0xa8a8a8, 0xa8a8a8, 0),
+                                     ("18/3@1", 0xf2b25c, 0x8a5200, 0), ("26/0@1", 0x3060c0, 0x3060c0, 2),
+                                     ("28/0@1", 0xc03030, 0xc03030, 2)]:
+    props = lay.LayerPropertiesNode()
+    props.source = source
+    props.fill_color = fill
+    props.frame_color = frame
+    props.width = 1
+    props.dither_pattern = pattern
+    view.insert_layer(view.end_layers(), props)
+
 view.zoom_fit()
 print(f"layout_picture: writing {png_file}")
 view.save_image(png_file, 900, 620)

@@ -90,3 +90,8 @@ max = 2.0
 [[goal]]
 figure = "bench_relaxed_latency_cycles"
 max = 7.0
+
+# outline fixed at RTL freeze: 48% utilization at about 1.5:1, core 301.54 x 203.04 um inside a 2.16 um ring (63,423 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 63500.0

@@ -4,13 +4,15 @@ include = ["signoff/tme.limits.toml", "signoff/tme_settings.toml"]
 design = "design.json"
 patience = 4
 
+# Folder of the signed-off round under the flow's build folder; a run of round 1 alone names -D round=raise
 [vars]
 flow = "build/tme"
+round = "raise/round2"
 
 [files]
 synth = "$flow/synth.v"
-odb = "$flow/raise/round2/final.odb"
-gds = "$flow/raise/round2/final.gds"
+odb = "$flow/$round/final.odb"
+gds = "$flow/$round/final.gds"
 
 # Raised core clock
 [[timing.clock]]

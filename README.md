@@ -5,12 +5,13 @@ the host's posted receives per communicator, in a relaxed engine (hashed bins, o
 (ordered lists with ANY_SOURCE and ANY_TAG), returns matches to receive DMA and sends everything else to firmware. It
 is hardened flat in ASAP7 with 17 SRAM macros, for core_clk at 1.30 ns and, by a scripted timing ECO, 1.25 ns.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture is the placed base database of run route-3 (RTL 032016d, flow of 4d54e31), drawn by
-`scripts/layout_picture.py`: way RAMs in four columns around the spine, the strict pool and its links in the west
-zone with four rows between stacked RAMs, the FIFO RAMs in the north-west corner, and the M8 and M9 supply mesh every
-21.6 um.
+The picture is the routed final database of the base from run signoff-7 (a clean `make signoff` of 26c181f), drawn by
+`make picture` (`scripts/layout_picture.py`) with the signal wires left out: way RAMs in four columns above and below
+the spine of logic that runs east to west through the middle, the strict pool's RAMs stacked in the west zone, the
+FIFO RAMs in the north-west corner, the cell rows in grey between them, and the M8 (blue) and M9 (red) supply mesh
+every 21.6 um.
 
 The base is **signed off at 1.30 ns** and the clock raise to 1.25 ns is **signed off at 1.25 ns**. One `make
 signoff` in a clean checkout of 26c181f (run signoff-7, 4.2 hours) rebuilt the base from the RTL, ran the two ECO
