@@ -888,16 +888,170 @@ together.
 Clock tree
 ~~~~~~~~~~
 
-The seven unit clock gates are sized up to ICGx4 and moved with their enable registers beside the clock root in the
-middle of the spine. They are held in place while the tree is built, so that each gate sits on the first level of the
-tree and its enable path stays a few microns long. The tree uses BUFx12f on the gated and free branches, and clock
-wires are estimated on M5, because the platform's default clock resistance is near that of M2.
+The tree script (``flow/cts.tcl``) finds the clock root by query, halfway between the east edge of the posted-receive
+way RAMs and the west edge of the unexpected way RAMs at half the core height, which is the middle of the spine. It
+sizes the seven unit clock gates up to ICGx4 and stacks them 3 um west of the root, two rows (0.54 um) apart. The cell
+that drives each gate's enable, with any register that feeds only that cell, is moved into the gate's row from 6 um
+west of the root onwards. The gates are held in place while ``clock_tree_synthesis`` runs, so that each gate stays on
+the first level of the tree and its enable path stays a few microns long. The tree uses BUFx12f_ASAP7_75t_L as root
+buffer and as its only buffer, with sink clustering, no non-default rule and repair of the clock nets. Clock wires are
+estimated on M5, because the platform's default clock resistance (51 ohm/um) is near that of M2. The builder treats the
+gates as macros of the root tree and delays the ungated registers to the latency of the gated ones. In the sign-off
+reports of signoff-7 the root tree carries five delay buffers ahead of the ungated registers' subtree and two each
+ahead of the relaxed and match-output gates.
 
-The SRAM clock pins are taken off their nets before the tree is built. Otherwise the tree builder would put them on a
-macro tree of their own and clock them well ahead of the registers. Once the tree stands, each SRAM clock pin gets a
-BUFx12f of its own on the tree net of its unit whose estimated arrival comes nearest the mean arrival of that unit's
-registers, within 120 um of the pin. The SDC is then read again with ``clock_tree_built`` set, so that the port budgets
-follow the tree, and setup and hold are repaired with a hold margin of 10 ps.
+The 19 SRAM clock pins (each FIFO register file has a read and a write clock) are taken off their nets before the tree
+is built. Otherwise the tree builder would put them on a macro tree of their own and clock them well ahead of the
+registers. Once the tree stands, each SRAM clock pin gets a BUFx12f of its own, placed at the driver of the tree net of
+its clock whose estimated arrival at the pin comes nearest the mean arrival of that clock's registers. The estimate
+adds 45 ps for the buffer and the Elmore delay of the new wire on M5 to the net's arrival, and only nets whose driver
+lies within 120 um of the pin are tapped (the nearest net if none does). The SDC is then read again with
+``clock_tree_built`` set, so that the port budgets follow the tree, and slew, setup and hold are repaired at both
+corners with a hold margin of 10 ps.
+
+The sign-off takes each register's clock arrival as the middle of its early and late arrival, and leaves the SRAMs
+out. For the base of run signoff-7 it gives the arrivals below. The raise, whose clock tree is frozen, gives the same
+to 0.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - registers
+     - earliest (ps)
+     - mean (ps)
+     - latest (ps)
+     - spread (ps)
+   * - core_clk
+     - SS
+     - 14,364
+     - 314.8
+     - 335.1
+     - 377.2
+     - 62.3
+   * - core_clk
+     - TT
+     - 14,364
+     - 230.5
+     - 248.7
+     - 286.6
+     - 56.0
+   * - core_clk
+     - FF
+     - 14,364
+     - 185.6
+     - 203.2
+     - 240.5
+     - 55.0
+   * - host_clk
+     - SS
+     - 169
+     - 84.8
+     - 88.1
+     - 92.0
+     - 7.2
+   * - host_clk
+     - TT
+     - 169
+     - 61.0
+     - 64.3
+     - 68.3
+     - 7.2
+   * - host_clk
+     - FF
+     - 169
+     - 48.7
+     - 52.1
+     - 56.5
+     - 7.8
+
+The largest spread, 62.3 ps for core_clk at the slow corner, is the sign-off figure clock_skew_ns and the skew of the
+timing budget. The largest clock slew at a register clock pin, at the typical corner, is 33.4 ps (clock_slew_ps),
+inside the sign-off's limit of 60 ps for ASAP7. The SDC sets no clock slew limit of its own. No register on a port path
+sits more than 39.4 ps from its clock's mean arrival (port_skew_ns), against the sign-off's bar of 5% of the period.
+
+The clock report of the project's own checks (``make clock_report`` on the final database) splits core_clk by gate.
+It takes the latest rising arrival at each clock pin with the 5% late derate, so its figures lie above the sign-off's.
+In signoff-7 it gives these insertion delays:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock or gate
+     - registers
+     - SS (ps)
+     - spread at SS (ps)
+     - FF (ps)
+     - spread at FF (ps)
+   * - core_clk, ungated
+     - 488
+     - 337.0 to 371.0
+     - 33.9
+     - 206.9 to 237.2
+     - 30.3
+   * - u_icg_context
+     - 2,576
+     - 340.2 to 363.8
+     - 23.5
+     - 204.3 to 222.7
+     - 18.4
+   * - u_icg_relaxed
+     - 1,804
+     - 350.8 to 380.7
+     - 29.8
+     - 206.3 to 228.0
+     - 21.7
+   * - u_icg_scan
+     - 581
+     - 339.8 to 362.1
+     - 22.4
+     - 202.5 to 221.6
+     - 19.1
+   * - u_icg_strict
+     - 2,996
+     - 352.8 to 407.2
+     - 54.4
+     - 208.9 to 259.0
+     - 50.1
+   * - u_icg_match_out
+     - 1,409
+     - 347.6 to 374.1
+     - 26.6
+     - 208.0 to 233.1
+     - 25.1
+   * - u_icg_exc_out
+     - 4,242
+     - 339.4 to 369.5
+     - 30.2
+     - 199.2 to 226.1
+     - 26.9
+   * - u_icg_post_fifo
+     - 268
+     - 351.3 to 359.3
+     - 8.0
+     - 220.1 to 228.2
+     - 8.0
+   * - core_clk, all registers
+     - 14,364
+     - 337.0 to 407.2
+     - 70.2
+     - 199.2 to 259.0
+     - 59.8
+   * - host_clk
+     - 169
+     - 93.5 to 101.8
+     - 8.3
+     - 53.1 to 61.7
+     - 8.7
+
+The strict gate, which also clocks tme_strict_queue and tme_strict_free, has the widest spread and the latest registers
+of the tree. Against the mean arrival of their own gate's registers in the same report, 16 of the 17 SRAM clock pins on
+core_clk arrive between 0.1 ps early and 55.0 ps late at the slow corner. The clock of u_relaxed.g_way[1].u_unexp
+arrives 103.0 ps late (89.5 ps at the fast corner). Its buffer taps the best net that the tree script found within 120
+um, whose estimate was already 63 ps late (432.4 ps against 369.4 ps in the log of the tree stage of signoff-7). A late
+SRAM clock takes setup margin from the paths out of that RAM, which is large (section Timing budget), and hold margin
+from the paths into it, which signoff-7 meets at both corners.
 
 Routing and finish
 ~~~~~~~~~~~~~~~~~~
@@ -985,11 +1139,15 @@ Timing budget
 ~~~~~~~~~~~~~
 
 Each way RAM and table output is registered beside its RAM, and each RAM input comes from a register through at most one
-mux. The critical path therefore runs from the capture registers of an outer column across the inner column to the
-decide registers in the spine. The budget below uses the RAM clock-to-output of 218 ps with the 10% derate (240 ps), a
-scan flop clock-to-output of about 110 ps with 5% (115 ps), about 40 ps of setup for a scan flop at the slow corner, 30
-ps of skew including the derate of the clock paths, and 5% OCV on the data path that is left. Figures that include a RAM
-are estimates.
+mux. The critical path was therefore expected to run from the capture registers of an outer column across the inner
+column to the decide registers in the spine. The budget below uses the RAM clock-to-output of 218 ps with the 10%
+derate (240 ps), a scan flop clock-to-output of about 110 ps with 5% (115 ps), about 40 ps of setup for a scan flop at
+the slow corner, and 5% OCV on the data path that is left. The setup uncertainty is the 39 ps that the constraints set
+on core_clk at both periods, which is 3% of 1.30 ns and 3.1% of 1.25 ns. The skew is the spread of register clock
+arrival in the built tree at the slow corner, 62.3 ps in run signoff-7 (section Clock tree), which bounds any pair of
+launch and capture registers before the derate of the clock paths. The plan assumed 30 ps of skew, and the built tree
+has about twice that. Figures that include a RAM rest on typical-only SRAM views and are estimates. The last row gives
+the worst slack of each kind of path in signoff-7, for the base at 1.30 ns and for the raised database at 1.25 ns.
 
 .. list-table::
    :header-rows: 1
@@ -1011,10 +1169,10 @@ are estimates.
      - 39
      - 39
    * - skew
-     - 30
-     - 30
-     - 30
-     - 30
+     - 62.3
+     - 62.3
+     - 62.3
+     - 62.3
    * - launch
      - 240
      - 240
@@ -1026,24 +1184,94 @@ are estimates.
      - 40
      - 40
    * - left for wire and logic after 5% OCV
-     - 906
-     - 858
-     - 1025
-     - 977
+     - 875
+     - 827
+     - 994
+     - 946
+   * - worst setup slack at SS, signoff-7
+     - +700.4 (estimate)
+     - +650.4 (estimate)
+     - +35.7
+     - +29.4
 
-A RAM-to-register path is short at the way RAMs and the table. The strict walker is the one exception to the capture
-rule: it registers the next entry's address straight from the link RAM output through the bank and request muxes,
-because a walk takes two cycles per entry. That path was about 444 ps in a synthesis of the unit without wires, well
-inside 858 ps. A register-to-RAM path has the RAM's setup of 50 ps, or 55 ps with the derate, and leaves about 963 ps at
-1.25 ns for the address mux and the fan-out to eight RAMs. The bin path holds the 256-to-1 salt mux, the forwarding mux
-and the hash. The decide path holds about 15 gate levels (72-bit key compare with valid, way priority, result and
-write-data select, with the forwarding selects registered a cycle early) at 35 to 50 ps each at the slow corner, plus
-about 100 ps of buffered wire, which is about 0.6 to 0.85 ns against 977 ps (estimate).
+In both databases the worst RAM-to-register path starts at a link RAM of the strict pool. The strict walker is the one
+exception to the capture rule. It registers the next entry's address straight from the link RAM output through the bank
+and request muxes, because a walk takes two cycles per entry. That path was about 444 ps in a synthesis of the unit
+without wires, well inside 827 ps. A register-to-RAM path has the RAM's setup of 50 ps, or 55 ps with the derate, and
+leaves about 932 ps at 1.25 ns for the address mux and the fan-out to eight RAMs. Its worst slack in signoff-7 is
++592.1 ps at 1.25 ns (estimate).
+
+The bin path holds the 256-to-1 salt mux, the forwarding mux and the hash. The decide path was planned at about 15 gate
+levels (72-bit key compare with valid, way priority, result and write-data select, with the forwarding selects
+registered a cycle early) at 35 to 50 ps each at the slow corner, plus about 100 ps of buffered wire, which is about 0.6
+to 0.85 ns against 946 ps (estimate).
+
+The next table takes apart the worst setup path of each database as signoff-7 timed it at the slow corner. Launch
+clocks carry the 5% late derate and capture clocks the 5% early derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ps
+     - base at 1.30 ns, header port to issue register
+     - raise at 1.25 ns, decide to exception register
+   * - launch clock (for the port, at its reference register)
+     - 361.0
+     - 374.0
+   * - input delay, or clock to output
+     - 520.0
+     - 88.1
+   * - wire and logic
+     - 614.8
+     - 1040.2
+   * - data arrival
+     - 1495.8
+     - 1502.3
+   * - period
+     - 1300
+     - 1250
+   * - capture clock
+     - 294.8
+     - 314.7
+   * - setup uncertainty
+     - -39.0
+     - -39.0
+   * - clock reconvergence pessimism removal
+     - 0
+     - +30.0
+   * - library setup
+     - -29.5
+     - -24.0
+   * - required
+     - 1526.3
+     - 1531.7
+   * - slack
+     - +30.5
+     - +29.4
+
+The raise's worst path is the decide path into the exception push register of tme_relaxed. Its wire and logic take
+1,040.2 ps with the late derate, or about 991 ps without it, which is more than the 946 ps that the budget leaves. It
+still meets 1.25 ns because launch and capture are both clocked through the relaxed gate, so the clocks cost it only
+29.3 ps after reconvergence pessimism removal, and because its flop launches in 88.1 ps and sets up in 24.0 ps against
+the 115 ps and 40 ps of the budget.
+
+The base's worst path is a port path, which the budget does not cover. The header opcode decides whether the header may
+issue, and that choice loads the issue register of tme_issue. The launch is the header's input delay of 40% of the
+period, counted from the clock at a reference register near the mean arrival, and the issue register on the ungated
+clock captures 66.2 ps earlier. Two hold buffers at the port take 58.0 ps of the path. Because the input delay shrinks
+with the period, port paths lose less than the full 50 ps at 1.25 ns (30 ps for the headers), and in the raise the
+worst header path has +42.7 ps. Run paths-1 lists the worst paths of both databases and the endpoint groups that follow
+them.
+
+Hold is checked at the slow and fast corners with the 8 ps of hold uncertainty in the constraints. The flow repairs it
+with a margin of 10 ps after the tree and before detailed routing, and of 8 ps in the ECO stage. The worst hold slack
+in signoff-7 is +6.9 ps in both databases, at the fast corner. It lies on a scan chain hop from the bin register of
+tme_context on the context gate to the issue register on the ungated clock, which is clocked 43.5 ps later.
 
 Long paths are fixed in the RTL until placed slow-corner timing with scan, clock gates, OCV and uncertainty has a worst
 slack of at least -62 ps against 1.25 ns (5% of the period). After the freeze the ECO can only size, swap threshold
-voltage and buffer. The 39 ps of setup uncertainty stays at 1.25 ns, where it is 3.1% of the period. Runs of the tme
-flow lists the placed slack of each run.
+voltage and buffer. Runs of the tme flow lists the placed slack of each run.
 
 RTL freeze
 ~~~~~~~~~~

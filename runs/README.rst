@@ -152,3 +152,4 @@ The records below give the cause and the fix of each run that changed the design
    gating-1
    proof-1
    signoff-7
+   paths-1

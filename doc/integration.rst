@@ -1,0 +1,554 @@
+Integration of the tag-matching slice
+=====================================
+
+The NIC carries four identical ``tme`` slices. Each one is a flat ASAP7 block with 17 SRAM macros, and it comes as
+two routed databases that share the outline, the pins, the macros and the clock tree structure. The base closes
+core_clk at 1.30 ns and serves the 400 Gb/s part. The clock raise is a timing ECO on the routed base that closes
+core_clk at 1.25 ns and serves the 800 Gb/s part. In run signoff-7 both databases gave SIGNOFF PASS, and the raise
+differed from the base by 21 resized cells and 1 added buffer.
+
+Each measured figure below names the run that made it. They are the figures of signoff-7 for now, and the release
+run will replace them. What the ports do is specified in Interface of the tag-matching slice, and the floorplan and
+clocking are derived in Implementation plan of the tag-matching slice.
+
+Databases and views
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 14 26 30
+
+   * - database
+     - core_clk
+     - part
+     - folder
+     - sign-off configuration
+   * - base
+     - 1.30 ns (769 MHz)
+     - 400 Gb/s
+     - ``build/tme``
+     - ``signoff/tme.toml``
+   * - raise
+     - 1.25 ns (800 MHz)
+     - 800 Gb/s
+     - ``build/tme/raise/round2``
+     - ``signoff/tme_raise.toml``
+
+host_clk is 1.666 ns (600 MHz) in both. ``build/tme/raise`` itself holds round 1 of the ECO, which is an
+intermediate database, so take no view from it. Each database folder holds the same set of views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - view
+     - file in the database folder
+     - how it is written
+   * - layout
+     - ``final.gds``
+     - streamed by KLayout from ``final.def`` with the platform's layer map and the standard-cell layouts
+   * - placed and routed design
+     - ``final.def``
+     - finish stage (base) or ECO round 2 (raise), before extraction
+   * - abstract
+     - ``views/tme.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - timing models
+     - ``views/tme_slow.lib``, ``views/tme_typ.lib``, ``views/tme_fast.lib``
+     - ``write_timing_model``, each corner in a separate OpenROAD session
+   * - netlist
+     - ``views/tme.v``
+     - ``write_verilog`` without fillers, taps and other cells that have no Liberty view
+   * - parasitics
+     - ``final_slow.spef``, ``final_fast.spef``
+     - ``extract_parasitics`` with the platform's rules
+   * - constraints
+     - ``views/tme.sdc``
+     - ``write_sdc`` in the slow view's session, after ``constraints/tme_func.sdc`` is read without port drivers
+
+The LEF files of the two databases were equal byte for byte in signoff-7, as the frozen outline and pins require.
+The netlist instantiates the SRAMs by their platform names (fakeram_256x128, fakeram_256x64, fakeram7_256x32 and
+fakeregfile_128x64). The kit has abstracts of these macros and no layout, so their cells in the GDS are empty. The
+behavioural models that the project simulates them with are in ``macros/``.
+
+The session that writes a Liberty view loads only its corner, because with several corners loaded the fast view
+takes the slow clock-to-output and would hide hold at your level. It reads ``constraints/tme_func.sdc`` with
+``set_driving_cell`` disabled and then sets the source latency of both clocks to 0. The arcs therefore start at the
+slice's clock pins and carry no port driver, and you apply the drivers of your level. scan_en and test_mode are held
+at 0 by case analysis, so the views model the functional mode only and these two pins have no arcs. The corners are
+those of the kit's cell libraries: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C. The kit has
+one set of extraction rules, so the two SPEF files are equal except for their ``*DATE`` line, and the typical view
+reads the slow corner's file. Use the LEF's SIZE for the outline, because the area attribute of the Liberty views
+counts only cells and macros.
+
+``views/tme.sdc`` refers its port delays to a register clock pin inside the slice (``-reference_pin``), so it is
+only meaningful on the slice's netlist and SPEF. Both databases write it in the session of the slow Liberty view, so
+it has a source latency of 0 and no port drivers, like the views. To constrain the slice at your level, start from
+the sources, ``constraints/tme_func.sdc`` and ``constraints/tme_shift.sdc``, which are what the sign-off reads.
+
+``make handoff`` builds all views of both databases and writes ``build/handoff/manifest.txt``, one line for each
+view with its database, its size in bytes, its SHA-256 digest and its path (``scripts/handoff_manifest.sh``). The
+target fails when a view is missing or empty. The digests of the GDS files change with each build, because GDS
+records carry the time of writing, and the SPEF files differ in their date line. DEF, netlists, LEF, Liberty and SDC
+are repeatable. In signoff-7 the DEF and netlists rebuilt from a clean checkout were equal byte for byte to the
+working build's. Run signoff-7 predates the typical view and the manifest, so it wrote only the slow and fast
+Liberty views of each database and no manifest.
+
+Outline and pins
+----------------
+
+The die is 305.856 x 207.36 um and the core 301.536 x 203.04 um, with a margin of 2.16 um on each side (signoff-7).
+The LEF origin is the lower left corner of the die. The edges below hold for the slice placed without rotation (R0).
+A mirrored slice swaps the west and east links.
+
+.. list-table:: Signal pins, positions from the LEF of signoff-7
+   :header-rows: 1
+   :widths: 12 40 7 7 22 12
+
+   * - edge
+     - pins, in order of increasing coordinate
+     - count
+     - layer
+     - span along the edge
+     - pitch
+   * - west
+     - hdr_valid, hdr_ready, hdr_data[0] to hdr_data[127]
+     - 130
+     - M4
+     - y 4.668 to 132.684 um
+     - about 0.99 um
+   * - north, west half
+     - host_clk, host_rst_n, post_valid, post_ready, post_data[0] to post_data[127]
+     - 132
+     - M5
+     - x 5.148 to 150.396 um
+     - about 1.08 um
+   * - north, east half
+     - exc_valid, exc_ready, exc_data[0] to exc_data[127]
+     - 130
+     - M5
+     - x 155.484 to 295.164 um
+     - about 1.08 um
+   * - east
+     - match_valid, match_ready, match_data[0] to match_data[95]
+     - 98
+     - M4
+     - y 13.116 to 194.268 um
+     - about 1.87 um
+   * - south
+     - scan_en, test_mode, scan_in[0] to scan_in[15], core_clk, core_rst_n, scan_out[0] to scan_out[15]
+     - 36
+     - M5
+     - x 131.820 to 248.508 um
+     - 2 to 3.5 um
+
+Each pin is a 24 nm shape that reaches 48 nm into the die from its edge, centred on a track of the 48 nm M4 or M5
+grid. core_clk (x 189.276 um) and core_rst_n (x 191.244 um) sit below the spine, where the clock root is. host_clk
+(x 5.148 um) sits at the north-west corner over the FIFO write side. The LEF marks all signal pins USE SIGNAL, the
+clocks included, and the Liberty views mark core_clk and host_clk as clocks. hdr_data[127:108] are not read and
+match_data[95:82] are always 0 (Interface of the tag-matching slice, sections Header word and Match result). The
+slice has no feedthrough, so nets between the slices must run around its outline.
+
+Clocks
+------
+
+.. list-table:: Clocks, with the mean arrival at the registers from run signoff-7
+   :header-rows: 1
+   :widths: 12 16 10 16 23 23
+
+   * - clock
+     - functional period
+     - shift period
+     - functional uncertainty, setup and hold
+     - mean arrival SS, TT, FF, base
+     - mean arrival SS, TT, FF, raise
+   * - core_clk
+     - 1.30 ns, or 1.25 ns after the raise
+     - 10 ns
+     - 39 ps, 8 ps
+     - 335.1, 248.7, 203.2 ps
+     - 335.1, 248.7, 203.2 ps
+   * - host_clk
+     - 1.666 ns
+     - 10 ns
+     - 50 ps, 8 ps
+     - 88.1, 64.3, 52.1 ps
+     - 88.1, 64.3, 52.1 ps
+
+The mean arrivals are the figures clock_arrival_core_clk_func_SS_ns and the like in the sign-off's report of each
+database, equal in both modes. Each is the mean over the registers of a clock of the midpoint between the early and
+the late arrival, measured from the clock pin. The spread at the slow corner comes from the clock tree report of
+signoff-7 on the base's final database. That report gives the latest rising arrival with the 5% late derate applied,
+so its values lie above the means.
+
+.. list-table:: Insertion delay at SS from the clock tree report of signoff-7, base
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - sinks
+     - count
+     - earliest
+     - mean
+     - latest
+   * - core_clk, all registers
+     - 14,364
+     - 337.0 ps
+     - 360.5 ps
+     - 407.2 ps
+   * - core_clk, ungated registers
+     - 488
+     - 337.0 ps
+     - 351.3 ps
+     - 371.0 ps
+   * - host_clk, all registers
+     - 169
+     - 93.5 ps
+     - 97.2 ps
+     - 101.8 ps
+
+The SRAM clock pins arrive up to 103 ps after the mean of their unit's registers, at most 469.1 ps at SS (clock tree
+report of signoff-7). At SS all registers at the ports lie within 39.4 ps of the mean arrival on core_clk and within
+3.9 ps on host_clk (signoff-7), against the sign-off's bars of 65 ps at 1.30 ns, 62.5 ps at 1.25 ns and 83.3 ps on
+host_clk.
+
+To balance a slice in your tree, treat its clock pins as sinks with these mean arrivals as their insertion delay.
+The clock must then reach core_clk of the slice 335 ps before it reaches the neighbours' registers at SS, 249 ps at
+TT and 203 ps at FF, and host_clk 88 ps, 64 ps and 52 ps before. The delay scales with the corner by about 1.65
+between SS and FF, so balance it with cells that scale alike, or count the difference as skew. The Liberty views
+carry the same tree as min_clock_tree_path and max_clock_tree_path arcs on the clock pins (277.9 to 418.0 ps rising
+on core_clk at SS in the base's view of signoff-7), which a tree builder that reads them can use.
+
+Port budgets
+------------
+
+Each port delay is a share of its link's period, the same for inputs and outputs and for the ready of a link,
+because each link runs to one neighbour. The share is what belongs outside the slice. An input may arrive that long
+after the clock edge, and an output leaves the neighbour that long before the next edge. The constraints measure
+both from the mean clock arrival at the slice's registers. ``constraints/tme_func.sdc`` sources the sign-off's
+``sdc.tcl`` and passes the result of ``at_mean_arrival`` for the link's clock to each delay. Once the tree is built,
+that call returns the clock with ``-reference_pin`` and the clock pin of the register nearest the mean at all
+corners, so the budget starts at the mean arrival. Before the tree it returns the ideal clock. Minimum delays are 0
+on all ports, so hold is checked with no delay outside the slice.
+
+.. list-table:: Port budgets of the functional mode, from ``constraints/tme_func.sdc``
+   :header-rows: 1
+   :widths: 42 12 16 15 15
+
+   * - ports
+     - clock
+     - share of the period
+     - at 1.30 ns
+     - at 1.25 ns
+   * - hdr_valid, hdr_data in, hdr_ready out
+     - core_clk
+     - 40%
+     - 520 ps
+     - 500 ps
+   * - post_valid, post_data in, post_ready out
+     - host_clk
+     - 45%
+     - 749.7 ps
+     - 749.7 ps
+   * - match_valid, match_data out, match_ready in
+     - core_clk
+     - 50%
+     - 650 ps
+     - 625 ps
+   * - exc_valid, exc_data out, exc_ready in
+     - core_clk
+     - 55%
+     - 715 ps
+     - 687.5 ps
+   * - scan_en, test_mode, scan_in[14:0] in, scan_out[14:0] out
+     - core_clk
+     - 50%
+     - 650 ps
+     - 625 ps
+   * - scan_in[15] in, scan_out[15] out
+     - host_clk
+     - 50%
+     - 833 ps
+     - 833 ps
+
+In the shift mode each port gets 50% of the 10 ns period (5,000 ps) on the clock of its link or chain. Input drivers
+are BUFx4_ASAP7_75t_R and output loads 5 fF in both modes, and each port has a buffer inside the slice. The reset
+ports reach only the reset synchronizers in the functional mode. They are bounded by ``set_max_delay
+-ignore_clock_latency`` of one core period (one shift period in the shift mode), and their hold check is dropped,
+because assertion is asynchronous and release is retimed.
+
+Resets
+------
+
+core_rst_n and host_rst_n are active low. Each one asserts at once and is released through a two-flop synchronizer
+in its domain, which test_mode bypasses. The two resets need no order. Either can be asserted or released alone or
+with the other, from any state, power-up included.
+
+A reset must be held low for at least 16 cycles of core_clk and 16 cycles of host_clk, whichever is longer, with
+both clocks running. At the functional clocks that is 16 host periods, 26.7 ns. In the shift mode it is 160 ns. Both
+clocks must run because each reset empties the posted-receive FIFO through a clear handshake that crosses between
+the clocks (Implementation plan of the tag-matching slice, section Minimum length). The testbench applies the resets
+at this length (16 host periods plus 0.1 ns), alone and together, from a random point in the clock periods. No
+shorter reset is tested.
+
+.. list-table:: Effect of each reset at the ports (Interface of the tag-matching slice, section Resets)
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - what you see
+   * - core_rst_n alone
+     - All core state is lost, queued records included, and the arrival counter restarts at 0. The FIFO is emptied,
+       so host words not yet taken are lost. match_valid and exc_valid are 0 from the assertion until the first new
+       result. hdr_ready is 0 from the assertion until the tables are cleared, at most 300 core cycles after the
+       release. post_ready falls within 4 host_clk edges of the assertion and stays 0 until both sides of the FIFO
+       are out of reset.
+   * - host_rst_n alone
+     - The FIFO is emptied. A word that the slice takes from it within 1 host cycle and 4 core cycles of the
+       assertion is still processed, and the other words are lost. Core state and the other links carry on.
+       post_ready is 0 from the assertion until at most 20 host cycles after the release.
+   * - both
+     - as core_rst_n alone
+
+No port accepts a word while the logic behind it is in reset. The first word offered in the first cycle in which
+ready is 1 again is taken. The SRAMs keep their contents through a reset, and the initialization sweep after a core
+reset clears the communicator table and the way RAMs before hdr_ready rises.
+
+Scan
+----
+
+The slice has full scan with 16 chains, shifted from scan_in[n] to scan_out[n] on the rising edge of the chain's
+clock. All flops are scan flops except the 19 first stages of the clock-crossing synchronizers and the 4
+asynchronous flops of the reset synchronizers. The chains are stitched by location after global placement. Chain
+numbers run from west to east in the order of the scan pins, and each chain starts and ends at the south edge. No
+chain crosses a clock, so none has a lockup latch.
+
+.. list-table:: Chains of run signoff-7 (``build/tme/scan_chains.txt``)
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - chains
+     - clock
+     - flops in each
+   * - 0 to 12
+     - core_clk
+     - 957
+   * - 13 and 14
+     - core_clk
+     - 956
+   * - 15
+     - host_clk
+     - 157
+
+The raise has the chains of the base, since its frozen logic showed 0 changes in signoff-7. In the shift mode
+scan_en and test_mode are 1 and both clocks run at 10 ns (100 MHz), with 300 ps of setup uncertainty and 8 ps of
+hold. The longest chain then shifts in 957 cycles, 9.57 us. test_mode opens all clock gates and bypasses the reset
+synchronizers, so each reset port acts directly on its domain. Hold both resets high while you shift. The testbench
+changes test_mode only while both resets are asserted. In the functional mode scan_en and test_mode must be 0 and
+static. The scan shift simulation through all 16 chains of the base's final database passed in signoff-7. It has not
+been run on the raise's database. The sign-off timed the shift mode at SS, TT and FF, with a worst setup slack of
+3.99 ns at SS and a worst hold slack of 6.9 ps at FF (signoff-7, base). The Liberty views do not model the shift
+mode, so time it at your level from the netlist and SPEF with ``constraints/tme_shift.sdc``.
+
+Power
+-----
+
+The supplies are VDD and VSS, at 0.7 V nominal. Their pins are the top straps of the slice's mesh on M9, 14 for each
+net, 1.6 um wide and vertical from y 2.151 to 205.209 um. The pairs repeat every 21.6 um, and each VSS strap lies
+0.4 um west of its VDD strap. The first pair is at x 5.36 (VSS) and 7.36 um (VDD), and the last at x 286.16 and
+288.16 um (LEF of signoff-7, left edges). Connect all straps of both nets.
+
+.. list-table:: Supply mesh, from ``flow/pdn.tcl``
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - layer
+     - use
+     - width
+     - pitch
+   * - M1, M2
+     - followpins on the cell rows
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - straps over the rows, and over each macro from its M4 supply pins
+     - 0.12 um
+     - 10.8 um, 2.16 um over macros
+   * - M6
+     - straps
+     - 0.288 um
+     - 10.8 um
+   * - M7
+     - straps
+     - 0.544 um
+     - 10.8 um
+   * - M8
+     - mesh
+     - 1.6 um
+     - 21.6 um
+   * - M9
+     - mesh and supply pins
+     - 1.6 um
+     - 21.6 um
+
+The static drop is analysed with ideal supplies on the 14 M9 pin shapes of each net, at the power of the workload at
+TT. The specification's limit is 3% on each rail, 21 mV at 0.7 V, and the drops of the levels of a hierarchy add.
+What the slice uses leaves the rest for your grid between the supply and the slice's M9 straps.
+
+.. list-table:: Static drop from run signoff-7
+   :header-rows: 1
+   :widths: 14 22 22 21 21
+
+   * - rail
+     - slice, base
+     - slice, raise
+     - left for the top, base
+     - left for the top, raise
+   * - VDD
+     - 2.05% (14.4 mV)
+     - 2.08% (14.6 mV)
+     - 0.95% (6.6 mV)
+     - 0.92% (6.4 mV)
+   * - VSS
+     - 1.94% (13.6 mV)
+     - 1.97% (13.8 mV)
+     - 1.06% (7.4 mV)
+     - 1.03% (7.2 mV)
+
+The worst point of both rails lies at the FIFO register file u_post_fifo.u_ram_low.u_macro in the north-west corner,
+near (10.66, 154.94) um (signoff-7). The drop and the power rest on the SRAM figures below, so they are estimates.
+
+.. list-table:: Power on the workload at TT, run signoff-7
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - base at 1.30 ns
+     - raise at 1.25 ns
+   * - total
+     - 119.5 mW
+     - 122.0 mW
+   * - 17 SRAM macros (estimate)
+     - 91.0 mW
+     - 92.4 mW
+   * - clock network
+     - 10.9 mW
+     - 11.3 mW
+   * - leakage
+     - 2.3 mW
+     - 2.3 mW
+   * - supply current, total power over 0.7 V
+     - 171 mA
+     - 174 mA
+   * - standard-cell idle power over that under the workload
+     - 4.85%
+     - 4.81%
+
+The SRAM power is the power that the macros' typical-only Liberty models give on the workload, plus the
+specification's estimates at 800 MHz added to each instance (4.0 mW for a 256x128, 2.5 mW for a 256x64, 1.5 mW for a
+256x32 and 2.0 mW for a 128x64, 51.5 mW for the 17). The estimates stand in ``signoff/tme.limits.toml`` as
+``power.macro_mw``. The activity comes from a simulation without cell delays, so glitch power is left out. The idle
+ratio is the figure that the NIC's budget for compute phases limits to 15%. It was 1.428 mW idle against 29.418 mW
+under the workload on the base and 1.471 mW against 30.580 mW on the raise (signoff-7).
+
+Routing over and around the slice
+---------------------------------
+
+The slice routes signals on M2 to M7 and clocks on M4 to M7 (``flow/route.tcl``). M1 carries only pins and rails,
+and M8 and M9 carry only the supply mesh. The sign-off found no net above M7 in either database (signoff-7).
+
+.. list-table:: Signal wire length by layer, run signoff-7
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - layer
+     - base
+     - raise
+   * - M1
+     - 0
+     - 0
+   * - M2
+     - 168,277 um
+     - 168,291 um
+   * - M3
+     - 297,555 um
+     - 297,557 um
+   * - M4
+     - 147,722 um
+     - 147,709 um
+   * - M5
+     - 67,057 um
+     - 67,055 um
+   * - M6
+     - 100,089 um
+     - 100,089 um
+   * - M7
+     - 1,952 um
+     - 1,952 um
+   * - M8, M9
+     - 0
+     - 0
+   * - all
+     - 782,652 um
+     - 782,653 um
+
+The abstract obstructs M1 to M9 over the whole outline, so your router sees no free track over the slice, and you
+must route no signal and no supply across it. You may reach the M9 straps from the layer above M9 (Pad) through V9,
+which the abstract leaves free. Connect signal pins from outside the outline on their layer. Place no cell inside
+the outline.
+
+What the timing and power views rest on
+---------------------------------------
+
+The kit's SRAM macros have typical-only Liberty models, and the flow reads the same model at SS, TT and FF. Both
+constraint files therefore derate the four macro cells by 10% (``set_timing_derate -cell_delay -early 0.90 -late
+1.10``), in ``constraints/tme_func.sdc`` and ``constraints/tme_shift.sdc`` and not in the sign-off settings. The
+sign-off requires a derate of at least 10% on a cell that has only a typical view. The Liberty views are written
+with the derate in force, and the written SDC carries it too. Any arc of the Liberty views and any slack that runs
+through a RAM is an estimate, and so are the SRAM power, the total power, the idle ratio and the static drop. The
+sign-off marks these figures as estimates in its notes (signoff-7). The two SPEF corners share one set of extraction
+rules, so the wire capacitance was 129.0 pF at SS, TT and FF alike (signoff-7), and the corners differ in their
+cells only. The SRAM cells in the GDS are empty, so DRC and LVS judged everything but the macros' insides.
+
+Open items
+----------
+
+* Run signoff-7 wrote no typical Liberty view and no manifest, because both joined the flow after it. The release
+  run will be the first to write them with ``make handoff``.
+* Round 1 of the raise was not signed off alone, and the sign-off judged round 2 only. Use only the round 2
+  database, which ``make raise`` builds.
+* Four of the 30 mutants of the sign-off's draw survived in signoff-7. They change only clock gating, which no port
+  shows. The write-back proof that accounts for the fourth (run proof-1) joined ``make own_checks`` after signoff-7
+  and has not yet run inside a whole ``make signoff``.
+* Each SRAM figure is an estimate until the macros have Liberty views for all corners and measured power data.
+* No DRC or LVS of slices placed side by side, no top-level timing with these views and no top-level analysis of the
+  static drop has been run.
+
+Rebuilding the views
+--------------------
+
+The views are built from a checkout with Yosys (with read_slang), OpenROAD and KLayout with its Python module
+installed, and ``FLOW_HOME`` pointing to OpenROAD-flow-scripts with its ASAP7 platform. ``make signoff`` also needs
+the ``signoff`` command and the simulators. ``build/`` holds all results, and a stage reruns only when the content
+of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - command
+     - builds
+   * - ``make gds views``
+     - the base from the RTL through the finish stage, its GDS, DEF, netlist, SPEF, LEF, SDC and the three Liberty
+       views in ``build/tme``
+   * - ``make raise``
+     - the two ECO rounds on the base's final database, and the GDS, DEF, netlist and SPEF of round 2 in
+       ``build/tme/raise/round2``
+   * - ``make raise_views``
+     - the LEF, netlist, SDC and three Liberty views of the raise in ``build/tme/raise/round2/views``
+   * - ``make handoff``
+     - all of the above and ``build/handoff/manifest.txt``
+   * - ``make signoff``
+     - all of the above, both sign-offs and the project's own checks (4.2 hours in signoff-7)
+
+Do not build the 800 Gb/s views with ``CORE_PERIOD_PS=1250``. That runs the whole flow again at 1.25 ns and gives a
+different database from the frozen base. The raise is the ECO on the base, and ``make raise raise_views`` builds it.
