@@ -153,3 +153,4 @@ The records below give the cause and the fix of each run that changed the design
    proof-1
    signoff-7
    paths-1
+   signoff-round1
