@@ -31,7 +31,7 @@ Figures name the run that made them. Runs are described in `runs/`.
 | core_clk, base, hold | no negative slack | met: +7.3 ps at SS, +11.4 ps at TT, +6.9 ps at FF, both modes | runs signoff-5, signoff-6, signoff-7 |
 | core_clk, after ECO, setup | 1.25 ns, no negative slack | met: +29.4 ps at SS, +175.0 ps at TT, +234.0 ps at FF, both modes | runs signoff-raise-1, signoff-6, signoff-7 |
 | core_clk, after ECO, hold | no negative slack | met: +7.3 ps at SS, +11.4 ps at TT, +6.9 ps at FF, both modes | runs signoff-raise-1, signoff-6, signoff-7 |
-| ECO rounds | resize, swap, buffer; move at most 3%; no flop added | 21 of 98,447 instances resized and 1 buffer added, none moved, no register added; frozen check passed | runs raise-1, raise-2, signoff-raise-1 |
+| ECO rounds | each round proved equivalent and signed off at 1.25 ns, with resize, swap and buffer only, at most 3% moved, no flop added | round 1: equivalent, frozen, 17 resized, none added or moved, setup -4.5 ps at SS, so SIGNOFF FAIL (slack, record); round 2 on round 1: 21 resized and 1 buffer added against the base, none moved, no register added, SIGNOFF PASS | runs raise-1, raise-2, signoff-round1, signoff-raise-1, signoff-7 |
 | RTL freeze rule | placed slack at least -62 ps at 1.25 ns | +1.0 ps with scan, ideal clocks | run place-5 |
 | relaxed throughput | at least 500 ops per 1000 cycles | 500.0 | runs signoff-5, signoff-6, bench run workload |
 | relaxed latency | at most 7 cycles | 6 | runs signoff-5, signoff-6, bench run latency |
@@ -43,9 +43,10 @@ Figures name the run that made them. Runs are described in `runs/`.
 | power on the workload | reported | 119.5 mW at TT at 1.30 ns (SRAM estimate 91.0 mW, clock 10.9, leakage 2.3); 122.0 mW at 1.25 ns after the ECO | runs signoff-5, signoff-raise-1, signoff-6, signoff-7 |
 | idle power ratio | at most 15% | 4.85% on the base at 1.30 ns, 4.81% after the ECO at 1.25 ns | `make signoff`, run signoff-6, signoff-7 |
 | SLVT share | at most 32% (base about 24%) | 0.59% on the base, 0.61% after the ECO | `make signoff`, run signoff-6, signoff-7 |
-| utilization | 48%, about 1.5:1 | 47.2%, core 302 x 203 um | runs signoff-5, signoff-6, signoff-7 |
+| die area | at most 63,500 um2 (locked goal, the outline fixed at RTL freeze) | 63,422 um2 (305.86 x 207.36 um) on both databases; goal passed | `signoff run --only bench,placement,goals` on the base and `--only bench,placement,slack,goals` on the raise at 9481639, both on the build of signoff-7 |
+| aspect and utilization | 1.5:1 at 48% (cells, taps and macros over the core, plan, Core size) | core 301.54 x 203.04 um, 1.485:1; 46.1% placed (floorplan check), 47.2% on the final databases | runs signoff-7 (check_floorplan on the placed database, sign-off's placement check on the final ones) |
 | clock tree | sign-off clocks check | passed; 62.3 ps skew, 335 ps latency at SS | runs signoff-5, signoff-6, signoff-7 |
-| cells | about 50,000 (ceiling 100,000) | 84,970 synthesized, 88,541 placed | runs signoff-5, signoff-6, signoff-7 |
+| cells | about 50,000 in the requirements (an estimate); planned size about 85,600 at WAYS = 4 after the first synthesis (plan, First synthesis: 85,556 cells, 82,104 at WAYS = 3); ceiling 100,000 (locked) | 84,970 synthesized, 88,541 placed | runs signoff-5, signoff-6, signoff-7 |
 | coverage | 90% of lines and branches | 98.8% of lines, 98.1% of branches | runs signoff-5, signoff-6, signoff-7 |
 | mutants | 85% of 30, and 70% of 20 in control | 26 of 30 (27 in signoff-6's base run, where one survivor was set aside by the sign-off's rule), 20 of 20; the own clock gating check catches 3 of the 4 survivors, and the fourth is proved to change nothing in functional mode | runs signoff-5, signoff-6, gating-1, proof-1 |
 | clock gating | plan, section Clock gating and idle power: every gate closed in idle, every gate open under test_mode | passed: no gate pulsed in 2,013 idle cycles, none missed a cycle in 3,156 with test_mode held | run gating-1 |
@@ -67,12 +68,15 @@ the raise signs off with the same locked limits, the SLVT share at 0.61% and the
 and raise, sign-offs and own checks, rebuilt from a clean checkout in one `make signoff`: signoff-6 at e4addb2, and
 signoff-7 at 26c181f, whose own checks include the clock gating check. The write-back proof joined `make own_checks`
 later (e4d14c7) and has run on its own and in CI, not yet inside a whole `make signoff`. CI (`.ci/run`, which runs `make
-check`) passed in a fresh clone at e4d14c7 in 26 minutes (1,545 s), with HOME set to an empty folder, while a `make
-signoff` run shared the machine. `make check` now runs the RTL checks beside the flow: at 26c181f, before the proof
-joined it, CI took 22 minutes (1,317 s), against 43 minutes at 4af7bfb.
+check`) passed in a fresh clone of 91f6d1c in 19 minutes 43 s (1,183 s), with HOME set to an empty folder, while the
+release run's detailed route used 8 of the 15 cores. Its time is set by the flow branch: synthesis (189 s), floorplan
+(28 s), power grid (152 s) and placement (650 s, pinned at 4 threads so that it repeats exactly) take 17 minutes, and
+the four checks of the placed design then run side by side; the RTL branch (lock, design, bench, coverage and
+mutants by `signoff`, then the reset, gating and proof checks) ended before the early sign-off in this run's log. Earlier CI runs, with the placed checks
+one after another, took 22 and 26 minutes (26c181f, e4d14c7) and 25 minutes (1,511 s at 38ba4d8).
 
-Open: round 1 of the raise was timed by its own script and not signed off on its own; the sign-off judged the result of
-round 2. The rounds' log line "0 wires removed" is explained (`runs/raise.rst`): repair_timing itself removes the wires
+Round 1 of the raise, signed off on its own (`make signoff_raise_round1`, run signoff-round1), is equivalent and
+frozen but misses 1.25 ns by 4.5 ps, so it is a failed round that round 2 completes; only round 2 is handed off. The rounds' log line "0 wires removed" is explained (`runs/raise.rst`): repair_timing itself removes the wires
 of the nets that it changes, 41 nets in round 1 against the 37 that the script counts as changed, so the script's own
 removal finds none; the router routes every net left without wires, and the sign-off passed routing and lvs.
 
