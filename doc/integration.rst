@@ -4,12 +4,13 @@ Integration of the tag-matching slice
 The NIC carries four identical ``tme`` slices. Each one is a flat ASAP7 block with 17 SRAM macros, and it comes as
 two routed databases that share the outline, the pins, the macros and the clock tree structure. The base closes
 core_clk at 1.30 ns and serves the 400 Gb/s part. The clock raise is a timing ECO on the routed base that closes
-core_clk at 1.25 ns and serves the 800 Gb/s part. In run signoff-7 both databases gave SIGNOFF PASS, and the raise
+core_clk at 1.25 ns and serves the 800 Gb/s part. In run release-1 both databases gave SIGNOFF PASS, and the raise
 differed from the base by 21 resized cells and 1 added buffer.
 
-Each measured figure below names the run that made it. They are the figures of signoff-7 for now, and the release
-run will replace them. What the ports do is specified in Interface of the tag-matching slice, and the floorplan and
-clocking are derived in Implementation plan of the tag-matching slice.
+Each measured figure below names the run that made it. Run release-1 is ``make signoff`` from a clean clone of
+the release commit 9481639, and its figures equal those of the earlier clean run signoff-7. What the ports do is
+specified in Interface of the tag-matching slice, and the floorplan and clocking are derived in Implementation plan
+of the tag-matching slice.
 
 Databases and views
 -------------------
@@ -66,7 +67,7 @@ intermediate database, so take no view from it. Each database folder holds the s
      - ``views/tme.sdc``
      - ``write_sdc`` in the slow view's session, after ``constraints/tme_func.sdc`` is read without port drivers
 
-The LEF files of the two databases were equal byte for byte in signoff-7, as the frozen outline and pins require.
+The LEF files of the two databases were equal byte for byte in release-1, as the frozen outline and pins require.
 The netlist instantiates the SRAMs by their platform names (fakeram_256x128, fakeram_256x64, fakeram7_256x32 and
 fakeregfile_128x64). The kit has abstracts of these macros and no layout, so their cells in the GDS are empty. The
 behavioural models that the project simulates them with are in ``macros/``.
@@ -90,18 +91,18 @@ the sources, ``constraints/tme_func.sdc`` and ``constraints/tme_shift.sdc``, whi
 view with its database, its size in bytes, its SHA-256 digest and its path (``scripts/handoff_manifest.sh``). The
 target fails when a view is missing or empty. The digests of the GDS files change with each build, because GDS
 records carry the time of writing, and the SPEF files differ in their date line. DEF, netlists, LEF, Liberty and SDC
-are repeatable. In signoff-7 the DEF and netlists rebuilt from a clean checkout were equal byte for byte to the
-working build's. Run signoff-7 predates the typical view and the manifest, so it wrote only the slow and fast
-Liberty views of each database and no manifest.
+are repeatable. In release-1 every DEF, netlist, LEF, Liberty view and SDC rebuilt from a clean checkout equalled
+the working build's byte for byte, the SPEF files did except for their date line, and the GDS files did with their
+time stamps cleared (``scripts/gds_digest.py``). The manifest of release-1 is quoted in its run record.
 
 Outline and pins
 ----------------
 
-The die is 305.856 x 207.36 um and the core 301.536 x 203.04 um, with a margin of 2.16 um on each side (signoff-7).
+The die is 305.856 x 207.36 um and the core 301.536 x 203.04 um, with a margin of 2.16 um on each side (release-1).
 The LEF origin is the lower left corner of the die. The edges below hold for the slice placed without rotation (R0).
 A mirrored slice swaps the west and east links.
 
-.. list-table:: Signal pins, positions from the LEF of signoff-7
+.. list-table:: Signal pins, positions from the LEF of release-1
    :header-rows: 1
    :widths: 12 40 7 7 22 12
 
@@ -152,7 +153,7 @@ slice has no feedthrough, so nets between the slices must run around its outline
 Clocks
 ------
 
-.. list-table:: Clocks, with the mean arrival at the registers from run signoff-7
+.. list-table:: Clocks, with the mean arrival at the registers from run release-1
    :header-rows: 1
    :widths: 12 16 10 16 23 23
 
@@ -178,10 +179,10 @@ Clocks
 The mean arrivals are the figures clock_arrival_core_clk_func_SS_ns and the like in the sign-off's report of each
 database, equal in both modes. Each is the mean over the registers of a clock of the midpoint between the early and
 the late arrival, measured from the clock pin. The spread at the slow corner comes from the clock tree report of
-signoff-7 on the base's final database. That report gives the latest rising arrival with the 5% late derate applied,
+release-1 on the base's final database. That report gives the latest rising arrival with the 5% late derate applied,
 so its values lie above the means.
 
-.. list-table:: Insertion delay at SS from the clock tree report of signoff-7, base
+.. list-table:: Insertion delay at SS from the clock tree report of release-1, base
    :header-rows: 1
    :widths: 40 12 16 16 16
 
@@ -207,8 +208,8 @@ so its values lie above the means.
      - 101.8 ps
 
 The SRAM clock pins arrive up to 103 ps after the mean of their unit's registers, at most 469.1 ps at SS (clock tree
-report of signoff-7). At SS all registers at the ports lie within 39.4 ps of the mean arrival on core_clk and within
-3.9 ps on host_clk (signoff-7), against the sign-off's bars of 65 ps at 1.30 ns, 62.5 ps at 1.25 ns and 83.3 ps on
+report of release-1). At SS all registers at the ports lie within 39.4 ps of the mean arrival on core_clk and within
+3.9 ps on host_clk (release-1), against the sign-off's bars of 65 ps at 1.30 ns, 62.5 ps at 1.25 ns and 83.3 ps on
 host_clk.
 
 To balance a slice in your tree, treat its clock pins as sinks with these mean arrivals as their insertion delay.
@@ -216,7 +217,7 @@ The clock must then reach core_clk of the slice 335 ps before it reaches the nei
 TT and 203 ps at FF, and host_clk 88 ps, 64 ps and 52 ps before. The delay scales with the corner by about 1.65
 between SS and FF, so balance it with cells that scale alike, or count the difference as skew. The Liberty views
 carry the same tree as min_clock_tree_path and max_clock_tree_path arcs on the clock pins (277.9 to 418.0 ps rising
-on core_clk at SS in the base's view of signoff-7), which a tree builder that reads them can use.
+on core_clk at SS in the base's view of release-1), which a tree builder that reads them can use.
 
 Port budgets
 ------------
@@ -322,7 +323,7 @@ asynchronous flops of the reset synchronizers. The chains are stitched by locati
 numbers run from west to east in the order of the scan pins, and each chain starts and ends at the south edge. No
 chain crosses a clock, so none has a lockup latch.
 
-.. list-table:: Chains of run signoff-7 (``build/tme/scan_chains.txt``)
+.. list-table:: Chains of run release-1 (``build/tme/scan_chains.txt``)
    :header-rows: 1
    :widths: 30 30 40
 
@@ -339,14 +340,14 @@ chain crosses a clock, so none has a lockup latch.
      - host_clk
      - 157
 
-The raise has the chains of the base, since its frozen logic showed 0 changes in signoff-7. In the shift mode
+The raise has the chains of the base, since its frozen logic showed 0 changes in release-1. In the shift mode
 scan_en and test_mode are 1 and both clocks run at 10 ns (100 MHz), with 300 ps of setup uncertainty and 8 ps of
 hold. The longest chain then shifts in 957 cycles, 9.57 us. test_mode opens all clock gates and bypasses the reset
 synchronizers, so each reset port acts directly on its domain. Hold both resets high while you shift. The testbench
 changes test_mode only while both resets are asserted. In the functional mode scan_en and test_mode must be 0 and
-static. The scan shift simulation through all 16 chains of the base's final database passed in signoff-7. It has not
+static. The scan shift simulation through all 16 chains of the base's final database passed in release-1. It has not
 been run on the raise's database. The sign-off timed the shift mode at SS, TT and FF, with a worst setup slack of
-3.99 ns at SS and a worst hold slack of 6.9 ps at FF (signoff-7, base). The Liberty views do not model the shift
+3.99 ns at SS and a worst hold slack of 6.9 ps at FF (release-1, base). The Liberty views do not model the shift
 mode, so time it at your level from the netlist and SPEF with ``constraints/tme_shift.sdc``.
 
 Power
@@ -355,7 +356,7 @@ Power
 The supplies are VDD and VSS, at 0.7 V nominal. Their pins are the top straps of the slice's mesh on M9, 14 for each
 net, 1.6 um wide and vertical from y 2.151 to 205.209 um. The pairs repeat every 21.6 um, and each VSS strap lies
 0.4 um west of its VDD strap. The first pair is at x 5.36 (VSS) and 7.36 um (VDD), and the last at x 286.16 and
-288.16 um (LEF of signoff-7, left edges). Connect all straps of both nets.
+288.16 um (LEF of release-1, left edges). Connect all straps of both nets.
 
 .. list-table:: Supply mesh, from ``flow/pdn.tcl``
    :header-rows: 1
@@ -394,7 +395,7 @@ The static drop is analysed with ideal supplies on the 14 M9 pin shapes of each 
 TT. The specification's limit is 3% on each rail, 21 mV at 0.7 V, and the drops of the levels of a hierarchy add.
 What the slice uses leaves the rest for your grid between the supply and the slice's M9 straps.
 
-.. list-table:: Static drop from run signoff-7
+.. list-table:: Static drop from run release-1
    :header-rows: 1
    :widths: 14 22 22 21 21
 
@@ -415,9 +416,9 @@ What the slice uses leaves the rest for your grid between the supply and the sli
      - 1.03% (7.2 mV)
 
 The worst point of both rails lies at the FIFO register file u_post_fifo.u_ram_low.u_macro in the north-west corner,
-near (10.66, 154.94) um (signoff-7). The drop and the power rest on the SRAM figures below, so they are estimates.
+near (10.66, 154.94) um (release-1). The drop and the power rest on the SRAM figures below, so they are estimates.
 
-.. list-table:: Power on the workload at TT, run signoff-7
+.. list-table:: Power on the workload at TT, run release-1
    :header-rows: 1
    :widths: 50 25 25
 
@@ -448,15 +449,15 @@ specification's estimates at 800 MHz added to each instance (4.0 mW for a 256x12
 256x32 and 2.0 mW for a 128x64, 51.5 mW for the 17). The estimates stand in ``signoff/tme.limits.toml`` as
 ``power.macro_mw``. The activity comes from a simulation without cell delays, so glitch power is left out. The idle
 ratio is the figure that the NIC's budget for compute phases limits to 15%. It was 1.428 mW idle against 29.418 mW
-under the workload on the base and 1.471 mW against 30.580 mW on the raise (signoff-7).
+under the workload on the base and 1.471 mW against 30.580 mW on the raise (release-1).
 
 Routing over and around the slice
 ---------------------------------
 
 The slice routes signals on M2 to M7 and clocks on M4 to M7 (``flow/route.tcl``). M1 carries only pins and rails,
-and M8 and M9 carry only the supply mesh. The sign-off found no net above M7 in either database (signoff-7).
+and M8 and M9 carry only the supply mesh. The sign-off found no net above M7 in either database (release-1).
 
-.. list-table:: Signal wire length by layer, run signoff-7
+.. list-table:: Signal wire length by layer, run release-1
    :header-rows: 1
    :widths: 20 40 40
 
@@ -505,20 +506,18 @@ constraint files therefore derate the four macro cells by 10% (``set_timing_dera
 sign-off requires a derate of at least 10% on a cell that has only a typical view. The Liberty views are written
 with the derate in force, and the written SDC carries it too. Any arc of the Liberty views and any slack that runs
 through a RAM is an estimate, and so are the SRAM power, the total power, the idle ratio and the static drop. The
-sign-off marks these figures as estimates in its notes (signoff-7). The two SPEF corners share one set of extraction
-rules, so the wire capacitance was 129.0 pF at SS, TT and FF alike (signoff-7), and the corners differ in their
+sign-off marks these figures as estimates in its notes (release-1). The two SPEF corners share one set of extraction
+rules, so the wire capacitance was 129.0 pF at SS, TT and FF alike (release-1), and the corners differ in their
 cells only. The SRAM cells in the GDS are empty, so DRC and LVS judged everything but the macros' insides.
 
 Open items
 ----------
 
-* Run signoff-7 wrote no typical Liberty view and no manifest, because both joined the flow after it. The release
-  run will be the first to write them with ``make handoff``.
-* Round 1 of the raise was not signed off alone, and the sign-off judged round 2 only. Use only the round 2
-  database, which ``make raise`` builds.
-* Four of the 30 mutants of the sign-off's draw survived in signoff-7. They change only clock gating, which no port
-  shows. The write-back proof that accounts for the fourth (run proof-1) joined ``make own_checks`` after signoff-7
-  and has not yet run inside a whole ``make signoff``.
+* Round 1 of the raise, signed off alone (run signoff-round1), is equivalent and frozen but misses 1.25 ns by
+  4.5 ps. Round 2 completes it. Use only the round 2 database, which ``make raise`` builds.
+* Four of the 30 mutants of the sign-off's draw survived in release-1. They change only clock gating, which no port
+  shows. The own clock gating check catches three of them, and the write-back proof, which ran inside release-1,
+  shows that the fourth changes nothing in the functional mode.
 * Each SRAM figure is an estimate until the macros have Liberty views for all corners and measured power data.
 * No DRC or LVS of slices placed side by side, no top-level timing with these views and no top-level analysis of the
   static drop has been run.
@@ -548,7 +547,7 @@ of its inputs changes.
    * - ``make handoff``
      - all of the above and ``build/handoff/manifest.txt``
    * - ``make signoff``
-     - all of the above, both sign-offs and the project's own checks (4.2 hours in signoff-7)
+     - all of the above, both sign-offs and the project's own checks (4.2 hours in release-1)
 
 Do not build the 800 Gb/s views with ``CORE_PERIOD_PS=1250``. That runs the whole flow again at 1.25 ns and gives a
 different database from the frozen base. The raise is the ECO on the base, and ``make raise raise_views`` builds it.

@@ -154,3 +154,4 @@ The records below give the cause and the fix of each run that changed the design
    signoff-7
    paths-1
    signoff-round1
+   release-1

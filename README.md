@@ -7,19 +7,36 @@ is hardened flat in ASAP7 with 17 SRAM macros, for core_clk at 1.30 ns and, by a
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed final database of the base from run signoff-7 (a clean `make signoff` of 26c181f), drawn by
+The picture is the routed final database of the base, as built by signoff-7 and release-1 (equal DEF files), drawn by
 `make picture` (`scripts/layout_picture.py`) with the signal wires left out: way RAMs in four columns above and below
 the spine of logic that runs east to west through the middle, the strict pool's RAMs stacked in the west zone, the
 FIFO RAMs in the north-west corner, the cell rows in grey between them, and the M8 (blue) and M9 (red) supply mesh
 every 21.6 um.
 
 The base is **signed off at 1.30 ns** and the clock raise to 1.25 ns is **signed off at 1.25 ns**. One `make
-signoff` in a clean checkout of 26c181f (run signoff-7, 4.2 hours) rebuilt the base from the RTL, ran the two ECO
-rounds of the raise on its final database (runs raise-1 and raise-2 describe them), and ended with SIGNOFF PASS from
-`signoff run signoff/tme.toml` and from `signoff run signoff/tme_raise.toml`, each in both modes (func and shift) at
-the slow, typical and fast corners, and with every own check passing, the clock gating check among them. The raise
-keeps the base's layout except for 21 resized cells and 1 added buffer. Both databases came out byte for byte equal
-to the working build's, as in signoff-6. The RTL is frozen as of commit 9b80a46.
+signoff` in a clean clone of the release commit 9481639 (run release-1, 4.2 hours) rebuilt the base from the RTL,
+ran the two ECO rounds of the raise on its final database (runs raise-1 and raise-2 describe them), wrote every
+hand-off view of both databases, and ended with SIGNOFF PASS from `signoff run signoff/tme.toml` (29 checks) and from
+`signoff run signoff/tme_raise.toml` (30 checks), each in both modes (func and shift) at the slow, typical and fast
+corners, and with every own check passing, the write-back proof among them. The raise keeps the base's layout except
+for 21 resized cells and 1 added buffer. The RTL is frozen as of commit 9b80a46.
+
+## Release 1.0
+
+Release 1.0 is commit 9481639, signed off by run release-1 (`runs/release-1.rst`). It holds two routed databases of
+the slice with the same outline, pins and clock tree: the base at core_clk 1.30 ns for the 400 Gb/s part
+(`build/tme`) and the clock raise at 1.25 ns for the 800 Gb/s part (`build/tme/raise/round2`). `make handoff` builds
+their views (GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SDC and SPEF) and lists them with sizes and digests;
+`doc/integration.rst` is the guide for placing the slice. In release-1 every DEF, netlist, LEF, Liberty view and SDC
+equalled the working build's byte for byte, and the GDS files did with their time stamps cleared.
+
+Closed in release 1.0: every locked limit and goal in both sign-offs, the die-area goal among them; the own checks
+(four-state reset, clock gating, write-back proof, scan shift, SLVT share, idle power ratio, clock report); CI under
+20 minutes. Open: round 1 of the raise fails setup by 4.5 ps when signed off alone (run signoff-round1) and is
+completed by round 2, which is the round that is handed off; four mutants of the sign-off's draw survive, of which
+three are caught by the own gating check and one is proved harmless; the SRAM timing and power rest on typical-only
+models with a 10% derate and are estimates; no view has been read by a top-level run yet. The commits after 9481639
+add records, documents and a GDS digest script, and change nothing that release-1 depends on.
 
 ## Targets and results
 
@@ -27,30 +44,30 @@ Figures name the run that made them. Runs are described in `runs/`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core_clk, base, setup | 1.30 ns, no negative slack | met: +30.5 ps at SS, +198.2 ps at TT, +256.2 ps at FF, both modes | runs signoff-5, signoff-6, signoff-7 |
-| core_clk, base, hold | no negative slack | met: +7.3 ps at SS, +11.4 ps at TT, +6.9 ps at FF, both modes | runs signoff-5, signoff-6, signoff-7 |
-| core_clk, after ECO, setup | 1.25 ns, no negative slack | met: +29.4 ps at SS, +175.0 ps at TT, +234.0 ps at FF, both modes | runs signoff-raise-1, signoff-6, signoff-7 |
-| core_clk, after ECO, hold | no negative slack | met: +7.3 ps at SS, +11.4 ps at TT, +6.9 ps at FF, both modes | runs signoff-raise-1, signoff-6, signoff-7 |
-| ECO rounds | each round proved equivalent and signed off at 1.25 ns, with resize, swap and buffer only, at most 3% moved, no flop added | round 1: equivalent, frozen, 17 resized, none added or moved, setup -4.5 ps at SS, so SIGNOFF FAIL (slack, record); round 2 on round 1: 21 resized and 1 buffer added against the base, none moved, no register added, SIGNOFF PASS | runs raise-1, raise-2, signoff-round1, signoff-raise-1, signoff-7 |
+| core_clk, base, setup | 1.30 ns, no negative slack | met: +30.5 ps at SS, +198.2 ps at TT, +256.2 ps at FF, both modes | runs signoff-7, release-1 |
+| core_clk, base, hold | no negative slack | met: +7.3 ps at SS, +11.4 ps at TT, +6.9 ps at FF, both modes | runs signoff-7, release-1 |
+| core_clk, after ECO, setup | 1.25 ns, no negative slack | met: +29.4 ps at SS, +175.0 ps at TT, +234.0 ps at FF, both modes | runs signoff-7, release-1 |
+| core_clk, after ECO, hold | no negative slack | met: +7.3 ps at SS, +11.4 ps at TT, +6.9 ps at FF, both modes | runs signoff-7, release-1 |
+| ECO rounds | each round proved equivalent and signed off at 1.25 ns, with resize, swap and buffer only, at most 3% moved, no flop added | round 1: equivalent, frozen, 17 resized, none added or moved, setup -4.5 ps at SS, so SIGNOFF FAIL (slack, record); round 2 on round 1: 21 resized and 1 buffer added against the base, none moved, no register added, SIGNOFF PASS | runs raise-1, raise-2, signoff-round1, release-1 |
 | RTL freeze rule | placed slack at least -62 ps at 1.25 ns | +1.0 ps with scan, ideal clocks | run place-5 |
-| relaxed throughput | at least 500 ops per 1000 cycles | 500.0 | runs signoff-5, signoff-6, bench run workload |
-| relaxed latency | at most 7 cycles | 6 | runs signoff-5, signoff-6, bench run latency |
-| strict walk | at most 2 cycles per entry | 2.00 | runs signoff-5, signoff-6, bench run strict |
-| routing | no marker | passed (0 markers) | runs signoff-5, signoff-raise-1, signoff-6, signoff-7 |
-| DRC | no class beyond a stock block's | passed, 0 judged markers (131 of 651 windows) | runs signoff-5, signoff-raise-1, signoff-6, signoff-7 |
-| static IR drop | 3% per rail | 2.05% (14.4 mV) on the base, 2.08% (14.6 mV) after the ECO | runs signoff-5, signoff-raise-1, signoff-6, signoff-7 |
-| slew, port buffers | Liberty's 320 ps; a buffer at every port | passed | runs signoff-5, signoff-raise-1, signoff-6, signoff-7 |
-| power on the workload | reported | 119.5 mW at TT at 1.30 ns (SRAM estimate 91.0 mW, clock 10.9, leakage 2.3); 122.0 mW at 1.25 ns after the ECO | runs signoff-5, signoff-raise-1, signoff-6, signoff-7 |
-| idle power ratio | at most 15% | 4.85% on the base at 1.30 ns, 4.81% after the ECO at 1.25 ns | `make signoff`, run signoff-6, signoff-7 |
-| SLVT share | at most 32% (base about 24%) | 0.59% on the base, 0.61% after the ECO | `make signoff`, run signoff-6, signoff-7 |
-| die area | at most 63,500 um2 (locked goal, the outline fixed at RTL freeze) | 63,422 um2 (305.86 x 207.36 um) on both databases; goal passed | `signoff run --only bench,placement,goals` on the base and `--only bench,placement,slack,goals` on the raise at 9481639, both on the build of signoff-7 |
-| aspect and utilization | 1.5:1 at 48% (cells, taps and macros over the core, plan, Core size) | core 301.54 x 203.04 um, 1.485:1; 46.1% placed (floorplan check), 47.2% on the final databases | runs signoff-7 (check_floorplan on the placed database, sign-off's placement check on the final ones) |
-| clock tree | sign-off clocks check | passed; 62.3 ps skew, 335 ps latency at SS | runs signoff-5, signoff-6, signoff-7 |
-| cells | about 50,000 in the requirements (an estimate); planned size about 85,600 at WAYS = 4 after the first synthesis (plan, First synthesis: 85,556 cells, 82,104 at WAYS = 3); ceiling 100,000 (locked) | 84,970 synthesized, 88,541 placed | runs signoff-5, signoff-6, signoff-7 |
-| coverage | 90% of lines and branches | 98.8% of lines, 98.1% of branches | runs signoff-5, signoff-6, signoff-7 |
-| mutants | 85% of 30, and 70% of 20 in control | 26 of 30 (27 in signoff-6's base run, where one survivor was set aside by the sign-off's rule), 20 of 20; the own clock gating check catches 3 of the 4 survivors, and the fourth is proved to change nothing in functional mode | runs signoff-5, signoff-6, gating-1, proof-1 |
+| relaxed throughput | at least 500 ops per 1000 cycles | 500.0 | runs signoff-7, release-1, bench run workload |
+| relaxed latency | at most 7 cycles | 6 | runs signoff-7, release-1, bench run latency |
+| strict walk | at most 2 cycles per entry | 2.00 | runs signoff-7, release-1, bench run strict |
+| routing | no marker | passed (0 markers) | runs signoff-7, release-1 |
+| DRC | no class beyond a stock block's | passed, 0 judged markers (131 of 651 windows) | runs signoff-7, release-1 |
+| static IR drop | 3% per rail | 2.05% (14.4 mV) on the base, 2.08% (14.6 mV) after the ECO | runs signoff-7, release-1 |
+| slew, port buffers | Liberty's 320 ps; a buffer at every port | passed | runs signoff-7, release-1 |
+| power on the workload | reported | 119.5 mW at TT at 1.30 ns (SRAM estimate 91.0 mW, clock 10.9, leakage 2.3); 122.0 mW at 1.25 ns after the ECO | runs signoff-7, release-1 |
+| idle power ratio | at most 15% | 4.85% on the base at 1.30 ns, 4.81% after the ECO at 1.25 ns | `make signoff`, runs signoff-7, release-1 |
+| SLVT share | at most 32% (base about 24%) | 0.59% on the base, 0.61% after the ECO | `make signoff`, runs signoff-7, release-1 |
+| die area | at most 63,500 um2 (locked goal, the outline fixed at RTL freeze) | 63,422 um2 (305.86 x 207.36 um) on both databases; goal passed | run release-1 (goals check of both sign-offs); before it, `signoff run --only bench,placement,goals` on the base and `--only bench,placement,slack,goals` on the raise at 9481639 on the build of signoff-7 |
+| aspect and utilization | 1.5:1 at 48% (cells, taps and macros over the core, plan, Core size) | core 301.54 x 203.04 um, 1.485:1; 46.1% placed (floorplan check), 47.2% on the final databases | runs signoff-7, release-1 (check_floorplan on the placed database, sign-off's placement check on the final ones) |
+| clock tree | sign-off clocks check | passed; 62.3 ps skew, 335 ps latency at SS | runs signoff-7, release-1 |
+| cells | about 50,000 in the requirements (an estimate); planned size about 85,600 at WAYS = 4 after the first synthesis (plan, First synthesis: 85,556 cells, 82,104 at WAYS = 3); ceiling 100,000 (locked) | 84,970 synthesized, 88,541 placed | runs signoff-7, release-1 |
+| coverage | 90% of lines and branches | 98.8% of lines, 98.1% of branches | runs signoff-7, release-1 |
+| mutants | 85% of 30, and 70% of 20 in control | 26 of 30 in both sign-offs, 20 of 20 (27 of 30 in the CI run at 91f6d1c, which caught mutant 10); the own clock gating check catches 3 of the 4 survivors, and the fourth is proved to change nothing in functional mode | runs signoff-7, release-1, gating-1, proof-1 |
 | clock gating | plan, section Clock gating and idle power: every gate closed in idle, every gate open under test_mode | passed: no gate pulsed in 2,013 idle cycles, none missed a cycle in 3,156 with test_mode held | run gating-1 |
-| strict gate write-back term | a pending write-back never alone holds the strict gate open | proved by abc pdr on the RTL in functional mode, in 41 s | run proof-1 |
+| strict gate write-back term | a pending write-back never alone holds the strict gate open | proved by abc pdr on the RTL in functional mode (41 s in proof-1), and again inside release-1 | runs proof-1, release-1 |
 
 ## Closed and open
 
@@ -64,35 +81,39 @@ of the base. RTL freeze is declared at 9b80a46. `signoff/pending` is empty.
 Closed too: the clock raise to 1.25 ns. Two ECO rounds (`eco/raise_round1.tcl`, `eco/raise_round2.tcl`) on the final
 database of the base take setup from -14.3 ps to +29.4 ps at 1.25 ns by threshold swaps, upsizing and one buffer, and
 the raise signs off with the same locked limits, the SLVT share at 0.61% and the idle power ratio at 4.81% measured at
-1.25 ns. Both routed databases have GDS and hand-off views (`make views`, `make raise_views`). The whole of it, base
-and raise, sign-offs and own checks, rebuilt from a clean checkout in one `make signoff`: signoff-6 at e4addb2, and
-signoff-7 at 26c181f, whose own checks include the clock gating check. The write-back proof joined `make own_checks`
-later (e4d14c7) and has run on its own and in CI, not yet inside a whole `make signoff`. CI (`.ci/run`, which runs `make
-check`) passed in a fresh clone of 91f6d1c in 19 minutes 43 s (1,183 s), with HOME set to an empty folder, while the
-release run's detailed route used 8 of the 15 cores. Its time is set by the flow branch: synthesis (189 s), floorplan
-(28 s), power grid (152 s) and placement (650 s, pinned at 4 threads so that it repeats exactly) take 17 minutes, and
-the four checks of the placed design then run side by side; the RTL branch (lock, design, bench, coverage and
-mutants by `signoff`, then the reset, gating and proof checks) ended before the early sign-off in this run's log. Earlier CI runs, with the placed checks
-one after another, took 22 and 26 minutes (26c181f, e4d14c7) and 25 minutes (1,511 s at 38ba4d8).
+1.25 ns. Both routed databases have GDS and hand-off views (`make handoff`). The whole of it, base and raise,
+sign-offs, views and own checks, rebuilt from a clean checkout in one `make signoff` three times: signoff-6 at
+e4addb2, signoff-7 at 26c181f, and release-1 at 9481639, the first with the write-back proof and the die-area goal
+inside, in 4 hours 11 minutes (15,085 s) with a largest process of 21.4 GB.
 
-Round 1 of the raise, signed off on its own (`make signoff_raise_round1`, run signoff-round1), is equivalent and
-frozen but misses 1.25 ns by 4.5 ps, so it is a failed round that round 2 completes; only round 2 is handed off. The rounds' log line "0 wires removed" is explained (`runs/raise.rst`): repair_timing itself removes the wires
-of the nets that it changes, 41 nets in round 1 against the 37 that the script counts as changed, so the script's own
+CI (`.ci/run`, which runs `make check`) passed in a fresh clone of 91f6d1c in 19 minutes 43 s (1,183 s), with HOME set
+to an empty folder, while release-1's detailed route used 8 of the 15 cores. Its time is set by the flow branch:
+synthesis (189 s), floorplan (28 s), power grid (152 s) and placement (650 s, pinned at 4 threads so that it repeats
+exactly) take 17 minutes, and the four checks of the placed design then run side by side. The RTL branch (lock,
+design, bench, coverage and mutants by `signoff`, then the reset, gating and proof checks) ended before the early
+sign-off in that run's log. Earlier CI runs, with the placed checks one after another, took 22 and 26 minutes
+(26c181f, e4d14c7) and 25 minutes (1,511 s at 38ba4d8).
+
+Open: round 1 of the raise, signed off on its own (`make signoff_raise_round1`, run signoff-round1), is equivalent
+and frozen but misses 1.25 ns by 4.5 ps, so it is a failed round that round 2 completes; only round 2 is handed off.
+The rounds' log line "0 wires removed" is explained (`runs/raise.rst`): repair_timing itself removes the wires of the
+nets that it changes, 41 nets in round 1 against the 37 that the script counts as changed, so the script's own
 removal finds none; the router routes every net left without wires, and the sign-off passed routing and lvs.
 
 The four surviving mutants of the sign-off's draw change only clock gating, which no port shows. The own clock gating
 check (`make gating`) catches three of them applied as patches (run gating-1). The fourth, the strict gate's
 write-back term, can be caught by no test, because `make proof` shows that the term is redundant in functional mode
-(run proof-1). The sign-off still counts it as a survivor. Some of the sign-off's mutant verdicts depend on the load of
-the machine, because its proofs have a time limit: mutant 10 was set aside in one of signoff-6's two runs of the same
-draw and a survivor in the other, and control mutant 98, proved equivalent in signoff-5 and signoff-6, stayed a
-survivor in the CI run at 26c181f, which ran beside other jobs (19 of 20 in control, still above the bar).
+(run proof-1, and inside release-1). The sign-off still counts it as a survivor. Some of the sign-off's mutant
+verdicts depend on the load of the machine, because its proofs have a time limit: mutant 10 was set aside in one of
+signoff-6's two runs of the same draw, a survivor in the other and in signoff-7 and release-1, and caught in the CI
+run at 91f6d1c; control mutant 98, proved equivalent in signoff-5 and signoff-6, stayed a survivor in the CI run at
+26c181f, which ran beside other jobs (19 of 20 in control, still above the bar). The bars passed every time.
 
 ## Tools
 
 The project needs the `signoff` command (its verdict SIGNOFF PASS is the only sign-off), Yosys with read_slang,
-OpenROAD, Verilator, Icarus Verilog, SymbiYosys with yosys-abc and Yices, KLayout with its Python module, the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME`, and rumur for the protocol models.
+OpenROAD, Verilator, Icarus Verilog, SymbiYosys with yosys-abc and Yices, KLayout with its Python module, the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`, and rumur for the protocol models.
 
 ## Use
 
@@ -100,10 +121,13 @@ OpenROAD, Verilator, Icarus Verilog, SymbiYosys with yosys-abc and Yices, KLayou
 |---|---|
 | `make check` | the test command: lock, design, bench, coverage and mutants by `signoff`, the four-state reset check, the clock gating check and the write-back proof beside the flow through placement, the floorplan check and its bad-input test, the scan shift check, and `signoff --early` on the placed database |
 | `make` | synthesis, floorplan, power grid and placement in `build/tme`, then the floorplan check |
-| `make gds views` | the clock tree, routing, the ECO stage, the finish stage, the GDS and the Liberty views |
-| `make signoff` | everything above and the clock raise, then `signoff run` on `signoff/tme.toml` and `signoff/tme_raise.toml`, the own checks and the raise checks; from the base's final database on, the base's sign-off and own checks run beside the raise, its sign-off and its checks (4.4 hours from a clean checkout in run signoff-6: flow 2.0, then the base's sign-off of one hour beside the raise's ECO rounds of 1.3 hours, then the raise's sign-off of 0.9 hours) |
+| `make gds views` | the clock tree, routing, the ECO stage, the finish stage, the GDS, the LEF, netlist and SDC views, and the Liberty views at the slow, typical and fast corners |
+| `make handoff` | every hand-off view of both databases (GDS, DEF, LEF, Liberty per corner, netlist, SDC, SPEF), listed with sizes and SHA-256 digests in `build/handoff/manifest.txt`; `doc/integration.rst` describes them |
+| `make signoff` | everything above and the clock raise, then `signoff run` on `signoff/tme.toml` and `signoff/tme_raise.toml`, the own checks and the raise checks; from the base's final database on, the base's sign-off and own checks run beside the raise, its sign-off and its checks (4.2 hours from a clean checkout in run release-1: flow 2.0, then the base's sign-off of one hour beside the raise's ECO rounds of 1.2 hours, then the raise's sign-off of 1.0 hours) |
 | `make raise` | the clock raise to 1.25 ns: ECO rounds 1 and 2 on the final database of the base, and the GDS of round 2 in `build/tme/raise/round2` |
 | `make raise_views` | the Liberty views per corner, LEF, netlist and SDC of the raised database in `build/tme/raise/round2/views` |
+| `make signoff_raise_round1` | `signoff run signoff/tme_raise.toml -D round=raise` on round 1's database alone, which fails setup (run signoff-round1) |
+| `make picture` | `doc/layout.png` from the routed base |
 | `make signoff_raise` | `make raise`, then `signoff run signoff/tme_raise.toml`, which times both modes at 1.25 ns and compares the layout with the base |
 | `make raise_checks` | the SLVT share and the idle power ratio of the database after the clock raise |
 | `make own_checks` | the own checks: four-state reset, clock gating, the write-back proof, and on the final database scan shift, SLVT share, idle power ratio, clock report |
@@ -133,6 +157,9 @@ only when the content of its inputs changes.
 | `doc/` | specification, plan and review |
 
 The figures above come from the runs named in the table, made with the commits named there. This README was last
-brought up to date after commit 146f9dc: signoff-7 ran at 26c181f, whose flow, raise scripts and sign-off configuration
-equal those of signoff-5, signoff-6 and signoff-raise-1; gating-1 ran at 4af7bfb and proof-1 at d4046d3. Commits after 26c181f
-add the proof and its records, and change no RTL, flow script, constraint or sign-off configuration.
+brought up to date after release-1, which ran at 9481639. Its figures equal those of signoff-7 (26c181f). 9481639
+adds the typical Liberty views, the hand-off manifest, round 1's sign-off target and the locked die-area goal to the
+flow and configuration of 26c181f, which equal those of signoff-5, signoff-6 and signoff-raise-1; gating-1 ran at
+4af7bfb, proof-1 at d4046d3, signoff-round1 and the die-area runs at 9481639, and the CI run at 91f6d1c. Commits
+after 9481639 add records, documents and `scripts/gds_digest.py`, and change no RTL, flow script, constraint or
+sign-off configuration.
