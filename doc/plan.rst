@@ -1131,7 +1131,10 @@ repair, the clock tree and hold buffers:
 
 2.16 um is the common pitch of the 0.270 um rows and the 0.048 um M4 tracks, so that RAMs flush with both core edges
 keep their pins on track. The core is 301.97 x 203.04 um, an aspect of 1.49:1. The floorplan script repeats this
-derivation from the netlist and writes it to ``floorplan_size.txt`` in the build folder. The placed design with scan
+derivation from the netlist and writes it to ``floorplan_size.txt`` in the build folder. On the frozen netlist, with
+10,283.8 um2 of standard cells, it gives 61,208.4 um2 and a core of 301.536 x 203.04 um (1.485:1). With the 2.16 um
+ring the die is 305.856 x 207.36 um, 63,422 um2 (runs signoff-7 and release-1), which the specification's outline goal
+of at most 63,500 um2 now holds. The placed design with scan
 chains comes to 46% utilization (12,274 um2 of cells and 16,011 um2 of macros), which leaves 2 points for the clock
 tree and hold buffers.
 
