@@ -31,11 +31,11 @@ their views (GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SDC and SPEF) and
 equalled the working build's byte for byte, and the GDS files did with their time stamps cleared.
 
 Closed in release 1.0: every locked limit and goal in both sign-offs, the die-area goal among them; the own checks
-(four-state reset, clock gating, write-back proof, scan shift, SLVT share, idle power ratio, clock report); CI under
-20 minutes. Open: round 1 of the raise fails setup by 4.5 ps when signed off alone (run signoff-round1) and is
+(four-state reset, clock gating, write-back proof, scan shift, SLVT share, idle power ratio, clock report). Open: round 1 of the raise fails setup by 4.5 ps when signed off alone (run signoff-round1) and is
 completed by round 2, which is the round that is handed off; four mutants of the sign-off's draw survive, of which
 three are caught by the own gating check and one is proved harmless; the SRAM timing and power rest on typical-only
-models with a 10% derate and are estimates; no view has been read by a top-level run yet. The commits after 9481639
+models with a 10% derate and are estimates; no view has been read by a top-level run yet; CI took 20 and 25 minutes
+in the last two runs, against an aim of 20. The commits after 9481639
 add records, documents and a GDS digest script, and change nothing that release-1 depends on.
 
 ## Targets and results
@@ -86,13 +86,17 @@ sign-offs, views and own checks, rebuilt from a clean checkout in one `make sign
 e4addb2, signoff-7 at 26c181f, and release-1 at 9481639, the first with the write-back proof and the die-area goal
 inside, in 4 hours 11 minutes (15,085 s) with a largest process of 21.4 GB.
 
-CI (`.ci/run`, which runs `make check`) passed in a fresh clone of 91f6d1c in 19 minutes 43 s (1,183 s), with HOME set
-to an empty folder, while release-1's detailed route used 8 of the 15 cores. Its time is set by the flow branch:
-synthesis (189 s), floorplan (28 s), power grid (152 s) and placement (650 s, pinned at 4 threads so that it repeats
-exactly) take 17 minutes, and the four checks of the placed design then run side by side. The RTL branch (lock,
-design, bench, coverage and mutants by `signoff`, then the reset, gating and proof checks) ended before the early
-sign-off in that run's log. Earlier CI runs, with the placed checks one after another, took 22 and 26 minutes
-(26c181f, e4d14c7) and 25 minutes (1,511 s at 38ba4d8).
+CI (`.ci/run`, which runs `make check`) passed in fresh clones with HOME set to an empty folder: at 91f6d1c in 19
+minutes 43 s (1,183 s) while release-1's detailed route used 8 of the 15 cores, and at d5ce711 in 25 minutes 30 s
+(1,530 s) as the only job of the project on the machine. The steps are the same, and the machine's speed varied
+between the two: synthesis took 189 and 237 s, the power grid 152 and 212 s, and placement 650 and 782 s. In the run
+at d5ce711 the flow branch (synthesis, floorplan, power grid and placement, 21 minutes, then the four checks of the
+placed design side by side) ended with the early sign-off after 24.5 minutes, and the RTL branch (lock, design,
+bench, coverage and mutants by `signoff` in 13 minutes, then the reset, gating and proof checks in 12) a minute
+later, so the two branches are nearly balanced and placement is the largest step. Placement is pinned at 4 threads
+so that it repeats exactly, and no faster setting was tried. Earlier CI runs, with the placed checks one after
+another, took 22 and 26 minutes (26c181f, e4d14c7) and 25 minutes (1,511 s at 38ba4d8). CI therefore stays near its
+aim of 20 minutes without meeting it reliably.
 
 Open: round 1 of the raise, signed off on its own (`make signoff_raise_round1`, run signoff-round1), is equivalent
 and frozen but misses 1.25 ns by 4.5 ps, so it is a failed round that round 2 completes; only round 2 is handed off.
@@ -160,6 +164,6 @@ The figures above come from the runs named in the table, made with the commits n
 brought up to date after release-1, which ran at 9481639. Its figures equal those of signoff-7 (26c181f). 9481639
 adds the typical Liberty views, the hand-off manifest, round 1's sign-off target and the locked die-area goal to the
 flow and configuration of 26c181f, which equal those of signoff-5, signoff-6 and signoff-raise-1; gating-1 ran at
-4af7bfb, proof-1 at d4046d3, signoff-round1 and the die-area runs at 9481639, and the CI run at 91f6d1c. Commits
+4af7bfb, proof-1 at d4046d3, signoff-round1 and the die-area runs at 9481639, and the CI runs at 91f6d1c and d5ce711. Commits
 after 9481639 add records, documents and `scripts/gds_digest.py`, and change no RTL, flow script, constraint or
 sign-off configuration.
