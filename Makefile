@@ -2,8 +2,14 @@
 
 BUILD_DIR ?= build/tme
 CORE_PERIOD_PS ?= 1300
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-export BUILD_DIR CORE_PERIOD_PS RTL_FILES
+DESIGN_JSON ?= design.json
+DESIGN_TOP ?= $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+FLOORPLAN_TCL ?= flow/floorplan.tcl
+CHECK_FLOORPLAN_TCL ?= scripts/check_floorplan.tcl
+CHECK_FLOORPLAN_BAD_TCL ?= tests/check_floorplan_bad.tcl
+SIGNOFF_TOML ?= signoff/tme.toml
+export BUILD_DIR CORE_PERIOD_PS RTL_FILES DESIGN_TOP
 export TMPDIR = /tmp
 
 OPENROAD = openroad -no_init -exit
@@ -55,7 +61,7 @@ endef
 
 # Synthesis
 $(BUILD_DIR)/synth.inputs: FORCE
-	$(call inputs,synth,flow/synth.tcl design.json $(RTL_FILES),CORE_PERIOD_PS=$(CORE_PERIOD_PS) RTL_FILES=$(RTL_FILES))
+	$(call inputs,synth,flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES),CORE_PERIOD_PS=$(CORE_PERIOD_PS) RTL_FILES=$(RTL_FILES))
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.inputs
 	$(call run,synth,yosys -c flow/synth.tcl)
@@ -64,10 +70,10 @@ synth: $(BUILD_DIR)/synth.v
 
 # Floorplan, pins and taps
 $(BUILD_DIR)/floorplan.inputs: $(BUILD_DIR)/synth.v FORCE
-	$(call inputs,floorplan,flow/setup.tcl flow/floorplan.tcl flow/scan_replace.tcl constraints/tme_func.sdc $(BUILD_DIR)/synth.v,CORE_PERIOD_PS=$(CORE_PERIOD_PS))
+	$(call inputs,floorplan,flow/setup.tcl $(FLOORPLAN_TCL) flow/scan_replace.tcl constraints/tme_func.sdc $(BUILD_DIR)/synth.v,CORE_PERIOD_PS=$(CORE_PERIOD_PS))
 
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.inputs
-	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
+	$(call run,floorplan,$(OPENROAD) $(FLOORPLAN_TCL))
 
 floorplan: $(BUILD_DIR)/floorplan.odb
 
@@ -91,10 +97,10 @@ place: $(BUILD_DIR)/place.odb
 
 # Floorplan check on the placed design
 $(BUILD_DIR)/check_floorplan.inputs: $(BUILD_DIR)/place.odb FORCE
-	$(call inputs,check_floorplan,scripts/check_floorplan.tcl flow/*.tcl $(BUILD_DIR)/place.odb,)
+	$(call inputs,check_floorplan,$(CHECK_FLOORPLAN_TCL) flow/*.tcl $(BUILD_DIR)/place.odb,)
 
 $(BUILD_DIR)/check_floorplan.passed: $(BUILD_DIR)/check_floorplan.inputs
-	$(call run,check_floorplan,$(OPENROAD) scripts/check_floorplan.tcl)
+	$(call run,check_floorplan,$(OPENROAD) $(CHECK_FLOORPLAN_TCL))
 	@grep -E "^(PASS|FAIL)" $(LOGS)/check_floorplan.log | grep -c PASS | xargs echo "check_floorplan: checks passed:"
 	@touch $@
 
@@ -104,9 +110,9 @@ check_floorplan: $(BUILD_DIR)/check_floorplan.passed
 test_check_floorplan: $(BUILD_DIR)/place.odb
 	@mkdir -p $(LOGS)
 	@echo "test_check_floorplan: writing a bad database"
-	@$(OPENROAD) tests/check_floorplan_bad.tcl > $(LOGS)/check_floorplan_bad.log 2>&1 || (tail -20 $(LOGS)/check_floorplan_bad.log; exit 1)
+	@$(OPENROAD) $(CHECK_FLOORPLAN_BAD_TCL) > $(LOGS)/check_floorplan_bad.log 2>&1 || (tail -20 $(LOGS)/check_floorplan_bad.log; exit 1)
 	@echo "test_check_floorplan: checking it, which must fail"
-	@if CHECK_ODB=$(BUILD_DIR)/tests/bad.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_bad_check.log 2>&1; then \
+	@if CHECK_ODB=$(BUILD_DIR)/tests/bad.odb $(OPENROAD) $(CHECK_FLOORPLAN_TCL) > $(LOGS)/check_floorplan_bad_check.log 2>&1; then \
 	  echo "test_check_floorplan: FAILED, the check passed a bad floorplan"; exit 1; fi
 	@grep "^FAIL" $(LOGS)/check_floorplan_bad_check.log
 	@grep -q "^FAIL macro .*u_post" $(LOGS)/check_floorplan_bad_check.log && grep -q "^FAIL pins hdr_" $(LOGS)/check_floorplan_bad_check.log \
@@ -115,11 +121,11 @@ test_check_floorplan: $(BUILD_DIR)/place.odb
 
 # Sign-off of the lock, design, bench, coverage and mutants
 bench:
-	signoff run signoff/tme.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_bench -j 4
+	signoff run $(SIGNOFF_TOML) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_bench -j 4
 
 # Early sign-off of the constraints and taps on the placed design
 early: $(BUILD_DIR)/place.odb
-	signoff run signoff/tme.toml --early $(BUILD_DIR)/place.odb --out $(BUILD_DIR)/signoff_early -j 4
+	signoff run $(SIGNOFF_TOML) --early $(BUILD_DIR)/place.odb --out $(BUILD_DIR)/signoff_early -j 4
 
 # Full sign-off of the routed block and of the clock raise, then the project's own checks
 # Two branches run side by side once the base's final database exists: the base's sign-off and then its own checks,
@@ -186,3 +192,9 @@ raise_checks: $(RAISE_DIR)/round2/final.odb
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# Six-way derivative, built in build/tme_w6 by its own make file, which reads this one with its own settings
+ifndef W6_MAKE
+%_w6:
+	@$(MAKE) --no-print-directory -f flow/w6/tme_w6.mk $@
+endif

@@ -63,7 +63,7 @@ $(BUILD_DIR)/gds.inputs: $(BUILD_DIR)/final.odb FORCE
 define stream
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(2)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(2)
-	$(call run,$(1),env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=tme -rd in_def=$(2)/final.def \
+	$(call run,$(1),env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(2)/final.def \
 	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=$(2)/final.gds -rd tech_file=$(2)/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py)
 endef
@@ -78,11 +78,13 @@ gds: $(BUILD_DIR)/final.gds
 $(BUILD_DIR)/views_%.inputs: $(BUILD_DIR)/final.odb FORCE
 	$(call inputs,views_$*,flow/setup.tcl flow/finish.tcl constraints/tme_func.sdc $(BUILD_DIR)/final.odb,CORE_PERIOD_PS=$(CORE_PERIOD_PS))
 
-$(BUILD_DIR)/views/tme_%.lib: $(BUILD_DIR)/views_%.inputs
+$(BUILD_DIR)/views/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/views_%.inputs
 	$(call run,views_$*,env VIEW_CORNER=$* $(OPENROAD) flow/finish.tcl)
 
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/tme_$(corner).lib)
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/$(DESIGN_TOP)_$(corner).lib)
 
 # Picture of the routed base for the README, cells, SRAMs and the M8 and M9 mesh
+PICTURE ?= doc/layout.png
+
 picture: $(BUILD_DIR)/final.odb
-	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD_DIR)/final.def doc/layout.png
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD_DIR)/final.def $(PICTURE)

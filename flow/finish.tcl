@@ -1,5 +1,10 @@
 # Finish and hand-off views of tme
 
+set top tme
+if {[info exists ::env(DESIGN_TOP)]} {
+  set top $::env(DESIGN_TOP)
+}
+
 # Write the Liberty view of one corner in a session of its own
 # With several corners loaded, the fast view takes the slow clock-to-output and hides hold at the next level up.
 if {[info exists ::env(VIEW_CORNER)]} {
@@ -21,13 +26,13 @@ if {[info exists ::env(VIEW_CORNER)]} {
   set_clock_latency -source 0 [all_clocks]
 
   file mkdir $build/views
-  write_timing_model -library_name tme_$::env(VIEW_CORNER) -cell_name tme $build/views/tme_$::env(VIEW_CORNER).lib
-  puts "views: wrote $build/views/tme_$::env(VIEW_CORNER).lib"
+  write_timing_model -library_name ${top}_$::env(VIEW_CORNER) -cell_name $top $build/views/${top}_$::env(VIEW_CORNER).lib
+  puts "views: wrote $build/views/${top}_$::env(VIEW_CORNER).lib"
 
   # Write the constraints view once, as the Liberty views read them
   if {$::env(VIEW_CORNER) eq "slow"} {
-    write_sdc -no_timestamp $build/views/tme.sdc
-    puts "views: wrote $build/views/tme.sdc"
+    write_sdc -no_timestamp $build/views/$top.sdc
+    puts "views: wrote $build/views/$top.sdc"
   }
   exit 0
 }
@@ -138,5 +143,5 @@ dict for {flavour count} $flavours {
 
 # Write the abstract and netlist views
 file mkdir $build/views
-write_abstract_lef -bloat_occupied_layers $build/views/tme.lef
-write_verilog -remove_cells $physical_only $build/views/tme.v
+write_abstract_lef -bloat_occupied_layers $build/views/$top.lef
+write_verilog -remove_cells $physical_only $build/views/$top.v

@@ -43,13 +43,17 @@ foreach lib [concat $cell_libs $macro_libs] {
 }
 
 # Read the RTL
-read_slang --top tme --ignore-assertions {*}$::env(RTL_FILES)
+set top tme
+if {[info exists ::env(DESIGN_TOP)]} {
+  set top $::env(DESIGN_TOP)
+}
+read_slang --top $top --ignore-assertions {*}$::env(RTL_FILES)
 setattr -unset init
-hierarchy -check -top tme
+hierarchy -check -top $top
 
 # Elaborate and flatten
-synth -top tme -flatten -noabc -run :fine
-synth -top tme -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run fine:check
+synth -top $top -flatten -noabc -run :fine
+synth -top $top -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run fine:check
 opt -purge
 
 # Name each flop after its register for equivalence

@@ -1,16 +1,18 @@
 #!/bin/bash
 # List the hand-off views of the base and of the raised database with their sizes and SHA-256 digests
 # Usage: handoff_manifest.sh BUILD_DIR OUT_FILE
+# HANDOFF_TOP names the top (tme) and HANDOFF_DATABASES the databases listed (base raise).
 # Fails when a view is missing or empty. The GDS files carry the time of their writing, so their digests differ
 # between two builds of the same layout; the DEF, netlists, LEF, Liberty and SDC files do not.
 set -euo pipefail
 build=$1
 out=$2
-base_views="final.gds final.def views/tme.lef views/tme_slow.lib views/tme_typ.lib views/tme_fast.lib views/tme.v
-  views/tme.sdc final_slow.spef final_fast.spef"
+top=${HANDOFF_TOP:-tme}
+base_views="final.gds final.def views/$top.lef views/${top}_slow.lib views/${top}_typ.lib views/${top}_fast.lib views/$top.v
+  views/$top.sdc final_slow.spef final_fast.spef"
 missing=0
 rows=()
-for database in base raise; do
+for database in ${HANDOFF_DATABASES:-base raise}; do
   if [ $database = base ]; then dir=$build; else dir=$build/raise/round2; fi
   for view in $base_views; do
     file=$dir/$view
@@ -27,7 +29,7 @@ if [ $missing -ne 0 ]; then
 fi
 mkdir -p "$(dirname "$out")"
 {
-  echo "# Hand-off views of tme, written by scripts/handoff_manifest.sh: database, bytes, SHA-256, file"
+  echo "# Hand-off views of $top, written by scripts/handoff_manifest.sh: database, bytes, SHA-256, file"
   printf '%s\n' "${rows[@]}"
 } > "$out"
 echo "handoff: ${#rows[@]} views listed in $out"
