@@ -1,12 +1,20 @@
 // Tag-matching slice testbench
 
+// design under test and its ways per bin
+`ifndef TME_TB_DUT
+`define TME_TB_DUT tme
+`endif
+`ifndef TME_TB_WAYS
+`define TME_TB_WAYS 4
+`endif
+
 module tme_tb;
   import tme_model_pkg::*;
 
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int WAYS = 4;
+  localparam int WAYS = `TME_TB_WAYS;
   localparam realtime HOST_PERIOD = 1.666;
   localparam realtime RESET_LENGTH = 16.0 * HOST_PERIOD + 0.1;
   localparam int FENCE_HEADER_SLOT = 255;
@@ -36,7 +44,7 @@ module tme_tb;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
-  tme dut (
+  `TME_TB_DUT dut (
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .host_clk    (host_clk),
@@ -1011,10 +1019,10 @@ module tme_tb;
     int slot_of[8];
     bit [7:0] salts[8];
     bit [7:0] highs[8];
-    progress("full bins of keys from five slots each");
+    progress($sformatf("full bins of keys from %0d slots each", WAYS + 1));
 
     // Take slot numbers and high context bytes in which each bit is 1 in four of the eight and 0 in the other four,
-    // so that any five of them differ in every bit.
+    // so that any five or more of them differ in every bit. This serves bins of four to seven ways.
     slot_of = '{8'h0f, 8'hf0, 8'h33, 8'hcc, 8'h55, 8'haa, 8'h96, 8'h69};
     for (int k = 0; k < 8; k++) begin
       highs[k] = 8'(slot_of[(k + 3) % 8]);
@@ -1023,7 +1031,7 @@ module tme_tb;
     end
     for (int trial = 0; trial < 8; trial++) begin
       int order[8];
-      key_t keys[5];
+      key_t keys[WAYS + 1];
       bit [7:0] bin;
       bit headers;
       bit [71:0] ones;
@@ -1031,7 +1039,7 @@ module tme_tb;
       headers = trial % 2 == 1;
       bin = 8'(next_random());
 
-      // pick five different slots
+      // pick a different slot for each key
       for (int k = 0; k < 8; k++)
         order[k] = k;
       for (int k = 7; k > 0; k--) begin
@@ -1048,7 +1056,7 @@ module tme_tb;
       do begin
         ones = '0;
         zeros = '0;
-        for (int j = 0; j < 5; j++) begin
+        for (int j = 0; j <= WAYS; j++) begin
           int k;
           k = order[j];
           keys[j].context_id = {highs[k], 8'(slot_of[k])};
@@ -1059,27 +1067,27 @@ module tme_tb;
         end
       end while (!(&ones) || !(&zeros));
 
-      // store four keys, and the fifth finds the bin full
-      for (int j = 0; j < 5; j++)
+      // fill the bin, and the last key finds it full
+      for (int j = 0; j <= WAYS; j++)
         if (headers)
           void'(send_header(keys[j].context_id, keys[j].source, keys[j].tag));
         else
           void'(send_post(keys[j].context_id, keys[j].source, keys[j].tag));
 
-      // match the four stored keys from the other link, then enable the drained slot again
+      // match the stored keys from the other link, then enable the drained slot again
       if (headers)
         header_fence();
       else
         host_fence();
-      for (int j = 0; j < 4; j++)
+      for (int j = 0; j < WAYS; j++)
         if (headers)
           void'(send_post(keys[j].context_id, keys[j].source, keys[j].tag));
         else
           void'(send_header(keys[j].context_id, keys[j].source, keys[j].tag));
       wait_quiet();
       fences();
-      salts[order[4]] = 8'(next_random());
-      enable_slot(slot_of[order[4]], MODE_RELAXED, salts[order[4]]);
+      salts[order[WAYS]] = 8'(next_random());
+      enable_slot(slot_of[order[WAYS]], MODE_RELAXED, salts[order[WAYS]]);
     end
     for (int k = 0; k < 8; k++)
       void'(send_config_read(slot_of[k]));
@@ -1106,7 +1114,7 @@ module tme_tb;
     progress("full bin of receives with traffic behind");
     enable_slot(20, MODE_RELAXED, 8'h19);
     bin = 8'h42;
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < WAYS; i++)
       void'(send_post(context_of(20), 24'(i), tag_for_bin(context_of(20), 24'(i), 24'(i), 8'h19, bin)));
     void'(send_config_read(20));
     void'(send_post(context_of(20), 24'd9, tag_for_bin(context_of(20), 24'd9, 24'd9, 8'h19, bin)));
@@ -1114,7 +1122,7 @@ module tme_tb;
     void'(send_post(context_of(20), 24'd10, 32'd10));
     op = send_config_read(20);
     wait_evidence(op);
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < WAYS; i++)
       void'(send_header(context_of(20), 24'(i), tag_for_bin(context_of(20), 24'(i), 24'(i), 8'h19, bin)));
     wait_quiet();
     void'(send_config_read(20));
@@ -1122,7 +1130,7 @@ module tme_tb;
     // full bin of headers
     progress("full bin of headers with traffic behind");
     enable_slot(21, MODE_RELAXED, 8'h00);
-    for (int i = 0; i < 6; i++)
+    for (int i = 0; i < WAYS + 2; i++)
       void'(send_header(context_of(21), 24'(i), tag_for_bin(context_of(21), 24'(i), 24'h77, 8'h00, 8'h13)));
     void'(send_header(context_of(21), 24'd1, 32'd1));
     header_fence();
@@ -1224,7 +1232,7 @@ module tme_tb;
     bin = 8'hc3;
     void'(send_config_write(40, MODE_OFF, 8'h11, 1'b0));
     void'(send_config_write(40, MODE_RELAXED, 8'h5a, 1'b0));
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < WAYS; i++)
       void'(send_post(context_of(40), 24'(i), tag_for_bin(context_of(40), 24'(i), 24'h40, 8'h5a, bin)));
     void'(send_config_read(40));
     void'(send_post(context_of(40), 24'd8, tag_for_bin(context_of(40), 24'd8, 24'h40, 8'h5a, bin)));
@@ -1608,7 +1616,7 @@ module tme_tb;
   // random mix of everything, with slot ownership kept between the links
   task automatic run_random();
     int slot_list[8];
-    key_t keys[8][8];
+    key_t keys[8][WAYS + 4];
     int steps;
     tme_op pending_write[256];
     tme_op fence_header;
@@ -1620,10 +1628,10 @@ module tme_tb;
     start_run();
     for (int k = 0; k < 8; k++) begin
       slot_list[k] = 100 + k * 17 + seed % 5;
-      for (int j = 0; j < 8; j++) begin
+      for (int j = 0; j < WAYS + 4; j++) begin
         keys[k][j].context_id = context_of(slot_list[k], 8'(seed));
-        keys[k][j].source = 24'(j < 4 ? j : pick(0, 3));
-        keys[k][j].tag = j < 4 ? tag_for_bin(keys[k][j].context_id, keys[k][j].source, 24'(j), 8'h00, 8'(k))
+        keys[k][j].source = 24'(j < WAYS ? j : pick(0, WAYS - 1));
+        keys[k][j].tag = j < WAYS ? tag_for_bin(keys[k][j].context_id, keys[k][j].source, 24'(j), 8'h00, 8'(k))
                                : 32'(pick(0, 3));
       end
     end
@@ -1673,7 +1681,7 @@ module tme_tb;
         cycles(1);
         continue;
       end
-      key = keys[k][pick(0, 7)];
+      key = keys[k][pick(0, WAYS + 3)];
       choice = pick(0, 99);
 
       // keep most slots in a hardware mode, so little traffic goes to off slots between the two enabling writes

@@ -13,8 +13,11 @@ SIGNOFF_TOML = signoff/tme_w6.toml
 PICTURE = doc/layout_w6.png
 
 include Makefile
+-include scripts/checks_w6.mk
 
-.PHONY: synth_w6 floorplan_w6 pdn_w6 place_w6 check_floorplan_w6 test_check_floorplan_w6 early_w6 bench_w6
+.PHONY: synth_w6 floorplan_w6 pdn_w6 place_w6 place_gate_w6 test_place_gate_w6 column_demand_w6 check_floorplan_w6 \
+  test_check_floorplan_w6 early_w6 bench_w6 cts_w6 route_w6 eco_w6 finish_w6 gds_w6 views_w6 handoff_w6 picture_w6 \
+  check_w6 check_flow_w6 signoff_w6 signoff_parts_w6 part_signoff_w6 part_own_checks_w6
 
 synth_w6: synth
 floorplan_w6: floorplan
@@ -24,3 +27,80 @@ check_floorplan_w6: check_floorplan
 test_check_floorplan_w6: test_check_floorplan
 early_w6: early
 bench_w6: bench
+cts_w6: cts
+route_w6: route
+eco_w6: eco
+finish_w6: finish
+gds_w6: gds
+views_w6: views
+picture_w6: picture
+
+# M6 demand over each way column, from the columns alone on the floorplan and from net spans on the placed design
+$(BUILD_DIR)/column_demand_floorplan.txt: $(BUILD_DIR)/pdn.odb flow/w6/column_demand.tcl
+	@DEMAND_ODB=$(BUILD_DIR)/pdn.odb $(OPENROAD) flow/w6/column_demand.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+	@grep -v -E "^(OpenROAD |Features included|This program is licensed|Components of this program)" $@.log > $@
+
+$(BUILD_DIR)/column_demand_placed.txt: $(BUILD_DIR)/place.odb flow/w6/column_demand.tcl
+	@DEMAND_ODB=$(BUILD_DIR)/place.odb DEMAND_PLACED=1 $(OPENROAD) flow/w6/column_demand.tcl > $@.log 2>&1 \
+	  || (tail -20 $@.log; exit 1)
+	@grep -v -E "^(OpenROAD |Features included|This program is licensed|Components of this program)" $@.log > $@
+
+column_demand_w6: $(BUILD_DIR)/column_demand_floorplan.txt $(BUILD_DIR)/column_demand_placed.txt
+	@cat $^
+
+# Placement gate: no negative setup slack at the slow corner before the clock tree, since no ECO round follows
+$(BUILD_DIR)/place_gate.passed: $(BUILD_DIR)/place.odb flow/w6/place_gate.sh
+	@bash flow/w6/place_gate.sh $(LOGS)/place.log
+	@touch $@
+
+place_gate_w6: $(BUILD_DIR)/place_gate.passed
+
+$(BUILD_DIR)/cts.inputs: $(BUILD_DIR)/place_gate.passed
+
+# Show that the gate fails on a placed report with negative slack
+test_place_gate_w6:
+	@echo "test_place_gate_w6: judging tests/cases/place_gate_negative.log, which must fail"
+	@if bash flow/w6/place_gate.sh tests/cases/place_gate_negative.log; then \
+	  echo "test_place_gate_w6: FAILED, the gate passed negative slack"; exit 1; fi
+	@echo "test_place_gate_w6: passed, the gate failed on negative slack"
+
+# Hand-off views of the routed database, listed with sizes and digests
+handoff_w6: gds views
+	@HANDOFF_TOP=tme_w6 HANDOFF_DATABASES=base bash scripts/handoff_manifest.sh $(BUILD_DIR) $(BUILD_DIR)/handoff/manifest.txt
+
+# Checks of every landing for the derivative: lock, design and bench, then the flow through placement with the
+# floorplan check and the early sign-off
+check_w6:
+	@$(MAKE) --no-print-directory -f flow/w6/tme_w6.mk -j 2 bench_check_w6 check_flow_w6
+
+bench_check_w6:
+	signoff run $(SIGNOFF_TOML) --only lock,design,bench --out $(BUILD_DIR)/signoff_bench_check -j 4
+
+check_flow_w6:
+	@$(MAKE) --no-print-directory -f flow/w6/tme_w6.mk -j 1 place
+	@$(MAKE) --no-print-directory -f flow/w6/tme_w6.mk -j 4 check_floorplan test_check_floorplan early place_gate_w6 test_place_gate_w6
+
+# Full build and sign-off of the derivative: the flow to GDS and views, then its sign-off beside its own checks
+# Both parts run even when the other fails, and the target fails if either failed or left no status.
+W6_STATUS = $(BUILD_DIR)/signoff_status
+
+signoff_w6:
+	@rm -rf $(W6_STATUS); mkdir -p $(W6_STATUS)
+	@$(MAKE) --no-print-directory -f flow/w6/tme_w6.mk -k -j 2 signoff_parts_w6; \
+	failed=""; for part in flow signoff own_checks; do \
+	  status=$$(cat $(W6_STATUS)/$$part 2> /dev/null || echo none); \
+	  echo "signoff_w6: $$part: exit status $$status"; [ "$$status" = 0 ] || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff_w6: FAILED:$$failed"; exit 1; fi; echo "signoff_w6: every part passed"
+
+signoff_parts_w6: part_signoff_w6 part_own_checks_w6
+
+$(W6_STATUS)/flow: place check_floorplan column_demand_w6 handoff_w6
+	@echo 0 > $@
+
+part_signoff_w6: $(W6_STATUS)/flow
+	@signoff run $(SIGNOFF_TOML) --out build/signoff/tme_w6 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
+	echo $$? > $(W6_STATUS)/signoff
+
+part_own_checks_w6: $(W6_STATUS)/flow
+	@$(MAKE) --no-print-directory -f flow/w6/tme_w6.mk own_checks_w6; echo $$? > $(W6_STATUS)/own_checks
