@@ -1773,3 +1773,132 @@ leaves out the shift mode, in which test_mode opens every gate.
 The idle power check (``make idle_power DB=...``) simulates the
 netlist of a database under the workload and idle runs, reads the activity of each window into OpenSTA with the
 database's parasitics, and divides the standard-cell power of the idle window by that of the workload window.
+
+Six-way derivative
+------------------
+
+The requirements accept 3 to 6 ways per bin. The derivative ``tme_w6`` takes the top of that range: each bin holds six
+posted receives and six unexpected headers, so fewer bins overflow to firmware. It is the same RTL with WAYS = 6,
+wrapped in a top of its own (``rtl/tme_w6.sv``, instance ``u_slice``) with the ports, clocks, modes and port budgets of
+``tme``. Its design file is ``design_w6.json``, its sign-off configuration ``signoff/tme_w6.toml``, and it builds in
+``build/tme_w6`` by ``flow/w6/tme_w6.mk``, which every make target ending in ``_w6`` runs. The released slice builds
+from the same checkout exactly as before. The derivative is signed off at core_clk 1.30 ns, with no timing ECO round
+after it. Its bench, throughput and latency goals are those of the released slice.
+
+First synthesis
+~~~~~~~~~~~~~~~
+
+The derivative is synthesized with the released slice's settings (``flow/synth.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 26 20
+
+   * - netlist
+     - cells
+     - flops
+     - standard-cell area, synthesis buffers aside
+     - macros
+   * - WAYS = 4, first synthesis
+     - 85,556
+     - 14,533
+     - 10,320 um2
+     - 17, 16,011 um2
+   * - WAYS = 4, frozen netlist
+     - 84,987
+     - 14,533
+     - 10,284 um2
+     - 17, 16,011 um2
+   * - WAYS = 6, first synthesis
+     - 89,926
+     - 15,033
+     - 10,811 um2
+     - 21, 21,629 um2
+
+The plan's estimate was about 92,500 cells, from 3,452 cells per way between the first syntheses at three and four
+ways. The first six-way synthesis has 89,926, which is 4,939 above the frozen four-way netlist, or about 2,470 per way.
+Each way adds a 128-bit capture register per table, 250 flops in all for the two ways, and compare and priority logic.
+The count stays well below the derivative's locked ceiling of 114,000 cells.
+
+Floorplan
+~~~~~~~~~
+
+The derivative keeps the released zones, pins and orientations and adds a column of way RAMs on each side of the
+spine. The released centre of four columns with a channel at each outer column would take 6 x 16.72 + 4 x 20 + 40 =
+220.3 um, which leaves a west zone of 73 um at the width that the area sets, against the floor of 80 um. The middle
+column therefore stands back to back with the inner column, 4.32 um apart, and turns its pins toward the outer column.
+The outer and middle columns then share one 20 um channel, which holds the capture registers of both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - zone
+     - width
+     - contents
+   * - west
+     - 104.98 um
+     - FIFO register files, header skid buffer, strict pool, walker channel, link RAMs and communicator table, issue
+       and context logic, as in the released slice
+   * - centre
+     - 188.96 um
+     - way RAMs in six columns of two, two shared 20 um channels, two back-to-back gaps of 4.32 um and the 40 um spine
+   * - east
+     - 40 um
+     - match queue and exception queue
+
+From west to east the centre holds the outer posted-receive column (MY, pins east), a channel, the middle column (R0,
+pins west), a 4.32 um gap, the inner column (MY, pins east), the spine, and the unexpected columns mirrored: inner (R0),
+middle (MY) and outer (R0). Each side takes 3 x 16.72 + 20 + 4.32 = 74.48 um, and the centre 2 x 74.48 + 40 =
+188.96 um. Ways 0 and 1 stand in the outer columns, 2 and 3 in the middle and 4 and 5 in the inner, one RAM of each
+column flush with the south core edge and one with the north. The link RAMs, the table, the pool and the FIFO RAMs stand
+as in the released slice, measured from the outer posted-receive column. Macros and pins are placed by query in
+``flow/w6/floorplan.tcl``, and ``flow/w6/check_floorplan.tcl`` checks the columns, channels, gaps, spine,
+orientations, pins and layers. Its bad-input test turns one posted-receive RAM and moves one header pin.
+
+Core size
+~~~~~~~~~
+
+The macro area is
+
+* 12 x 16.72 x 84 = 16,853.8 um2 (256x128)
+* 5 x 16.72 x 42 = 3,511.2 um2 (256x64)
+* 2 x 8.36 x 42 = 702.2 um2 (256x32)
+* 2 x 8.36 x 33.6 = 561.8 um2 (128x64)
+
+which is 21,629.0 um2 in all. The derivation of the released slice gives, with 10,810.5 um2 of synthesized cells:
+
+* core area (1.30 x 10,810.5 + 21,629.0) / 0.48 = 74,338.9 um2
+* height the square root of 74,338.9 / 1.5 = 222.6 um, rounded to a multiple of 2.16 um, which gives 222.48 um
+* width 74,338.9 / 222.48 = 334.1 um, rounded to a multiple of 0.432 um, which gives 333.936 um
+
+The core is 333.936 x 222.48 um (1.501:1), and the die with its 2.16 um ring 338.256 x 226.8 um, 76,716 um2. The west
+zone is 333.936 - 188.96 - 40 = 104.98 um. The RAM rows leave 222.48 - 2 x 84 = 54.48 um between them. The outline
+joins the derivative's locked limits as a die-area goal once its first placement has fixed it.
+
+Routing over the columns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RAMs block M1 to M4, and M5 and M7 run vertically, so M6 is the only horizontal signal layer across a column. An
+84 um RAM has 1,312 M6 tracks on the 64 nm pitch. The supply straps over it take 80 of them, and the flow's
+global-route adjustment of 0.25 leaves 924 usable tracks. Each way RAM has 261 signal nets once the clock and tied pins
+are left out.
+
+Before placement the demand is counted from the columns alone (``make column_demand_w6``,
+``flow/w6/column_demand.tcl``). A RAM's nets run level from its pin edge toward the spine, so they cross every RAM of
+its row that stands between the two. The outer column's pins face the channel, so no bus crosses it. The middle and
+inner columns each carry the outer and middle RAMs' buses of their row, 522 nets against 924 tracks. The full-width
+traffic between the west and east zones can also pass through the 54.48 um between the rows, which has 851 M6 tracks,
+about 640 usable before its supply straps.
+
+Placement gate
+~~~~~~~~~~~~~~
+
+No ECO round follows the derivative, so placed setup slack at the slow corner, with scan flops, clock gates, 5% OCV and
+the 39 ps setup uncertainty in, must be at least 0 ps at 1.30 ns before the clock tree is built
+(``flow/w6/place_gate.sh``, which ``make signoff_w6`` runs after placement and which fails on
+``tests/cases/place_gate_negative.log``). Global route must then show no overflow before detailed routing, which the
+routing stage enforces. The placed runs are recorded in runs/place-w6-1.rst. Six ways add two or three gate levels to
+decide, so the plan held a remedy ready: compare each way with the key in the capture stage beside its RAM and register
+per-way hit, free and scan-hit bits. A pipeline stage cannot be added, because the issue spacing rule keeps reads off
+writes only with the read at edge 2 and the write at edge 5, and latency would pass 7 cycles.

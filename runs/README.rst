@@ -130,6 +130,16 @@ global route and detailed route.
      - 0
      - 0
      - 28,888 um2, 47%
+   * - place-w6-1
+     - 9e7c3f8, six-way derivative tme_w6
+     - 1.30 ns
+     - placement with scan, global route trial
+     - +3.4 ps
+     - 0
+     - not run
+     - 0
+     - not run
+     - 34,500 um2, 46%
 
 The records below give the cause and the fix of each run that changed the design.
 
@@ -155,3 +165,4 @@ The records below give the cause and the fix of each run that changed the design
    paths-1
    signoff-round1
    release-1
+   place-w6-1

@@ -17,7 +17,7 @@ include Makefile
 
 .PHONY: synth_w6 floorplan_w6 pdn_w6 place_w6 place_gate_w6 test_place_gate_w6 column_demand_w6 check_floorplan_w6 \
   test_check_floorplan_w6 early_w6 bench_w6 cts_w6 route_w6 eco_w6 finish_w6 gds_w6 views_w6 handoff_w6 picture_w6 \
-  check_w6 check_flow_w6 signoff_w6 signoff_parts_w6 part_signoff_w6 part_own_checks_w6
+  congestion_w6 check_w6 check_flow_w6 signoff_w6 signoff_parts_w6 part_signoff_w6 part_own_checks_w6
 
 synth_w6: synth
 floorplan_w6: floorplan
@@ -104,3 +104,10 @@ part_signoff_w6: $(W6_STATUS)/flow
 
 part_own_checks_w6: $(W6_STATUS)/flow
 	@$(MAKE) --no-print-directory -f flow/w6/tme_w6.mk own_checks_w6; echo $$? > $(W6_STATUS)/own_checks
+
+# Congestion map of the placed design: global route as the routing stage runs it, then M6 use over each way RAM
+$(BUILD_DIR)/congestion_place.segments: $(BUILD_DIR)/place.odb flow/w6/congestion.tcl
+	$(call run,congestion,$(OPENROAD) flow/w6/congestion.tcl)
+
+congestion_w6: $(BUILD_DIR)/congestion_place.segments
+	$${PYTHON_EXE:-python3} scripts/congestion_picture.py $< $(BUILD_DIR)/congestion_place.macros M6 doc/congestion_w6.png
