@@ -5,7 +5,8 @@ The plan of the slice was reviewed against the requirements before design work s
 first fixes. A review reports only faults that it can show with a concrete case. Each row below gives such a case, its
 severity, how the design as built answers it, and the bench run, assertion or flow run that covers it. Rows 1.1 to 1.13
 come from the first review and rows 2.1 to 2.6 from the second. Row 3.1 comes from the protocol models run on the design
-as built, and rows 4.1 to 4.8 from a review of the changes that the design as built made to the plan. Where the design answers a finding differently from the plan that was reviewed, the fix column gives the
+as built, and rows 4.1 to 4.8 from a review of the changes that the design as built made to the plan. Rows 5.1 to 5.7
+come from the review of the six-way derivative's plan, whose findings 14 to 20 they are, in that order. Where the design answers a finding differently from the plan that was reviewed, the fix column gives the
 answer as built. Sections named here are those of Implementation plan of the tag-matching slice, and bench runs are
 those of its section Verification plan.
 
@@ -258,3 +259,56 @@ medium when it costs throughput or leaves a step of the plan undefined, and low 
      - low (text)
      - The queue is part of tme_strict and runs on that unit's gated clock.
      - ``strict`` and ``wake`` runs
+   * - 5.1 (14)
+     - The bench fixed WAYS = 4, instantiated ``tme`` and built the model with four ways. With a wrapper top it still
+       tested the four-way design, and with a six-way DUT the model would predict firmware for a bin's fifth entry.
+     - high
+     - The bench takes the DUT module and WAYS from the bench defines TME_TB_DUT and TME_TB_WAYS, whose defaults are
+       ``tme`` and 4, and ``design_w6.json`` sets ``tme_w6`` and 6. The full run fills a bin to WAYS + 1 entries, and
+       the modes and random runs size their bins by WAYS.
+     - ``make bench_w6``: all twelve runs at WAYS = 6 and the three bench goals; the released bench with figures equal to
+       release-1's (run bench-w6-1)
+   * - 5.2 (15)
+     - A 333 um core could not hold the released west zone, a 220 um centre with a channel per column and the 40 um east
+       zone: the west zone would be 73 um, below its 80 um floor.
+     - high
+     - The middle columns stand back to back with the inner ones, 4.32 um apart, and share the outer columns' channels.
+       The centre is 188.96 um and the west zone 104.98 um at a core of 333.936 x 222.48 um (plan, Six-way derivative,
+       Floorplan and Core size).
+     - floorplan check of the derivative (``make check_floorplan_w6``, 50 checks) and its bad-input test; run place-w6-1
+   * - 5.3 (16)
+     - A placed-slack gate of -65 ps left no margin for the extra decide levels, with no ECO after it, and an added stage
+       would break the issue spacing rule and the 7-cycle latency.
+     - high
+     - The gate is 0 ps at placement (``flow/w6/place_gate.sh`` in ``make signoff_w6``, which stops before the clock tree
+       otherwise). No stage is added. Per-way compare in the capture stage was held ready and was not needed.
+     - run place-w6-1: +3.4 ps, decide +148.8 ps; ``make test_place_gate_w6`` shows the gate failing on negative slack;
+       latency 6 cycles and 500 operations per 1000 cycles at WAYS = 6 (run bench-w6-1)
+   * - 5.4 (17)
+     - The flow scripts hard-coded four columns, and an edit to a shared script rebuilds the released base, while its own
+       checks compare it only with its own rebuild.
+     - high
+     - The derivative has its own floorplan, floorplan check and make file under ``flow/w6``. Synthesis, finish, the GDS
+       stream and the hand-off manifest take the top from variables whose defaults are the released slice's, and
+       ``make -n`` prints the same released commands as before.
+     - rebuild of the released slice compared with release 1.0's manifest (run rebuild-w6)
+   * - 5.5 (18)
+     - Both designs signed off in one make run would take about 8.5 hours, and in parallel two routes need about 46 of
+       48 GB. CI already took 20 to 25 minutes.
+     - medium
+     - ``make signoff_w6`` is the derivative's own run and ``make signoff`` stays the released slice's. CI runs
+       ``make check_w6`` (lock, design, bench, the flow through placement, the floorplan check, the early sign-off and
+       the placement gate) beside ``make check``.
+     - run signoff-w6-1 with its time and largest process; CI time in the README
+   * - 5.6 (19)
+     - The inner RAM would carry about 540 wires of the outer and middle columns, about 865 with the full-width traffic,
+       against about 800 M6 tracks.
+     - medium
+     - The plan counts M6 demand per column before placement (522 nets against 924 usable tracks), and global route
+       with no overflow gates detailed routing.
+     - run place-w6-1: no overflow, at most 277 M6 wires across a RAM, congestion map
+   * - 5.7 (20)
+     - The derivative's own checks left out the write-back proof.
+     - low
+     - The proof runs on the six-way design among the derivative's own checks.
+     - ``make proof_w6`` in ``make signoff_w6`` (run signoff-w6-1)

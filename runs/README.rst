@@ -165,4 +165,5 @@ The records below give the cause and the fix of each run that changed the design
    paths-1
    signoff-round1
    release-1
+   bench-w6-1
    place-w6-1
