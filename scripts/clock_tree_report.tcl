@@ -79,7 +79,7 @@ foreach pin [sta::all_registers -clock_pins] {
     set key [list $domain $corner]
     set latency [expr {[$path arrival] * 1e12}]
     if {$is_sram} {
-      lappend sram_pins [list $pin_name $domain $corner $latency]
+      lappend sram_pins [list $pin_name $domain $corner $latency [[$iterm getInst] getName]]
     } else {
       dict lappend latencies $key $latency
     }
@@ -96,11 +96,15 @@ proc summary {values} {
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   return [list [llength $values] [lindex $sorted 0] $mean [lindex $sorted end]]
 }
+set width 28
+foreach key [dict keys $latencies] {
+  set width [expr {max($width, [string length [lindex $key 0]])}]
+}
 set means [dict create]
 foreach corner $corners {
   puts ""
   puts "Insertion delay at the $corner corner (ps, latest rising arrival at the clock pin)"
-  puts [format "%-28s %6s %8s %8s %8s %8s" domain sinks min mean max skew]
+  puts [format "%-${width}s %6s %8s %8s %8s %8s" domain sinks min mean max skew]
   set all {}
   foreach key [lsort [dict keys $latencies]] {
     lassign $key domain key_corner
@@ -113,10 +117,11 @@ foreach corner $corners {
     if {![string match host_clk* $domain]} {
       lappend all {*}$values
     }
-    puts [format "%-28s %6d %8.1f %8.1f %8.1f %8.1f" $domain $count $low $mean $high [expr {$high - $low}]]
+    puts [format "%-${width}s %6d %8.1f %8.1f %8.1f %8.1f" $domain $count $low $mean $high [expr {$high - $low}]]
   }
   lassign [summary $all] count low mean high
-  puts [format "%-28s %6d %8.1f %8.1f %8.1f %8.1f" "core_clk, all registers" $count $low $mean $high [expr {$high - $low}]]
+  puts [format "%-${width}s %6d %8.1f %8.1f %8.1f %8.1f" "core_clk, all registers" $count $low $mean $high \
+    [expr {$high - $low}]]
 }
 
 # Report each SRAM clock pin against its own registers
@@ -127,6 +132,50 @@ foreach entry [lsort -index 0 $sram_pins] {
   lassign $entry pin_name domain corner latency
   set offset [expr {[dict exists $means $domain $corner] ? $latency - [dict get $means $domain $corner] : 0.0}]
   puts [format "%-64s %-6s %8.1f %8.1f" $pin_name $corner $latency $offset]
+}
+
+# Require the seven unit gates and a gated clock pin on every SRAM, named under CLOCK_REPORT_PREFIX
+# The check runs only when CLOCK_REPORT_PREFIX is set, to an empty string for the released slice.
+if {[info exists ::env(CLOCK_REPORT_PREFIX)]} {
+  set prefix $::env(CLOCK_REPORT_PREFIX)
+  set gates {}
+  foreach unit {context relaxed scan strict match_out exc_out post_fifo} {
+    set gate ${prefix}u_icg_$unit.u_gate
+    foreach corner $corners {
+      if {![dict exists $means $gate $corner]} {
+        error "clock tree report: no registers found on the unit gate $gate at the $corner corner"
+      }
+    }
+    lappend gates $gate
+  }
+  set found [dict create]
+  foreach entry $sram_pins {
+    lassign $entry pin_name domain corner latency inst_name
+    if {$domain in $gates} {
+      dict set found $inst_name $corner 1
+    }
+  }
+  set macros 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    incr macros
+    set name [$inst getName]
+    if {![string match $prefix* $name]} {
+      error "clock tree report: SRAM $name is not under the prefix '$prefix'"
+    }
+    foreach corner $corners {
+      if {![dict exists $found $name $corner]} {
+        error "clock tree report: SRAM $name has no clock pin on a unit gate at the $corner corner"
+      }
+    }
+  }
+  if {$macros == 0} {
+    error "clock tree report: $database holds no SRAM"
+  }
+  puts ""
+  puts "clock tree report: found the 7 unit gates and a gated clock pin on each of $macros SRAMs under '$prefix'"
 }
 
 # Report the tools' own view for comparison

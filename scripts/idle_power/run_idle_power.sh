@@ -60,15 +60,23 @@ else
 fi
 database=$work/database.odb
 
-# Read the testbench files from the design description
+# Read the testbench files and defines from the design description in IDLE_POWER_DESIGN
+design=${IDLE_POWER_DESIGN:-design.json}
+[ -f "$design" ] || fail "$design is missing"
 bench=$(python3 -c '
-import json
-bench = json.load(open("design.json"))["bench"]
+import json, sys
+bench = json.load(open(sys.argv[1]))["bench"]
 if bench["top"] != "tme_tb" or bench.get("inc") or bench.get("data"):
     raise SystemExit("the testbench is not tme_tb alone")
 print(" ".join(bench["files"]))
-') || fail "design.json has no usable bench entry"
+' "$design") || fail "$design has no usable bench entry"
 read -r -a bench_files <<< "$bench"
+defines=$(python3 -c '
+import json, sys
+print(" ".join("-D" + define for define in json.load(open(sys.argv[1]))["bench"].get("defines", [])))
+' "$design") || fail "cannot read the testbench defines from $design"
+read -r -a bench_defines <<< "$defines"
+[ "$design" = design.json ] || echo "idle_power: testbench of $design, defines ${bench_defines[*]}"
 
 # Write the netlist of the database
 rm -f "$work/tme.v"
@@ -119,7 +127,8 @@ done
 # Names from synthesis begin with an underscore, so --trace-underscore keeps those cells in the activity.
 # The trace declarations and first dump are most of the C++, so the code that runs once is built at -O0.
 flags=(--binary --timing --trace-saif --trace-underscore -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style
-       --x-assign unique --x-initial unique --top-module tme_power_top -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0")
+       --x-assign unique --x-initial unique --top-module tme_power_top -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0"
+       "${bench_defines[@]}")
 digest=$( (verilator --version; echo "${flags[*]}"; sha256sum "${sources[@]}" | cut -c1-64) | sha256sum | cut -c1-64)
 binary=$work/obj/tme_power
 if [ -x "$binary" ] && [ "$(cat "$work/obj/sources.sha256" 2> /dev/null)" = "$digest" ]; then

@@ -7,6 +7,7 @@ netlist=${1:?netlist}
 chain_file=${2:?chain list}
 work=${3:?work folder}
 root=$(cd "$(dirname "$0")/../.." && pwd)
+top=${SCAN_TOP:-tme}
 models_seconds=300
 build_seconds=1800
 run_seconds=900
@@ -22,6 +23,7 @@ for tool in yosys verilator make timeout; do
 done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 [ -f "$netlist" ] || fail "netlist $netlist is missing"
+grep -q "^module $top\b" "$netlist" || fail "netlist $netlist has no module $top (set SCAN_TOP)"
 [ -f "$chain_file" ] || fail "chain list $chain_file is missing"
 mkdir -p "$work" || fail "cannot create $work"
 work=$(cd "$work" && pwd)
@@ -77,8 +79,8 @@ done
 # A random start state for every flop shows that the check never depends on one.
 echo "scan_shift: building $(basename "$netlist") with Verilator, log in $work/build.log"
 timeout "$build_seconds" verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
-  --x-assign unique --x-initial unique --top-module tme_scan_shift_tb -Mdir "$work/obj" -o tme_scan_shift \
-  "${sources[@]}" > "$work/build.log" 2>&1
+  --x-assign unique --x-initial unique --top-module tme_scan_shift_tb -DTME_SCAN_DUT="$top" -Mdir "$work/obj" \
+  -o tme_scan_shift "${sources[@]}" > "$work/build.log" 2>&1
 status=$?
 [ $status -eq 124 ] && fail "Verilator timed out after $build_seconds s"
 [ $status -eq 0 ] || { tail -20 "$work/build.log"; fail "Verilator could not build the bench (exit $status)"; }

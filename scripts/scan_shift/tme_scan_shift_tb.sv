@@ -30,7 +30,7 @@ module tme_scan_shift_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
-  tme dut (
+  `TME_SCAN_DUT dut (
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .host_clk    (host_clk),

@@ -20,6 +20,13 @@ mkdir -p "$work" || fail "cannot create $work"
 work=$(cd "$work" && pwd)
 root=$(cd "$root" && pwd)
 
+# Take the harness's WAYS from PROOF_WAYS, which the .sby file reads
+ways=${PROOF_WAYS:-}
+if [ -n "$ways" ]; then
+  [[ "$ways" =~ ^[1-9][0-9]*$ ]] || fail "PROOF_WAYS '$ways' is not a number of ways"
+  echo "proof: harness at WAYS = $ways"
+fi
+
 # Run one task of the proof and print its result
 run_task() {
   local task=$1
@@ -33,6 +40,9 @@ run_task() {
   grep -E "summary: +failed assertion" "$work/$task.log" | sed 's/^.*summary: */proof: /'
   result=$(grep -o "DONE ([A-Z]*" "$work/$task.log" | tail -1 | cut -c7-)
   [ -n "$result" ] || fail "task $task ended without a result (exit status $status)"
+  if [ -n "$ways" ]; then
+    grep -q -e "-G WAYS=$ways " "$work/$task/config.sby" || fail "task $task did not read the RTL at WAYS = $ways"
+  fi
 }
 
 # Judge each task

@@ -1,6 +1,8 @@
 // Strict gate write-back term proof
 
-module strict_writeback_proof (
+module strict_writeback_proof #(
+  parameter int WAYS = 4
+) (
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         host_clk,
@@ -23,7 +25,9 @@ module strict_writeback_proof (
   logic [127:0] exc_data;
   logic [15:0]  scan_out;
 
-  tme dut (
+  tme #(
+    .WAYS (WAYS)
+  ) dut (
     .*,
     .test_mode (1'b0)
   );

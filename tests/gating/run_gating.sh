@@ -19,11 +19,13 @@ for tool in verilator python3 timeout; do
   command -v "$tool" > /dev/null || fail "$tool is not on PATH"
 done
 
-# Collect the RTL, the macro models, the clock gate model, the testbench and the watcher
-[ -f "$root/design.json" ] || fail "$root/design.json is missing"
+# Collect the RTL, the macro models, the clock gate model, the testbench and the watcher of the design in
+# GATING_DESIGN
+design=${GATING_DESIGN:-design.json}
+[ -f "$root/$design" ] || fail "$root/$design is missing"
 sources=$(cd "$root" && python3 -c '
-import json
-design = json.load(open("design.json"))
+import json, sys
+design = json.load(open(sys.argv[1]))
 bench = design["bench"]
 if bench["top"] != "tme_tb" or bench.get("inc") or bench.get("data") or design.get("inc"):
     raise SystemExit("the design or the testbench has include folders or data")
@@ -33,17 +35,26 @@ files.append("macros/ICGx1_ASAP7_75t_R.v")
 files += bench["files"]
 files.append("tests/gating/tme_gating_top.sv")
 print("\n".join(files))
-') || fail "cannot read the file list from $root/design.json"
+' "$design") || fail "cannot read the file list from $root/$design"
 for file in $sources; do
   [ -f "$root/$file" ] || fail "$root/$file is missing"
 done
+
+# Pass the design's and the testbench's defines, and name the slice under a wrapper top in GATING_SLICE
+defines=$(cd "$root" && python3 -c '
+import json, sys
+design = json.load(open(sys.argv[1]))
+print(" ".join("-D" + define for define in design.get("defines", []) + design["bench"].get("defines", [])))
+' "$design") || fail "cannot read the defines from $root/$design"
+slice=bench.dut${GATING_SLICE:+.$GATING_SLICE}
+[ "$design" = design.json ] || echo "gating: design $design, slice $slice, defines $defines"
 mkdir -p "$work" || fail "cannot create $work"
 work=$(cd "$work" && pwd)
 root=$(cd "$root" && pwd)
 
 # Build with Verilator, as the testbench is built, unless the same sources were built before
 flags=(--binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps
-       --top-module tme_gating_top)
+       --top-module tme_gating_top -DTME_GATING_SLICE=$slice $defines)
 digest=$( (verilator --version; echo "${flags[*]}"; cd "$root" && sha256sum $sources) | sha256sum | cut -c1-64)
 if [ -x "$work/obj/tme_gating" ] && [ "$(cat "$work/obj/sources.sha256" 2> /dev/null)" = "$digest" ]; then
   echo "gating: reusing the build of the same sources"

@@ -23,8 +23,9 @@ module tme_gating_top;
   string names[GATES] = '{"context", "relaxed", "scan", "strict", "match_out", "exc_out", "post_fifo"};
 
   logic [GATES-1:0] gated;
-  assign gated = {bench.dut.post_fifo_clk, bench.dut.exc_out_clk, bench.dut.match_out_clk, bench.dut.strict_clk,
-                  bench.dut.scan_clk, bench.dut.relaxed_clk, bench.dut.context_clk};
+  assign gated = {`TME_GATING_SLICE.post_fifo_clk, `TME_GATING_SLICE.exc_out_clk, `TME_GATING_SLICE.match_out_clk,
+                  `TME_GATING_SLICE.strict_clk, `TME_GATING_SLICE.scan_clk, `TME_GATING_SLICE.relaxed_clk,
+                  `TME_GATING_SLICE.context_clk};
 
   int quiet;
   int test_cycles;

@@ -24,28 +24,37 @@ major=$(echo "$banner" | sed -n 's/^Icarus Verilog version \([0-9]*\)\..*/\1/p')
 [ -n "$major" ] && [ "$major" -ge 13 ] || fail "needs Icarus Verilog 13 or later, found: $banner"
 echo "xcheck: $banner"
 
-# Collect the RTL, the macro models and the clock gate model
-[ -f "$root/design.json" ] || fail "$root/design.json is missing"
+# Collect the RTL, the macro models and the clock gate model of the design in XCHECK_DESIGN
+design=${XCHECK_DESIGN:-design.json}
+[ -f "$root/$design" ] || fail "$root/$design is missing"
 sources=$(cd "$root" && python3 -c '
-import json
-design = json.load(open("design.json"))
+import json, sys
+design = json.load(open(sys.argv[1]))
 files = list(design["files"])
 files += ["macros/%s.v" % name for name in design["macros"]]
 files.append("macros/ICGx1_ASAP7_75t_R.v")
 files.append("tests/xcheck/tme_xcheck_tb.sv")
 print("\n".join(files))
-') || fail "cannot read the file list from $root/design.json"
+' "$design") || fail "cannot read the file list from $root/$design"
+top=$(cd "$root" && python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design") \
+  || fail "cannot read the top from $root/$design"
+defines=$(cd "$root" && python3 -c '
+import json, sys
+print(" ".join("-D" + define for define in json.load(open(sys.argv[1])).get("defines", [])))
+' "$design") || fail "cannot read the defines from $root/$design"
 for file in $sources; do
   [ -f "$root/$file" ] || fail "$root/$file is missing"
 done
+[ "$design" = design.json ] || echo "xcheck: design $design, top $top"
 echo "xcheck: compiling $(echo "$sources" | wc -l) files from $root"
 
 mkdir -p "$work" || fail "cannot create $work"
 work=$(cd "$work" && pwd)
 rm -f "$work/tme_xcheck.vvp" "$work/compile.log" "$work/sim.log"
 
-# Compile with Icarus
-(cd "$root" && timeout "$compile_seconds" iverilog -g2012 -o "$work/tme_xcheck.vvp" -s tme_xcheck_tb $sources) \
+# Compile with Icarus, the harness around the design's top
+(cd "$root" && timeout "$compile_seconds" iverilog -g2012 -DTME_XCHECK_DUT="$top" $defines -o "$work/tme_xcheck.vvp" \
+  -s tme_xcheck_tb $sources) \
   > "$work/compile.log" 2>&1
 status=$?
 [ $status -eq 124 ] && fail "iverilog timed out after $compile_seconds s"

@@ -37,7 +37,7 @@ module tme_xcheck_tb;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
-  tme dut (
+  `TME_XCHECK_DUT dut (
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .host_clk    (host_clk),

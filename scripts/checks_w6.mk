@@ -1,0 +1,71 @@
+# Own checks of tme_w6
+
+W6_CHECKS_MK := $(lastword $(MAKEFILE_LIST))
+W6_BUILD_DIR ?= build/tme_w6
+W6_CHECKS_DIR ?= $(W6_BUILD_DIR)/checks
+W6_DESIGN_JSON ?= design_w6.json
+W6_SLICE ?= u_slice
+W6_WAYS ?= 6
+W6_PERIOD_PS ?= 1300
+W6_DB ?= $(W6_BUILD_DIR)/final.odb
+W6_SCAN_CHAINS ?= $(W6_BUILD_DIR)/scan_chains.txt
+W6_TOP := $(shell python3 -c 'import json; print(json.load(open("$(W6_DESIGN_JSON)"))["top"])')
+W6_OPENROAD = timeout 1800 openroad -no_init -exit -threads 4
+
+.PHONY: xcheck_w6 gating_w6 proof_w6 scan_shift_w6 slvt_w6 idle_power_w6 clock_report_w6 own_checks_w6
+
+# Four-state reset check of the RTL
+xcheck_w6:
+	@XCHECK_DESIGN=$(W6_DESIGN_JSON) bash tests/xcheck/run_xcheck.sh . $(W6_CHECKS_DIR)/xcheck
+
+# Clock gating check on the testbench, which the design file sets to the wrapper and its ways
+gating_w6:
+	@GATING_DESIGN=$(W6_DESIGN_JSON) GATING_SLICE=$(W6_SLICE) bash tests/gating/run_gating.sh . $(W6_CHECKS_DIR)/gating
+
+# Strict gate write-back proof with the harness at six ways
+proof_w6:
+	@PROOF_WAYS=$(W6_WAYS) bash tests/formal/run_proof.sh . $(W6_CHECKS_DIR)/proof
+
+# Shift through every chain of the stitched database
+scan_shift_w6:
+	@[ -n "$(W6_TOP)" ] || { echo "SCAN SHIFT FAIL: no top in $(W6_DESIGN_JSON)"; exit 1; }
+	@SCAN_TOP=$(W6_TOP) $(MAKE) --no-print-directory -f scripts/scan.mk scan_shift SCAN_DB=$(W6_DB) \
+	  SCAN_CHAINS=$(W6_SCAN_CHAINS) SCAN_WORK=$(W6_CHECKS_DIR)/scan_shift
+
+# SLVT share of the standard cells against the specification's 32%
+slvt_w6:
+	@$(MAKE) --no-print-directory -f scripts/checks.mk slvt DB=$(W6_DB) LIMIT=32 CHECKS_DIR=$(W6_CHECKS_DIR)
+
+# Standard-cell idle power against the workload at 1300 ps, on the testbench of the wrapper
+idle_power_w6:
+	@IDLE_POWER_DESIGN=$(W6_DESIGN_JSON) IDLE_POWER_WORK=$(W6_CHECKS_DIR)/idle_power \
+	  IDLE_POWER_PERIOD_PS=$(W6_PERIOD_PS) bash scripts/idle_power/run_idle_power.sh $(W6_DB) 15
+
+# Insertion delay and skew of each gated clock, with the unit gates and SRAMs found under the slice's prefix
+clock_report_w6:
+	@mkdir -p $(W6_CHECKS_DIR)
+	@echo "clock_report_w6: $(W6_DB), log in $(W6_CHECKS_DIR)/clock_report.log"
+	@[ -f $(W6_DB) ] || { echo "clock_report_w6: FAILED, $(W6_DB) is missing"; exit 1; }
+	@BUILD_DIR=$(W6_BUILD_DIR) CORE_PERIOD_PS=$(W6_PERIOD_PS) CLOCK_REPORT_ODB=$(W6_DB) \
+	  CLOCK_REPORT_PREFIX=$(W6_SLICE). $(W6_OPENROAD) scripts/clock_tree_report.tcl \
+	  > $(W6_CHECKS_DIR)/clock_report.log 2>&1; status=$$?; \
+	  sed -n '/^Insertion delay/,/^SRAM clock pins/p' $(W6_CHECKS_DIR)/clock_report.log; \
+	  grep "^clock tree report: found" $(W6_CHECKS_DIR)/clock_report.log; \
+	  if [ $$status -ne 0 ]; then tail -20 $(W6_CHECKS_DIR)/clock_report.log; \
+	    echo "clock_report_w6: FAILED with exit status $$status"; exit 1; fi; \
+	  echo "clock_report_w6: passed"
+
+# Every check above in series, each run even when another fails
+# The database checks take W6_DB, the final database unless it is set, and the settings above pass to each run.
+W6_CHECKS = xcheck_w6 gating_w6 proof_w6 scan_shift_w6 slvt_w6 idle_power_w6 clock_report_w6
+W6_SETTINGS = $(foreach name,W6_BUILD_DIR W6_CHECKS_DIR W6_DESIGN_JSON W6_SLICE W6_WAYS W6_PERIOD_PS W6_DB \
+  W6_SCAN_CHAINS,$(name)=$($(name)))
+
+own_checks_w6:
+	@failed=""; \
+	for check in $(W6_CHECKS); do \
+	  echo "own_checks_w6: make $$check"; \
+	  $(MAKE) --no-print-directory -f $(W6_CHECKS_MK) $$check $(W6_SETTINGS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own_checks_w6: FAILED:$$failed"; exit 1; fi; \
+	echo "own_checks_w6: all passed"
