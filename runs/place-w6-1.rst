@@ -141,7 +141,16 @@ about 67 usable tracks a tile: pale below 25%, then 25 to 50%, 50 to 75% in dark
 and other macros are outlined. The busiest tile, 77%, lies in the spine between the RAM rows, where decide and its
 write-data registers sit. Over the columns M6 stays below 50%.
 
-Not run here
-------------
+Early sign-off
+--------------
 
-The early sign-off of the placed database and the clock tree, routing and sign-off belong to run signoff-w6-1.
+``signoff run signoff/tme_w6.toml --early`` on the placed database of the clean clone::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    2 of 2 items passed, 18 s
+   PASS  exceptions   3 of 3 items passed, 184 s
+   PASS  constrained  19 of 19 items passed, 184 s
+   PASS  sdc          21 of 21 items passed, 185 s
+   SIGNOFF PARTIAL tme_w6 (not signed off): 5 passed
+
+The clock tree, routing and the full sign-off belong to run signoff-w6-1.
