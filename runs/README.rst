@@ -166,4 +166,5 @@ The records below give the cause and the fix of each run that changed the design
    signoff-round1
    release-1
    bench-w6-1
+   bench-w6-2
    place-w6-1

@@ -1218,6 +1218,62 @@ module tme_tb;
                model.flush_done_order[last - 1], model.flush_done_order[last]);
     for (int s = 24; s <= 30; s += 3)
       void'(send_config_read(s));
+    full_pool_rounds();
+  endtask
+
+  // Hit a full pool four times, with receives of the same slot queued behind the full one each time
+  // A long walk on another slot holds the walker while the receives enter the strict queue, so they all find the
+  // drain flag there. Each holds a match place that its firmware record must give back. The rounds take more places
+  // than the 16 of the match queue, so a place that is not given back shows as lost throughput in the pairs after
+  // them.
+  task automatic full_pool_rounds();
+    localparam int WALK_SLOT = 112;
+    localparam int FILL_SLOT = 113;
+    localparam int WALK_ENTRIES = 120;
+    int fill;
+    real rate;
+    realtime start_time;
+    realtime end_time;
+    wait_quiet();
+    progress("full pool hit four times, receives queued behind a walk each time");
+    for (int slot = WALK_SLOT; slot < WALK_SLOT + 6; slot++)
+      enable_slot(slot, MODE_STRICT, 8'h00);
+
+    // fill the pool, the walked list first
+    fill = POOL_ENTRIES - WALK_ENTRIES - model.pool_in_use();
+    for (int i = 0; i < WALK_ENTRIES + fill; i++) begin
+      wait_host_queue(4);
+      if (i < WALK_ENTRIES)
+        void'(send_post(context_of(WALK_SLOT), 24'h70, 32'(i)));
+      else
+        void'(send_post(context_of(FILL_SLOT), 24'h71, 32'(i)));
+    end
+    host_fence();
+
+    // The header matches near the tail and frees one entry, the first receive takes it back, the second finds the
+    // pool full and the other six are drained in the queue.
+    for (int round = 0; round < 4; round++) begin
+      void'(send_header(context_of(WALK_SLOT), 24'h70, 32'(WALK_ENTRIES - 1 - round)));
+      header_fence();
+      for (int i = 0; i < 8; i++)
+        void'(send_post(context_of(WALK_SLOT + 2 + round), 24'(i), 32'(i)));
+      wait_quiet();
+
+      // refill the entry that the flush freed
+      void'(send_post(context_of(FILL_SLOT), 24'h71, 32'(WALK_ENTRIES + fill + round)));
+    end
+    host_fence();
+    for (int slot = WALK_SLOT; slot < WALK_SLOT + 6; slot++)
+      void'(send_config_read(slot));
+
+    // measure relaxed throughput on the slots of the flush window again
+    progress("relaxed pairs after the full pool rounds");
+    run_pairs(400, 40, 8, 8'h61, 8'h6f, 50, 350, rate, start_time, end_time);
+    $display("test full: %0.1f operations per kcycle after the full pool rounds", rate);
+
+    // Allow for the rounding of the times only, because one lost cycle in the window gives 499.6
+    if (rate < 499.9)
+      model.fail($sformatf("relaxed throughput %0.1f per kcycle after the full pool rounds is under 500", rate));
   endtask
 
   // mode changes and the firmware flag
