@@ -77,10 +77,10 @@ of ``tb/tme_tb.sv``):
      - 6, 17, 23, 95
      - 10, 11, 16, 19
      - 10, 11, 16, 19
-   * - twelve runs, one after another
+   * - RTL simulation of the twelve runs (the sign-off's figure)
      - 3.9 s
-     - 6.6 s
-     - 4.0 s (simulation alone)
+     - 5.2 s
+     - 4.0 s
 
 Both ended SIGNOFF PARTIAL with 5 passed. The released slice's figures, minimum and maximum included, equal
 release-1's, and its mutant verdicts equal those of run bench-w6-1. The released draw holds no counterpart of 95 or
