@@ -140,6 +140,16 @@ global route and detailed route.
      - 0
      - not run
      - 34,500 um2, 46%
+   * - signoff-w6-1
+     - 9e7c3f8 (flow), 37d2fac (sign-off), tme_w6
+     - 1.30 ns
+     - routed, extracted, GDS and views; SIGNOFF FAIL on record alone
+     - +13.1 ps
+     - 0
+     - +4.5 ps
+     - 0
+     - 0
+     - 34,876 um2, 47.3%
 
 The records below give the cause and the fix of each run that changed the design.
 
@@ -168,3 +178,5 @@ The records below give the cause and the fix of each run that changed the design
    bench-w6-1
    bench-w6-2
    place-w6-1
+   signoff-w6-1
+   rebuild-w6

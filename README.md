@@ -38,6 +38,63 @@ models with a 10% derate and are estimates; no view has been read by a top-level
 in the last two runs, against an aim of 20. The commits after 9481639
 add records, documents and a GDS digest script, and change nothing that release-1 depends on.
 
+## Six-way derivative tme_w6
+
+`tme_w6` is the same slice with six ways per bin (WAYS = 6): 21 macros, twelve of them way RAMs, in a core of
+333.936 x 222.48 um (plan, section Six-way derivative). It wraps `tme` with the same ports, clocks, modes and port
+budgets (`rtl/tme_w6.sv`, `design_w6.json`, `signoff/tme_w6.toml` with the locked `signoff/tme_w6.limits.toml`), and
+builds in `build/tme_w6` by `flow/w6/tme_w6.mk`: its own floorplan of three columns a side, with each middle column
+back to back with the inner one and sharing the outer column's channel, its own floorplan check, a placement gate and
+the released slice's other stages. The RTL is the released RTL with WAYS = 6; the per-way compare that the plan held in
+reserve was not needed.
+
+![Routed layout of tme_w6](doc/layout_w6.png)
+
+The picture is the routed final database of run signoff-w6-1, drawn by `scripts/layout_picture.py` (`make
+picture_w6`) as for the released slice: the six way columns in pairs, the outer columns standing apart across their
+shared channels, the 40 um spine between the inner columns, the strict pool, links and table in the west zone, and the
+M8 and M9 mesh.
+
+Run signoff-w6-1 (`runs/signoff-w6-1.rst`) is the derivative's first full pass: one `make signoff_w6` in a fresh
+clone of 9e7c3f8, moved to 37d2fac before its sign-off part, in 4 hours 9 minutes with a largest process of 22.6 GB.
+It built the routed database, the GDS and every hand-off view (`build/tme_w6/handoff/manifest.txt`), and every own
+check passed. `signoff run signoff/tme_w6.toml` passed 28 checks in both modes at the slow, typical and fast corners
+and ended **SIGNOFF FAIL** on one: `record`, because `runs/signoff.csv` has no row for a configuration that has never
+been recorded. That row comes from a run with `--record` (run signoff-w6-2), so the derivative is not signed off yet,
+and `signoff/pending` lists the item.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| cells | ceiling 114,000 (locked); about 92,500 planned | 89,926 synthesized; 93,968 standard cells on the final database | plan, First synthesis; run signoff-w6-1 |
+| placement gate | placed setup slack at SS at least 0 ps at 1.30 ns, with scan, gates, OCV and uncertainty | +3.4 ps (an input path from exc_ready); decide +148.8 ps | run place-w6-1 |
+| global route | no overflow before detailed routing | 0 on every layer, at placement and in the routing stage; at most 277 M6 wires across a way RAM against 924 usable tracks | runs place-w6-1, signoff-w6-1 |
+| relaxed throughput, latency, strict walk | at least 500 per 1000 cycles, at most 7 cycles, at most 2 cycles per entry | 500, 6, 2 | runs bench-w6-1, bench-w6-2, signoff-w6-1 |
+| coverage | 90% of lines and branches | 98.76%, 98.06% | runs bench-w6-2, signoff-w6-1 |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; survivors 6 and 17 fail the clock gating check, 23 and 95 are open | run bench-w6-2 |
+| core_clk setup | 1.30 ns, no negative slack | met: +13.1 ps at SS, +150.5 ps at TT, +222.7 ps at FF, both modes | run signoff-w6-1 |
+| core_clk hold | no negative slack | met: +9.7 ps at SS, +7.5 ps at TT, +4.5 ps at FF, both modes | run signoff-w6-1 |
+| static IR drop | 3% per rail | 2.80% (19.6 mV), on the lock's SRAM power estimates | run signoff-w6-1 |
+| power on the workload | reported | 145.2 mW at TT at 1.30 ns (SRAM estimate 115.6 mW, clock 11.1, leakage 2.8) | run signoff-w6-1 |
+| idle power ratio | at most 15% | 4.62% | run signoff-w6-1 (own checks) |
+| SLVT share | at most 32% | 0.55% | run signoff-w6-1 (own checks) |
+| routing, DRC, LVS, clocks | sign-off checks | passed; 0 router markers, 0 judged DRC markers; skew 50.8 ps, latency 338 ps at SS | run signoff-w6-1 |
+| die area | no goal yet (joins the locked limits once this outline is fixed) | 338.256 x 226.8 um, 76,716 um2; core 333.936 x 222.48 um (1.501:1), 47.3% utilization | run signoff-w6-1 |
+| record | the run's figures within 2% of `runs/signoff.csv` | no `tme_w6` row yet: SIGNOFF FAIL on this check alone, listed in `signoff/pending` | run signoff-w6-1 |
+
+Closed for the derivative: the bench at six ways, the lock copy, first synthesis, floorplan with its check, the
+placement gate with its bad-input test, and the flow to GDS and the hand-off views from a clean checkout (run
+signoff-w6-1). CI runs its lock, design, bench and flow through placement beside the released slice's checks.
+
+Open for the derivative: the `record` check until a run with `--record` adds its row to `runs/signoff.csv` and a full
+sign-off passes; the die-area goal, which the lock does not hold yet; mutants 23 (the core reset synchronizer bypassed
+in functional mode, 259 against 261 cycles to hdr_ready, which the interface does not fix) and 95 (argued equivalent,
+not proved in 40 minutes) survive; the SRAM timing and power are estimates as in the released slice; hold is +4.5 ps at
+FF, and setup +13.1 ps at SS, with no ECO round after the flow's own stage; the IR drop of 2.80% leaves 0.2 points.
+The derivative's figures come from runs at 9e7c3f8 (flow) and 37d2fac (bench, sign-off, own checks). The released
+slice was rebuilt from a fresh clone of 812b90e, the last commit that changes a file its build reads: the base's DEF,
+netlist, LEF, Liberty and SDC equal release 1.0's byte for byte, its SPEF apart from the date line and its GDS by
+`scripts/gds_digest.py` (run rebuild-w6); the raise's rebuild had not ended when these figures were written.
+
 ## Targets and results
 
 Figures name the run that made them. Runs are described in `runs/`.
@@ -86,16 +143,16 @@ sign-offs, views and own checks, rebuilt from a clean checkout in one `make sign
 e4addb2, signoff-7 at 26c181f, and release-1 at 9481639, the first with the write-back proof and the die-area goal
 inside, in 4 hours 11 minutes (15,085 s) with a largest process of 21.4 GB.
 
-CI (`.ci/run`, which runs `make check`) passed in fresh clones with HOME set to an empty folder: at 91f6d1c in 19
-minutes 43 s (1,183 s) while release-1's detailed route used 8 of the 15 cores, and at d5ce711 in 25 minutes 30 s
-(1,530 s) as the only job of the project on the machine. The steps are the same, and the machine's speed varied
-between the two: synthesis took 189 and 237 s, the power grid 152 and 212 s, and placement 650 and 782 s. In the run
-at d5ce711 the flow branch (synthesis, floorplan, power grid and placement, 21 minutes, then the four checks of the
-placed design side by side) ended with the early sign-off after 24.5 minutes, and the RTL branch (lock, design,
-bench, coverage and mutants by `signoff` in 13 minutes, then the reset, gating and proof checks in 12) a minute
-later, so the two branches are nearly balanced and placement is the largest step. Placement is pinned at 4 threads
-so that it repeats exactly, and no faster setting was tried. Earlier CI runs, with the placed checks one after
-another, took 22 and 26 minutes (26c181f, e4d14c7) and 25 minutes (1,511 s at 38ba4d8). CI therefore stays near its
+CI (`.ci/run`) runs the test command `make -j 2 check check_w6`: the released slice's checks below and, beside them,
+the six-way derivative's lock, design and bench checks and its flow through placement with the floorplan check, its
+bad-input test, the early sign-off and the placement gate with its bad-input test (16 steps). It passed at 37d2fac in
+a fresh clone with HOME set to an empty folder, in 23 minutes 13 s (1,393 s), while the ECO stage of run signoff-w6-1
+and the routing of run rebuild-w6 ran beside it; the two placements took 729 and 766 s. Before the
+derivative, with `make check` alone, CI passed at 91f6d1c in 19 minutes 43 s (1,183 s) and at d5ce711 in 25 minutes
+30 s (1,530 s) as the only job on the machine. In the run at d5ce711 the flow branch (synthesis, floorplan, power grid
+and placement, then the four checks of the placed design side by side) and the RTL branch (lock, design, bench,
+coverage and mutants by `signoff`, then the reset, gating and proof checks) ended a minute apart, so placement, pinned
+at 4 threads so that it repeats exactly, is the largest step. No faster setting was tried. CI therefore stays near its
 aim of 20 minutes without meeting it reliably.
 
 Open: round 1 of the raise, signed off on its own (`make signoff_raise_round1`, run signoff-round1), is equivalent
@@ -123,7 +180,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and rumur for the protocol models.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: lock, design, bench, coverage and mutants by `signoff`, the four-state reset check, the clock gating check and the write-back proof beside the flow through placement, the floorplan check and its bad-input test, the scan shift check, and `signoff --early` on the placed database |
+| `make -j 2 check check_w6` | the test command, which `.ci/run` calls: both rows below side by side |
+| `make check` | lock, design, bench, coverage and mutants by `signoff`, the four-state reset check, the clock gating check and the write-back proof beside the flow through placement, the floorplan check and its bad-input test, the scan shift check, and `signoff --early` on the placed database |
 | `make` | synthesis, floorplan, power grid and placement in `build/tme`, then the floorplan check |
 | `make gds views` | the clock tree, routing, the ECO stage, the finish stage, the GDS, the LEF, netlist and SDC views, and the Liberty views at the slow, typical and fast corners |
 | `make handoff` | every hand-off view of both databases (GDS, DEF, LEF, Liberty per corner, netlist, SDC, SPEF), listed with sizes and SHA-256 digests in `build/handoff/manifest.txt`; `doc/integration.rst` describes them |
@@ -139,6 +197,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and rumur for the protocol models.
 | `make proof` | the proof that the strict gate's write-back term never alone holds the gate open (about 2 minutes); `make -f scripts/checks.mk proof-bad` shows it failing on an issue stage that never picks a write-back |
 | `make idle_power DB=...` | the idle power ratio of a database |
 | `make model` | the Murphi models (outside CI, about 5 minutes) |
+| `make check_w6` | the six-way derivative's lock, design and bench by `signoff`, its flow through placement in `build/tme_w6`, the floorplan check and its bad-input test, `signoff --early`, and the placement gate with its bad-input test |
+| `make signoff_w6` | the derivative's flow to GDS and hand-off views with the placement gate, then `signoff run signoff/tme_w6.toml` beside its own checks (`own_checks_w6`) |
+| `make bench_w6`, `place_w6`, `gds_w6`, `views_w6`, `handoff_w6`, `own_checks_w6` | single steps of the derivative; every target ending in `_w6` runs `flow/w6/tme_w6.mk` |
+| `make column_demand_w6`, `congestion_w6` | the M6 demand over each way column, from the columns alone and from the placed nets, and the M6 map of a global route of the placed derivative (`doc/congestion_w6.png`) |
 | `make CORE_PERIOD_PS=1250 BUILD_DIR=build/p1250 place` | the same flow at 1.25 ns |
 
 `build/` holds every result. Make it a link to a cache folder if you keep results between checkouts. A stage reruns
