@@ -1898,7 +1898,12 @@ No ECO round follows the derivative, so placed setup slack at the slow corner, w
 the 39 ps setup uncertainty in, must be at least 0 ps at 1.30 ns before the clock tree is built
 (``flow/w6/place_gate.sh``, which ``make signoff_w6`` runs after placement and which fails on
 ``tests/cases/place_gate_negative.log``). Global route must then show no overflow before detailed routing, which the
-routing stage enforces. The placed runs are recorded in runs/place-w6-1.rst. Six ways add two or three gate levels to
+routing stage enforces. The placed run is recorded as run place-w6-1. Six ways add two or three gate levels to
 decide, so the plan held a remedy ready: compare each way with the key in the capture stage beside its RAM and register
 per-way hit, free and scan-hit bits. A pipeline stage cannot be added, because the issue spacing rule keeps reads off
 writes only with the read at edge 2 and the write at edge 5, and latency would pass 7 cycles.
+
+The first placement met the gate at +3.4 ps, on an input path from exc_ready under its 55% budget, while the decide
+path into the exception push register kept +148.8 ps (run place-w6-1). The per-way compare was therefore not needed,
+and the derivative's RTL is the released RTL with WAYS = 6. Its global route showed no overflow, and at most 277 M6
+wires crossed a way RAM against the 924 usable tracks.

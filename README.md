@@ -50,7 +50,7 @@ reserve was not needed.
 
 ![Routed layout of tme_w6](doc/layout_w6.png)
 
-The picture is the routed final database of run signoff-w6-1, drawn by `scripts/layout_picture.py` (`make
+The picture is the routed final database of run signoff-w6-1 (flow at 9e7c3f8), drawn by `scripts/layout_picture.py` (`make
 picture_w6`) as for the released slice: the six way columns in pairs, the outer columns standing apart across their
 shared channels, the 40 um spine between the inner columns, the strict pool, links and table in the west zone, and the
 M8 and M9 mesh.
