@@ -16,8 +16,8 @@ of this work lists only the bench (``tb/tme_tb.sv``), the derivative's own files
 Result
 ------
 
-The base's views equal release-1's. The raise's rounds were still running when this record was written, and its rows
-are not filled in.
+Every one of the 20 hand-off views of both databases equals release-1's, the GDS files with their time stamps cleared
+and the SPEF files apart from their date line.
 
 .. list-table::
    :header-rows: 1
@@ -31,6 +31,12 @@ are not filled in.
      - equal apart from the ``*DATE`` line
    * - base GDS
      - equal with the time stamps cleared (``scripts/gds_digest.py``: 69d86ca2..., 19,828,058 records in both)
+   * - raise DEF, LEF, Liberty at slow, typical and fast, netlist, SDC
+     - equal byte for byte (SHA-256)
+   * - raise SPEF at slow and fast
+     - equal apart from the ``*DATE`` line
+   * - raise GDS
+     - equal with the time stamps cleared (fa83b13e..., 19,828,278 records in both)
 
 
 The finish stage reported the base's flow figures of release-1 again: setup +31.18 ps and hold +6.90 ps on the
@@ -41,7 +47,9 @@ Time
 
 The rebuild shared the machine with run signoff-w6-1. Its routing stage was held (stopped, not killed) from 15:58 to
 17:43 and from 18:05 to 18:09 so that two detailed routes of about 20 GB each never ran at once. ``/usr/bin/time``
-gave 4:07:50 for ``make gds views`` including those holds, with a largest process of 21.3 GB (the ECO stage).
+gave 4:07:50 for ``make gds views`` including those holds, with a largest process of 21.3 GB (the ECO stage), and
+1:13:55 for ``make handoff``, which ran the two raise rounds, the raise's GDS and views and the manifest, with a
+largest process of 21.3 GB (round 1).
 
 
 Not run

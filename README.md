@@ -91,9 +91,9 @@ in functional mode, 259 against 261 cycles to hdr_ready, which the interface doe
 not proved in 40 minutes) survive; the SRAM timing and power are estimates as in the released slice; hold is +4.5 ps at
 FF, and setup +13.1 ps at SS, with no ECO round after the flow's own stage; the IR drop of 2.80% leaves 0.2 points.
 The derivative's figures come from runs at 9e7c3f8 (flow) and 37d2fac (bench, sign-off, own checks). The released
-slice was rebuilt from a fresh clone of 812b90e, the last commit that changes a file its build reads: the base's DEF,
-netlist, LEF, Liberty and SDC equal release 1.0's byte for byte, its SPEF apart from the date line and its GDS by
-`scripts/gds_digest.py` (run rebuild-w6); the raise's rebuild had not ended when these figures were written.
+slice was rebuilt from a fresh clone of 812b90e, the last commit that changes a file its build reads, and all 20
+hand-off views of the base and the raise equal release 1.0's: DEF, netlists, LEF, Liberty and SDC byte for byte, SPEF
+apart from the date line and GDS by `scripts/gds_digest.py` (run rebuild-w6).
 
 ## Targets and results
 
