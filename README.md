@@ -128,6 +128,9 @@ Figures name the run that made them. Runs are described in `runs/`.
 
 ## Closed and open
 
+This section covers the released slice. The six-way derivative's closed and open items are in its own section
+above.
+
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review table (`doc/design_review.rst`), the
 protocol models (`make model`), the full RTL with WAYS = 4 and all 17 macros, the reference model and the
 self-checking testbench with its figures, mutants, the func and shift constraints, synthesis, floorplan, power grid,
