@@ -150,6 +150,16 @@ global route and detailed route.
      - 0
      - 0
      - 34,876 um2, 47.3%
+   * - signoff-w6-2
+     - 37d2fac, on the databases of signoff-w6-1
+     - 1.30 ns
+     - sign-off again with --record; SIGNOFF PASS
+     - +13.1 ps
+     - 0
+     - +4.5 ps
+     - 0
+     - 0
+     - 34,876 um2, 47.3%
 
 The records below give the cause and the fix of each run that changed the design.
 
@@ -179,4 +189,5 @@ The records below give the cause and the fix of each run that changed the design
    bench-w6-2
    place-w6-1
    signoff-w6-1
+   signoff-w6-2
    rebuild-w6

@@ -31,7 +31,7 @@ The 28 passed checks are lock, design, bench, coverage, mutants, gatesim, size, 
 placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
 constrained, exceptions and goals. ``record`` compares a run's main figures with the project's
 ``runs/signoff.csv``, which held rows for ``tme`` and ``tme_raise`` only, so a first run of a new configuration cannot
-pass it. The derivative's row is made by a run with ``--record`` (run signoff-w6-2).
+pass it. The derivative's row was made by a run with ``--record``, which signed off (run signoff-w6-2).
 
 .. list-table::
    :header-rows: 1

@@ -39,3 +39,23 @@ tme_raise,setup_slack_ns,0.029435
 tme_raise,synth_cells,84970
 tme_raise,timed_endpoints,61806
 tme_raise,wire_length_um,782653
+tme_w6,bench_idle_end_ns,5857.1
+tme_w6,bench_idle_start_ns,657.1
+tme_w6,bench_relaxed_latency_cycles,6
+tme_w6,bench_relaxed_ops_per_kcycle,500
+tme_w6,bench_strict_cycles_per_entry,2
+tme_w6,bench_workload_end_ns,24379.5
+tme_w6,bench_workload_start_ns,3574.3
+tme_w6,cell_area_um2,13246.9
+tme_w6,core_area_um2,74294.1
+tme_w6,die_area_um2,76716.5
+tme_w6,excepted_endpoints,4144
+tme_w6,exceptions,16
+tme_w6,hold_slack_ns,0.004479
+tme_w6,max_delays_ns,11.3
+tme_w6,period_ns,1.3
+tme_w6,power_mw,145.248
+tme_w6,setup_slack_ns,0.013141
+tme_w6,synth_cells,89905
+tme_w6,timed_endpoints,64870
+tme_w6,wire_length_um,918920

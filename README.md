@@ -55,13 +55,13 @@ picture_w6`) as for the released slice: the six way columns in pairs, the outer 
 shared channels, the 40 um spine between the inner columns, the strict pool, links and table in the west zone, and the
 M8 and M9 mesh.
 
-Run signoff-w6-1 (`runs/signoff-w6-1.rst`) is the derivative's first full pass: one `make signoff_w6` in a fresh
-clone of 9e7c3f8, moved to 37d2fac before its sign-off part, in 4 hours 9 minutes with a largest process of 22.6 GB.
-It built the routed database, the GDS and every hand-off view (`build/tme_w6/handoff/manifest.txt`), and every own
-check passed. `signoff run signoff/tme_w6.toml` passed 28 checks in both modes at the slow, typical and fast corners
-and ended **SIGNOFF FAIL** on one: `record`, because `runs/signoff.csv` has no row for a configuration that has never
-been recorded. That row comes from a run with `--record` (run signoff-w6-2), so the derivative is not signed off yet,
-and `signoff/pending` lists the item.
+The derivative is **signed off at 1.30 ns**. Run signoff-w6-1 (`runs/signoff-w6-1.rst`) is its first full pass: one
+`make signoff_w6` in a fresh clone of 9e7c3f8, moved to 37d2fac before its sign-off part, in 4 hours 9 minutes with a
+largest process of 22.6 GB. It built the routed database, the GDS and every hand-off view
+(`build/tme_w6/handoff/manifest.txt`), and every own check passed. `signoff run signoff/tme_w6.toml` passed 28 checks
+in both modes at the slow, typical and fast corners and failed only `record`, because `runs/signoff.csv` had no row
+for a configuration never recorded. Run signoff-w6-2 signed off the same databases again with `--record`, which wrote
+that row, and ended with SIGNOFF PASS (28 checks) and the same figures. `signoff/pending` is empty.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -79,14 +79,13 @@ and `signoff/pending` lists the item.
 | SLVT share | at most 32% | 0.55% | run signoff-w6-1 (own checks) |
 | routing, DRC, LVS, clocks | sign-off checks | passed; 0 router markers, 0 judged DRC markers; skew 50.8 ps, latency 338 ps at SS | run signoff-w6-1 |
 | die area | no goal yet (joins the locked limits once this outline is fixed) | 338.256 x 226.8 um, 76,716 um2; core 333.936 x 222.48 um (1.501:1), 47.3% utilization | run signoff-w6-1 |
-| record | the run's figures within 2% of `runs/signoff.csv` | no `tme_w6` row yet: SIGNOFF FAIL on this check alone, listed in `signoff/pending` | run signoff-w6-1 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on `record` alone in signoff-w6-1 (no row yet); SIGNOFF PASS, 28 checks, in signoff-w6-2, which recorded the row | runs signoff-w6-1, signoff-w6-2 |
 
 Closed for the derivative: the bench at six ways, the lock copy, first synthesis, floorplan with its check, the
-placement gate with its bad-input test, and the flow to GDS and the hand-off views from a clean checkout (run
-signoff-w6-1). CI runs its lock, design, bench and flow through placement beside the released slice's checks.
+placement gate with its bad-input test, the flow to GDS and the hand-off views from a clean checkout (run
+signoff-w6-1), and the sign-off (run signoff-w6-2). CI runs its lock, design, bench and flow through placement beside the released slice's checks.
 
-Open for the derivative: the `record` check until a run with `--record` adds its row to `runs/signoff.csv` and a full
-sign-off passes; the die-area goal, which the lock does not hold yet; mutants 23 (the core reset synchronizer bypassed
+Open for the derivative: the die-area goal, which the lock does not hold yet; mutants 23 (the core reset synchronizer bypassed
 in functional mode, 259 against 261 cycles to hdr_ready, which the interface does not fix) and 95 (argued equivalent,
 not proved in 40 minutes) survive; the SRAM timing and power are estimates as in the released slice; hold is +4.5 ps at
 FF, and setup +13.1 ps at SS, with no ECO round after the flow's own stage; the IR drop of 2.80% leaves 0.2 points.
