@@ -1874,7 +1874,8 @@ which is 21,629.0 um2 in all. The derivation of the released slice gives, with 1
 
 The core is 333.936 x 222.48 um (1.501:1), and the die with its 2.16 um ring 338.256 x 226.8 um, 76,716 um2. The west
 zone is 333.936 - 188.96 - 40 = 104.98 um. The RAM rows leave 222.48 - 2 x 84 = 54.48 um between them. The outline
-joins the derivative's locked limits as a die-area goal once its first placement has fixed it.
+is now fixed. The first full pass kept it (run signoff-w6-1), and the derivative's locked limits hold it as a goal of
+at most 76,800 um2 of die area.
 
 Routing over the columns
 ~~~~~~~~~~~~~~~~~~~~~~~~

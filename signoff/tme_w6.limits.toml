@@ -90,3 +90,8 @@ max = 2.0
 [[goal]]
 figure = "bench_relaxed_latency_cycles"
 max = 7.0
+
+# outline fixed after the first full pass: 48% utilization at about 1.5:1, core 333.94 x 222.48 um inside a 2.16 um ring (76,716 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 76800.0

@@ -78,14 +78,14 @@ that row, and ended with SIGNOFF PASS (28 checks) and the same figures. `signoff
 | idle power ratio | at most 15% | 4.62% | run signoff-w6-1 (own checks) |
 | SLVT share | at most 32% | 0.55% | run signoff-w6-1 (own checks) |
 | routing, DRC, LVS, clocks | sign-off checks | passed; 0 router markers, 0 judged DRC markers; skew 50.8 ps, latency 338 ps at SS | run signoff-w6-1 |
-| die area | no goal yet (joins the locked limits once this outline is fixed) | 338.256 x 226.8 um, 76,716 um2; core 333.936 x 222.48 um (1.501:1), 47.3% utilization | run signoff-w6-1 |
+| die area | at most 76,800 um2 (locked goal, the outline of run signoff-w6-1) | 338.256 x 226.8 um, 76,716 um2; core 333.936 x 222.48 um (1.501:1), 47.3% utilization | run signoff-w6-1 |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL on `record` alone in signoff-w6-1 (no row yet); SIGNOFF PASS, 28 checks, in signoff-w6-2, which recorded the row | runs signoff-w6-1, signoff-w6-2 |
 
 Closed for the derivative: the bench at six ways, the lock copy, first synthesis, floorplan with its check, the
 placement gate with its bad-input test, the flow to GDS and the hand-off views from a clean checkout (run
 signoff-w6-1), and the sign-off (run signoff-w6-2). CI runs its lock, design, bench and flow through placement beside the released slice's checks.
 
-Open for the derivative: the die-area goal, which the lock does not hold yet; mutants 23 (the core reset synchronizer bypassed
+Open for the derivative: the die-area goal, which the lock now holds and no sign-off has judged yet; mutants 23 (the core reset synchronizer bypassed
 in functional mode, 259 against 261 cycles to hdr_ready, which the interface does not fix) and 95 (argued equivalent,
 not proved in 40 minutes) survive; the SRAM timing and power are estimates as in the released slice; hold is +4.5 ps at
 FF, and setup +13.1 ps at SS, with no ECO round after the flow's own stage; the IR drop of 2.80% leaves 0.2 points.
