@@ -117,3 +117,36 @@ proof-bad:
 	@grep -q "^PROOF FAIL: task bmc returned FAIL" $(CHECKS_DIR)/proof_bad.log \
 	  || (echo "proof-bad: FAILED, the proof failed for another reason"; exit 1)
 	@echo "proof-bad: passed, the proof failed on the bad issue stage with a counterexample"
+
+# Show that the testbench's reset synchronizer check fails on a synchronizer bypassed in functional mode, at both way
+# counts: the core one, which is the surviving mutant 23 of the tme_w6 draw, and the host one. Each case is
+# PATCH:INSTANCE, where INSTANCE is the synchronizer that the check must name.
+RESET_SYNC_BAD = "mutant_w6_23_core_reset_bypass:u_core_rst_sync" "reset_sync_host_bypass:u_host_rst_sync"
+RESET_SYNC_DESIGNS ?= design.json design_w6.json
+RESET_SYNC_TESTS ?= +test=latency
+
+.PHONY: reset_sync-bad
+
+reset_sync-bad-%:
+	@rm -rf $(CHECKS_DIR)/reset_sync_bad/$*
+	@mkdir -p $(CHECKS_DIR)/reset_sync_bad/$*/copy
+	@cp -r design.json design_w6.json rtl macros model tb $(CHECKS_DIR)/reset_sync_bad/$*/copy/
+	@patch -s -d $(CHECKS_DIR)/reset_sync_bad/$*/copy -p1 < tests/cases/$(firstword $(subst @, ,$*)).patch
+	@BENCH_DESIGN=$(word 2,$(subst @, ,$*)) bash tb/run_bench.sh $(CHECKS_DIR)/reset_sync_bad/$*/copy \
+	  $(CHECKS_DIR)/reset_sync_bad/$* $(RESET_SYNC_TESTS)
+
+reset_sync-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@for case in $(RESET_SYNC_BAD); do \
+	  patch=$${case%%:*}; instance=$${case#*:}; \
+	  for design in $(RESET_SYNC_DESIGNS); do \
+	    echo "reset_sync-bad: $$patch on $$design, which must fail in $$instance"; \
+	    log=$(CHECKS_DIR)/reset_sync_$$patch@$$design.log; \
+	    if $(MAKE) -s -f scripts/checks.mk reset_sync-bad-$$patch@$$design > $$log 2>&1; then \
+	      echo "reset_sync-bad: FAILED, the testbench passed $$patch on $$design"; exit 1; fi; \
+	    grep -m 1 "^ERROR at .*reset synchronizer" $$log; \
+	    grep -q "^ERROR at .*reset synchronizer .*\.$$instance\." $$log \
+	      || { echo "reset_sync-bad: FAILED, $$patch on $$design failed for another reason"; exit 1; }; \
+	  done; \
+	done; \
+	echo "reset_sync-bad: passed, the check failed on each bypassed synchronizer at both way counts"

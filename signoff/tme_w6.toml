@@ -13,6 +13,13 @@ synth = "$flow/synth.v"
 odb = "$flow/final.odb"
 gds = "$flow/final.gds"
 
+# Reset synchronizer check at its wrapper, which the main bench may not reach
+[[extra_bench]]
+top = "tme_tb"
+files = ["model/tme_model.sv", "tb/tme_tb.sv"]
+defines = ["TME_TB_DUT=tme_w6", "TME_TB_WAYS=6", "TME_TB_RESET_SYNC_CHECK"]
+plusargs = ["+test=resets"]
+
 # modes
 [[mode]]
 name = "func"

@@ -1882,3 +1882,66 @@ module tme_tb;
   end
 
 endmodule
+
+`ifdef TME_TB_RESET_SYNC_CHECK
+
+// Reset synchronizer check
+module tme_tb_rst_sync_check #(
+  parameter int RELEASE_EDGES = 2
+) (
+  input logic clk,
+  input logic rst_n,
+  input logic rst_n_sync
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  int   edges;
+  bit   armed;
+  logic expected;
+
+  // count clock edges since the reset input rose
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      edges <= 0;
+    else if (edges < RELEASE_EDGES)
+      edges <= edges + 1;
+  end
+
+  assign expected = rst_n === 1'b1 && edges == RELEASE_EDGES;
+
+  // Take the mode from the slice's test_mode port, because the wrapper's own pin is what a bypass would tie off.
+  task automatic compare(string when);
+    if (armed && tme_tb.test_mode === 1'b0 && rst_n_sync !== expected)
+      tme_tb.model.fail($sformatf("reset synchronizer %m: rst_n_sync is %b %s, expected %b %0d edges after rst_n rose",
+                                  rst_n_sync, when, expected, edges));
+  endtask
+
+  // compare at the reset edges and in mid-period, once the edge's updates have settled
+  always @(negedge rst_n) begin
+    armed = 1'b1;
+    #0.001;
+    compare("at the assertion");
+  end
+
+  always @(posedge rst_n) begin
+    #0.001;
+    compare("at the release of rst_n");
+  end
+
+  always @(negedge clk) begin
+    if (rst_n === 1'b0)
+      armed = 1'b1;
+    compare("in mid-period");
+  end
+
+endmodule
+
+bind tme_rst_sync tme_tb_rst_sync_check u_reset_sync_check (
+  .clk        (clk),
+  .rst_n      (rst_n),
+  .rst_n_sync (rst_n_sync)
+);
+
+`endif
