@@ -13,10 +13,14 @@ export BUILD_DIR CORE_PERIOD_PS RTL_FILES DESIGN_TOP
 export TMPDIR = /tmp
 
 OPENROAD = openroad -no_init -exit
+
+# Supply checks in the power grid and placement stages, or apart on the placed design (placed), as make check does
+SUPPLY_CHECK ?= stage
+STAGE = $(if $(filter placed,$(SUPPLY_CHECK)),env STAGE_TCL=$(1) $(OPENROAD) flow/ci/defer_supply_check.tcl,$(OPENROAD) $(1))
 LOGS = $(BUILD_DIR)/logs
 TIME = /usr/bin/time -f "%e s, %M kB peak"
 
-.PHONY: all model check check_rtl check_flow check_placed bench early signoff own_checks raise_checks handoff synth floorplan pdn place \
+.PHONY: all model check check_rtl check_flow check_placed bench early check_supply signoff own_checks raise_checks handoff synth floorplan pdn place \
   check_floorplan test_check_floorplan clean FORCE
 
 all: place check_floorplan
@@ -36,11 +40,11 @@ check_rtl:
 	@$(MAKE) --no-print-directory -j 1 bench xcheck gating proof
 
 check_flow:
-	@$(MAKE) --no-print-directory -j 1 place
-	@$(MAKE) --no-print-directory -j 4 check_placed
+	@$(MAKE) --no-print-directory -j 1 SUPPLY_CHECK=placed place
+	@$(MAKE) --no-print-directory -j 6 SUPPLY_CHECK=placed check_placed
 
 # The checks of the placed design, each a single-threaded or four-job run, side by side
-check_placed: check_floorplan test_check_floorplan scan_shift early
+check_placed: check_floorplan test_check_floorplan scan_shift early check_supply
 
 # Record a stage's inputs by content, so that the stage reruns only when one of them changes
 # $(call inputs,STAGE,FILES,SETTINGS)
@@ -79,19 +83,19 @@ floorplan: $(BUILD_DIR)/floorplan.odb
 
 # Power grid
 $(BUILD_DIR)/pdn.inputs: $(BUILD_DIR)/floorplan.odb FORCE
-	$(call inputs,pdn,flow/setup.tcl flow/pdn.tcl $(BUILD_DIR)/floorplan.odb,)
+	$(call inputs,pdn,flow/setup.tcl flow/pdn.tcl flow/ci/defer_supply_check.tcl $(BUILD_DIR)/floorplan.odb,SUPPLY_CHECK=$(SUPPLY_CHECK))
 
 $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.inputs
-	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
+	$(call run,pdn,$(call STAGE,flow/pdn.tcl))
 
 pdn: $(BUILD_DIR)/pdn.odb
 
 # Placement and repair at the slow corner
 $(BUILD_DIR)/place.inputs: $(BUILD_DIR)/pdn.odb FORCE
-	$(call inputs,place,flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl constraints/tme_func.sdc $(BUILD_DIR)/pdn.odb,CORE_PERIOD_PS=$(CORE_PERIOD_PS))
+	$(call inputs,place,flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/ci/defer_supply_check.tcl constraints/tme_func.sdc $(BUILD_DIR)/pdn.odb,CORE_PERIOD_PS=$(CORE_PERIOD_PS) SUPPLY_CHECK=$(SUPPLY_CHECK))
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.inputs
-	$(call run,place,$(OPENROAD) flow/place.tcl)
+	$(call run,place,$(call STAGE,flow/place.tcl))
 
 place: $(BUILD_DIR)/place.odb
 
@@ -126,6 +130,12 @@ bench:
 # Early sign-off of the constraints and taps on the placed design
 early: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF_TOML) --early $(BUILD_DIR)/place.odb --out $(BUILD_DIR)/signoff_early -j 4
+
+# Supply check of the placed design, each net in a session of its own
+check_supply: check_supply_VDD check_supply_VSS
+
+check_supply_%: $(BUILD_DIR)/place.odb
+	$(call run,check_supply_$*,env SUPPLY_NET=$* $(OPENROAD) flow/ci/check_supply.tcl)
 
 # Full sign-off of the routed block and of the clock raise, then the project's own checks
 # Two branches run side by side once the base's final database exists: the base's sign-off and then its own checks,

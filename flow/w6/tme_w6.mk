@@ -74,11 +74,12 @@ check_w6:
 	@$(MAKE) --no-print-directory -f flow/w6/tme_w6.mk -j 2 bench_check_w6 check_flow_w6
 
 bench_check_w6:
-	signoff run $(SIGNOFF_TOML) --only lock,design,bench --out $(BUILD_DIR)/signoff_bench_check -j 4
+	signoff run $(SIGNOFF_TOML) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_bench_check -j 4
 
 check_flow_w6:
-	@$(MAKE) --no-print-directory -f flow/w6/tme_w6.mk -j 1 place
-	@$(MAKE) --no-print-directory -f flow/w6/tme_w6.mk -j 4 check_floorplan test_check_floorplan early place_gate_w6 test_place_gate_w6
+	@$(MAKE) --no-print-directory -f flow/w6/tme_w6.mk -j 1 SUPPLY_CHECK=placed place
+	@$(MAKE) --no-print-directory -f flow/w6/tme_w6.mk -j 6 SUPPLY_CHECK=placed check_floorplan test_check_floorplan early \
+	  check_supply place_gate_w6 test_place_gate_w6
 
 # Full build and sign-off of the derivative: the flow to GDS and views, then its sign-off beside its own checks
 # Both parts run even when the other fails, and the target fails if either failed or left no status.
