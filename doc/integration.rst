@@ -551,3 +551,519 @@ of its inputs changes.
 
 Do not build the 800 Gb/s views with ``CORE_PERIOD_PS=1250``. That runs the whole flow again at 1.25 ns and gives a
 different database from the frozen base. The raise is the ECO on the base, and ``make raise raise_views`` builds it.
+
+Six-way derivative
+------------------
+
+``tme_w6`` is the slice with six ways per bin instead of four, so that fewer bins overflow to firmware. It holds 21
+SRAM macros, twelve of them way RAMs, in a larger outline. Its top (``rtl/tme_w6.sv``) wraps the released RTL with
+WAYS = 6 as instance ``u_slice`` and has the same ports, clocks, modes and port budgets. The derivative is signed off
+at core_clk 1.30 ns only. No clock raise has been made for it, so it comes as one routed database. Its floorplan and
+sizes are derived in Implementation plan of the tag-matching slice, section Six-way derivative.
+
+Each figure in this section names its run. Run signoff-w6-1 is ``make signoff_w6`` in a fresh clone with an empty
+build folder. Its flow ran at commit 9e7c3f8, and its sign-off and own checks at 37d2fac, which changes no file that a
+flow stage reads. That sign-off passed 28 checks and failed only ``record``, because the project's table of runs had
+no row for the derivative yet. Run signoff-w6-2 repeated the sign-off on the same databases with ``--record`` and gave
+SIGNOFF PASS with 28 checks and the same figures. Where a part below says that the derivative is the same, the text
+for the released slice above applies to it unchanged.
+
+Database and views
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 24 40
+
+   * - database
+     - core_clk
+     - folder
+     - sign-off configuration
+   * - tme_w6
+     - 1.30 ns (769 MHz)
+     - ``build/tme_w6``
+     - ``signoff/tme_w6.toml``, limits in ``signoff/tme_w6.limits.toml``
+
+host_clk is 1.666 ns (600 MHz). The folder holds the views of the released slice under the derivative's name
+(``views/tme_w6.lef``, ``views/tme_w6_slow.lib``, ``views/tme_w6_typ.lib``, ``views/tme_w6_fast.lib``,
+``views/tme_w6.v`` and ``views/tme_w6.sdc``, beside ``final.gds``, ``final.def``, ``final_slow.spef`` and
+``final_fast.spef``). The same scripts write them in the same way, so the notes above on corners, source latency,
+port drivers, case analysis and the empty SRAM cells hold for them too. The netlist is flat with the single module
+``tme_w6``, and every instance name in the netlist, the SPEF and the written SDC begins with ``u_slice.``. The written
+SDC refers the core_clk budgets to ``u_slice.u_context.salts[185][5]$_DFFE_PP_/CLK`` and the host_clk budgets to
+``u_slice.u_post_fifo.u_ram_low.write_data[41]$_DFFE_PP_/CLK``. As for the released slice, constrain the derivative at
+your level from ``constraints/tme_func.sdc`` and ``constraints/tme_shift.sdc``, which its sign-off reads too.
+
+.. list-table:: Hand-off views of run signoff-w6-1, from ``build/tme_w6/handoff/manifest.txt``
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - file in ``build/tme_w6``
+     - bytes
+     - SHA-256
+   * - ``final.gds``
+     - 210,152,034
+     - ``9693c6e42268c817c59e2f193c111d5d3244f0d018245d9d24a38eecc3d9e6be``
+   * - ``final.def``
+     - 207,582,264
+     - ``4f66880019d89ad38caf2788c50408adb82ef9471f3a72be600fb793c16306c5``
+   * - ``views/tme_w6.lef``
+     - 84,393
+     - ``daa6ad43b9f9e10173cd917e99537894727c63088b7d220f0ed874401150053c``
+   * - ``views/tme_w6_slow.lib``
+     - 407,608
+     - ``225d63e06ca905a76660bd755fa20f668a0ba702dcfe1948c370d434976a901f``
+   * - ``views/tme_w6_typ.lib``
+     - 407,119
+     - ``969920f3336c05bac706f4db1c42fcbfe3aeade20560c6fb1292faa74699a607``
+   * - ``views/tme_w6_fast.lib``
+     - 406,857
+     - ``ce090fc03a668c3b11c2f0e6475b0cf6235679d9bac483780b636e7e51ffe325``
+   * - ``views/tme_w6.v``
+     - 12,052,485
+     - ``60d9f810ad1c14e47d70b484b3c07232aa9ada3b87e7200559814ae53a8e968e``
+   * - ``views/tme_w6.sdc``
+     - 203,132
+     - ``f700712663a2ac5ed3e9aceef53a8e31feda259e77446275302e49ce60175c02``
+   * - ``final_slow.spef``
+     - 203,050,405
+     - ``143f42534b4b13f2c088347b81e691ea159dfdf28c993f46106e333a0020a41d``
+   * - ``final_fast.spef``
+     - 203,050,405
+     - ``8c81f1d303fafac9157d30baf198d3be9f015db906f438566f09dbe1e1e2074b``
+
+The two SPEF files of signoff-w6-1 differ only in their ``*DATE`` line, and the GDS digest changes with each build,
+as for the released slice. No second build of the derivative has been carried past placement and compared with this
+one, so whether its routed views repeat byte for byte is not known. Run place-w6-1 found the netlist and the placed
+database of two builds equal byte for byte.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 338.256 x 226.8 um (76,716 um2) and the core 333.936 x 222.48 um, with the margin of 2.16 um on each side
+that the released slice has (signoff-w6-1). The die is 32.4 um wider and 19.44 um taller than the released one. The
+LEF origin and the effect of mirroring are the same.
+
+The derivative has the released slice's 526 signal pins on the same edges, in the same order along each edge, on the
+same layers and with the same 24 nm by 48 nm shapes. Only their coordinates differ, because the edges are longer.
+The header, match, host and posted-receive groups start within 0.1 um of their released positions and spread over
+longer spans at a wider pitch. The exception group starts 16.2 um further east and the south group 11.3 um further
+east, which keeps core_clk below the spine. The positions below were read from the LEF of signoff-w6-1, and its DEF
+gives the same layer and position for every pin.
+
+.. list-table:: Signal pins of tme_w6, positions from the LEF of signoff-w6-1, against the LEF of release-1
+   :header-rows: 1
+   :widths: 14 22 7 7 20 10 20
+
+   * - edge
+     - pins, in the order of the released table
+     - count
+     - layer
+     - span along the edge, tme_w6
+     - pitch, tme_w6
+     - span, tme
+   * - west
+     - hdr_valid, hdr_ready, hdr_data
+     - 130
+     - M4
+     - y 4.716 to 152.076 um
+     - about 1.14 um
+     - y 4.668 to 132.684 um
+   * - north, west half
+     - host_clk, host_rst_n, post_valid, post_ready, post_data
+     - 132
+     - M5
+     - x 5.148 to 166.524 um
+     - about 1.23 um
+     - x 5.148 to 150.396 um
+   * - north, east half
+     - exc_valid, exc_ready, exc_data
+     - 130
+     - M5
+     - x 171.708 to 327.516 um
+     - about 1.21 um
+     - x 155.484 to 295.164 um
+   * - east
+     - match_valid, match_ready, match_data
+     - 98
+     - M4
+     - y 13.212 to 213.612 um
+     - about 2.07 um
+     - y 13.116 to 194.268 um
+   * - south
+     - scan_en, test_mode, scan_in, core_clk, core_rst_n, scan_out
+     - 36
+     - M5
+     - x 143.148 to 259.884 um
+     - 2 to 3.5 um
+     - x 131.820 to 248.508 um
+
+core_clk (x 200.604 um) and core_rst_n (x 202.620 um) sit below the middle of the 40 um spine, which runs from x
+181.636 to 221.616 um between the inner way columns in the DEF of signoff-w6-1. host_clk (x 5.148 um) and host_rst_n
+(x 7.164 um) keep their released positions at the north-west corner over the FIFO write side. The use of the pins,
+the unread header bits, the constant match bits and the lack of a feedthrough are the same as in the released slice.
+
+Macros
+~~~~~~
+
+The netlist instantiates the same four platform macros as the released slice, 21 in all with 21,629 um2 of area
+(signoff-w6-1). The kit has no layout for them, so their cells in the GDS are empty here too.
+
+.. list-table:: Macros of tme_w6, lower left corners in the DEF of signoff-w6-1 (instances under ``u_slice.``)
+   :header-rows: 1
+   :widths: 34 20 7 9 20 10
+
+   * - instances
+     - platform macro
+     - count
+     - x
+     - y
+     - orientation
+   * - ``u_post_fifo.u_ram_low``, ``u_ram_high``
+     - fakeregfile_128x64
+     - 2
+     - 6.480 um
+     - 157.440, 191.040 um
+     - MY
+   * - ``u_strict.g_bank[0]`` and ``[1]``, ``u_payload_high``, ``u_payload_low``
+     - fakeram_256x64
+     - 4
+     - 49.356 um
+     - 2.160, 45.216, 88.320, 131.424 um
+     - MY
+   * - ``u_strict.g_bank[0]`` and ``[1]``, ``u_link``
+     - fakeram7_256x32
+     - 2
+     - 86.076 um
+     - 2.160, 45.216 um
+     - R0
+   * - ``u_context.u_table``
+     - fakeram_256x64
+     - 1
+     - 86.076 um
+     - 182.640 um
+     - R0
+   * - ``u_relaxed.g_way[0]`` and ``[1]``, ``u_post`` (outer column)
+     - fakeram_256x128
+     - 2
+     - 107.136 um
+     - 2.160, 140.640 um
+     - MY
+   * - ``u_relaxed.g_way[2]`` and ``[3]``, ``u_post`` (middle column)
+     - fakeram_256x128
+     - 2
+     - 143.856 um
+     - 2.160, 140.640 um
+     - R0
+   * - ``u_relaxed.g_way[4]`` and ``[5]``, ``u_post`` (inner column)
+     - fakeram_256x128
+     - 2
+     - 164.916 um
+     - 2.160, 140.640 um
+     - MY
+   * - ``u_relaxed.g_way[4]`` and ``[5]``, ``u_unexp`` (inner column)
+     - fakeram_256x128
+     - 2
+     - 221.616 um
+     - 2.160, 140.640 um
+     - R0
+   * - ``u_relaxed.g_way[2]`` and ``[3]``, ``u_unexp`` (middle column)
+     - fakeram_256x128
+     - 2
+     - 242.676 um
+     - 2.160, 140.640 um
+     - MY
+   * - ``u_relaxed.g_way[0]`` and ``[1]``, ``u_unexp`` (outer column)
+     - fakeram_256x128
+     - 2
+     - 279.396 um
+     - 2.160, 140.640 um
+     - R0
+
+The even ways stand on the south core edge and the odd ways on the north one. Against the released slice, the strict
+pool, link and table RAMs stand 9.72 um further west, and the FIFO register files, the table and the north row of
+way RAMs move up by 19.44 um with the north edge. The west-zone macros keep their released orientations. Ways 0 and 1
+keep the outer columns, ways 2 and 3 move to the new middle columns and turn their pins toward the outer ones, and
+ways 4 and 5 take the inner columns beside the spine.
+
+Clocks
+~~~~~~
+
+.. list-table:: Clocks of tme_w6, with the mean arrival at the registers from run signoff-w6-1
+   :header-rows: 1
+   :widths: 12 14 10 16 24 24
+
+   * - clock
+     - functional period
+     - shift period
+     - functional uncertainty, setup and hold
+     - mean arrival SS, TT, FF, tme_w6
+     - mean arrival SS, TT, FF, tme base (release-1)
+   * - core_clk
+     - 1.30 ns
+     - 10 ns
+     - 39 ps, 8 ps
+     - 338.4, 255.4, 210.3 ps
+     - 335.1, 248.7, 203.2 ps
+   * - host_clk
+     - 1.666 ns
+     - 10 ns
+     - 50 ps, 8 ps
+     - 94.0, 69.7, 57.7 ps
+     - 88.1, 64.3, 52.1 ps
+
+The mean arrivals are the sign-off's figures ``clock_arrival_core_clk_func_SS_ns`` and the like, defined as for the
+released slice and equal in both modes. The clock tree report of signoff-w6-1 (``make clock_report_w6``, one of the
+own checks, on ``build/tme_w6/final.odb``) gives the spread at SS and FF. Like the released report, it gives the
+latest rising arrival with the late derate applied, so its means lie above the sign-off's. It has no typical corner,
+so no spread at TT has been measured for the derivative.
+
+.. list-table:: Insertion delay from the clock tree report of signoff-w6-1
+   :header-rows: 1
+   :widths: 34 12 27 27
+
+   * - sinks
+     - count
+     - earliest, mean, latest at SS
+     - earliest, mean, latest at FF
+   * - core_clk, all registers
+     - 14,864
+     - 341.1, 364.7, 397.0 ps
+     - 204.8, 225.6, 257.3 ps
+   * - core_clk, ungated registers
+     - 488
+     - 341.1, 365.8, 380.5 ps
+     - 220.0, 245.6, 257.3 ps
+   * - host_clk, all registers
+     - 169
+     - 94.3, 103.8, 111.0 ps
+     - 53.0, 63.0, 70.2 ps
+
+The SRAM clock pins arrive up to 117.0 ps after the mean of their unit's registers at SS and up to 103.6 ps at FF,
+at most 497.0 ps at SS and 335.4 ps at FF, all at ``u_relaxed.g_way[1].u_unexp`` (clock tree report of signoff-w6-1).
+The registers at the ports lie within 23.2 ps of the mean arrival on core_clk (992 registers) and within 7.8 ps on
+host_clk (133 registers) at SS, and within 28.8 ps and 8.4 ps at FF (signoff-w6-1). The sign-off's bars are 65 ps on
+core_clk and 83.3 ps on host_clk.
+
+To balance the derivative in your tree, treat its clock pins as sinks with its own mean arrivals. The clock must reach
+core_clk of the derivative 338 ps before it reaches the neighbours' registers at SS, 255 ps at TT and 210 ps at FF,
+and host_clk 94 ps, 70 ps and 58 ps before. That is 3 to 7 ps more on core_clk and about 6 ps more on host_clk than
+for a released slice, so a tree balanced for ``tme`` slices is off by that much at a ``tme_w6``. The delay scales by
+about 1.61 between SS and FF. The Liberty views carry min_clock_tree_path and max_clock_tree_path arcs of 295.1 to
+459.6 ps rising on core_clk at SS (slow view of signoff-w6-1).
+
+Port budgets
+~~~~~~~~~~~~
+
+The derivative reads the released constraint files, and its limits give every link the released share, so its port
+budgets are those of the released base at 1.30 ns. The written SDC of signoff-w6-1 carries these maximum delays, and a
+minimum delay of 0, on every port.
+
+.. list-table:: Port budgets of tme_w6 in the functional mode, from the written SDC of signoff-w6-1
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - ports
+     - clock
+     - share of the period
+     - at 1.30 ns
+   * - hdr_valid, hdr_data in, hdr_ready out
+     - core_clk
+     - 40%
+     - 520 ps
+   * - post_valid, post_data in, post_ready out
+     - host_clk
+     - 45%
+     - 749.7 ps
+   * - match_valid, match_data out, match_ready in
+     - core_clk
+     - 50%
+     - 650 ps
+   * - exc_valid, exc_data out, exc_ready in
+     - core_clk
+     - 55%
+     - 715 ps
+   * - scan_en, test_mode, scan_in[14:0] in, scan_out[14:0] out
+     - core_clk
+     - 50%
+     - 650 ps
+   * - scan_in[15] in, scan_out[15] out
+     - host_clk
+     - 50%
+     - 833 ps
+
+The shift mode, the input drivers and output loads, the port buffers and the reset ports are the same as in the
+released slice. The budgets start at the mean clock arrival, so they start at the derivative's later arrivals in the
+table above.
+
+Resets
+~~~~~~
+
+The resets are the same as in the released slice: the same ports and synchronizers, the same minimum length of 16
+cycles of each clock with both clocks running, and the same effect at the ports. In the four-state reset check of
+signoff-w6-1, hdr_ready rose 261 core cycles after each core reset ended, the same count as in release-1 and within
+the 300 cycles that the interface allows. The testbench's reset run passed at six ways on the RTL and on the
+synthesized and final netlists in signoff-w6-1.
+
+Scan
+~~~~
+
+Scan is the same as in the released slice, with 16 chains that are stitched, numbered and clocked in the same way and
+no lockup latch. As in the released slice, 23 flops are left out of the chains, because the sign-off counts 15,033
+registers and the chains hold 15,010 (signoff-w6-1). The chains are longer than the released ones.
+
+.. list-table:: Chains of run signoff-w6-1 (``build/tme_w6/scan_chains.txt``)
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - chains
+     - clock
+     - flops in each
+   * - 0 to 2
+     - core_clk
+     - 991
+   * - 3 to 14
+     - core_clk
+     - 990
+   * - 15
+     - host_clk
+     - 157
+
+The longest chain shifts in 991 cycles, 9.91 us at 10 ns. The scan shift simulation through all 16 chains of the final
+database passed in signoff-w6-1. The sign-off timed the shift mode at SS, TT and FF, with a worst setup slack of
+4.02 ns at SS and a worst hold slack of 4.5 ps at FF (signoff-w6-1). Shift the derivative under the conditions given
+for the released slice.
+
+Power
+~~~~~
+
+The supplies and the mesh are those of the released slice, built by the same ``flow/pdn.tcl``. The wider die carries
+16 M9 straps of each net instead of 14, 1.6 um wide and vertical from y 2.151 to 224.649 um. The pairs repeat every
+21.6 um, and each VSS strap lies 0.4 um west of its VDD strap. The first pair is at x 5.36 (VSS) and 7.36 um (VDD),
+and the last at x 329.36 and 331.36 um (LEF of signoff-w6-1, left edges). Connect all straps of both nets.
+
+The static drop is analysed as for the released slice, with ideal supplies on the 16 M9 pin shapes of each net at the
+power of the workload at TT.
+
+.. list-table:: Static drop of tme_w6 from run signoff-w6-1
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - rail
+     - slice
+     - left for the top
+     - worst point
+   * - VDD
+     - 2.80% (19.6 mV)
+     - 0.20% (1.4 mV)
+     - clkload1, at (68.877, 124.47) um
+   * - VSS
+     - 2.23% (15.6 mV)
+     - 0.77% (5.4 mV)
+     - clkbuf_1_0_0_core_clk_regs, at (68.958, 124.74) um
+
+Both worst points lie at cells of the core_clk tree in the west zone, just east of the strict pool's RAM column, and
+not at the FIFO register file as in the released slice. On VDD the derivative leaves 1.4 mV of the specification's
+3% for your grid, against 6.6 mV for the released base. Like the power, the drop rests on the SRAM estimates below,
+so both are estimates.
+
+.. list-table:: Power of tme_w6 on the workload at TT, run signoff-w6-1
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - at 1.30 ns
+   * - total
+     - 145.2 mW
+   * - 21 SRAM macros (estimate)
+     - 115.6 mW
+   * - clock network
+     - 11.1 mW
+   * - leakage
+     - 2.8 mW
+   * - supply current, total power over 0.7 V
+     - 207 mA
+   * - standard-cell idle power over that under the workload
+     - 4.62%
+
+The SRAM power is formed as for the released slice. The specification's estimates add up to 67.5 mW for the 21
+instances (twelve 256x128 at 4.0 mW, five 256x64 at 2.5 mW, two 256x32 at 1.5 mW and two 128x64 at 2.0 mW), and they
+stand in ``signoff/tme_w6.limits.toml`` as ``power.macro_mw``. The idle power check of signoff-w6-1 measured
+1.418 mW idle against 30.668 mW under the workload, with all seven unit gates closed in idle.
+
+Routing over and around the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routing layers (``flow/route.tcl``) and the abstract are the same as in the released slice. Signals run on M2 to
+M7 and clocks on M4 to M7, the LEF of signoff-w6-1 obstructs M1 to M9 over the whole outline and leaves V9 free, and
+the sign-off found no net above M7 (signoff-w6-1). Route around the derivative and reach its straps as for the
+released slice.
+
+.. list-table:: Signal wire length of tme_w6 by layer, run signoff-w6-1
+   :header-rows: 1
+   :widths: 30 70
+
+   * - layer
+     - wire length
+   * - M1
+     - 0
+   * - M2
+     - 184,944 um
+   * - M3
+     - 319,260 um
+   * - M4
+     - 200,358 um
+   * - M5
+     - 97,167 um
+   * - M6
+     - 112,000 um
+   * - M7
+     - 5,191 um
+   * - M8, M9
+     - 0
+   * - all
+     - 918,920 um
+
+The timing and power views rest on the same typical-only SRAM models and the same 10% macro derate as the released
+slice, so every arc and slack through a RAM is an estimate here too. The wire capacitance was 154.7 pF at SS, TT and
+FF alike (signoff-w6-1). DRC ran its deck on 157 of the die's 782 windows and found 0 judged markers, and LVS found
+no open or short, with the macros taken as their LEF pins (signoff-w6-1).
+
+Open items of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The margins are small, and no ECO round follows the flow's own stage. Functional setup slack is +13.1 ps at SS and
+  hold slack +4.5 ps at FF (signoff-w6-1).
+* Four mutants of the derivative's draw survive the testbench (run bench-w6-2). The clock gating check catches
+  mutants 6 and 17. Mutant 23 bypasses the core reset synchronizer in the functional mode, so hdr_ready rises 259
+  core cycles after a core reset instead of 261, which the interface's limit of 300 cycles does not show. Mutant 95
+  is argued equivalent in the functional mode and not proved.
+* The derivative's lock holds a die-area goal of at most 76,800 um2, which no sign-off has judged yet. The die of
+  signoff-w6-1 is 76,716 um2.
+* Each SRAM figure is an estimate, and the VDD drop leaves 0.2 points of the 3% for the top.
+* No 1.25 ns version of the derivative exists, and no DRC or LVS of slices placed side by side, top-level timing or
+  top-level analysis of the static drop has been run with it.
+
+Rebuilding the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative builds from the same checkout and with the same tools as the released slice. Every make target ending
+in ``_w6`` runs ``flow/w6/tme_w6.mk``, which builds in ``build/tme_w6`` and leaves ``build/tme`` as it is. ``make
+handoff`` and ``make signoff`` do not build the derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - command
+     - builds
+   * - ``make gds_w6 views_w6``
+     - the derivative from the RTL through the finish stage, with the placement gate after placement, and its GDS,
+       DEF, netlist, SPEF, LEF, SDC and three Liberty views in ``build/tme_w6``
+   * - ``make handoff_w6``
+     - all of the above and ``build/tme_w6/handoff/manifest.txt``, one line for each of the ten views with
+       ``base`` as its database, its size in bytes, its SHA-256 digest and its path
+   * - ``make signoff_w6``
+     - all of the above with the floorplan check and the column demand, then the sign-off on
+       ``signoff/tme_w6.toml`` beside the own checks (4 hours 9 minutes with a largest process of 22.6 GB in
+       signoff-w6-1, of which 2 hours 33 minutes to the manifest)
