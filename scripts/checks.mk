@@ -150,3 +150,28 @@ reset_sync-bad:
 	  done; \
 	done; \
 	echo "reset_sync-bad: passed, the check failed on each bypassed synchronizer at both way counts"
+
+# Top-level read of a database's hand-off views: pins, placement in ASAP7 rows and port timing of the Liberty views
+# against the block. DATABASE holds final.def and the SPEF files, REPORT is the sign-off's report.json with the
+# mean clock arrivals.
+VIEWS ?= build/tme/views
+TOP ?= tme
+PERIOD ?= 1300
+DATABASE ?= $(patsubst %/,%,$(dir $(VIEWS)))
+REPORT ?= build/signoff/$(TOP)/report.json
+
+.PHONY: top_read top_read-bad
+
+top_read:
+	@TOP_READ_DIR=$(CHECKS_DIR)/top_read/$(TOP)_$(PERIOD) bash scripts/top_read.sh $(VIEWS) $(TOP) $(PERIOD) $(DATABASE) $(REPORT)
+
+# Show that the pin check fails on a slow view with hdr_valid renamed and scan_en removed
+top_read-bad:
+	@bash tests/cases/top_read_bad_view.sh $(VIEWS) $(TOP) $(CHECKS_DIR)/top_read_bad/views
+	@if TOP_READ_VIEWS=$(CHECKS_DIR)/top_read_bad/views TOP_READ_TOP=$(TOP) TOP_READ_DATABASE=$(DATABASE) \
+	  TOP_READ_OUT=$(CHECKS_DIR)/top_read_bad timeout 600 openroad -no_init -exit -threads 1 scripts/top_read.tcl \
+	  > $(CHECKS_DIR)/top_read_bad/pins.log 2>&1; then echo "top_read-bad: FAILED, the pin check passed a bad view"; exit 1; fi
+	@grep "^FAIL liberty slow pins" $(CHECKS_DIR)/top_read_bad/pins.log
+	@grep -q "^FAIL liberty slow pins: .*missing: hdr_valid, scan_en, not in the LEF: hdr_vld" $(CHECKS_DIR)/top_read_bad/pins.log \
+	  || (echo "top_read-bad: FAILED, the pin check failed for another reason"; exit 1)
+	@echo "top_read-bad: passed, the pin check named the renamed and the removed pin"
