@@ -26,6 +26,38 @@ gating_w6:
 proof_w6:
 	@PROOF_WAYS=$(W6_WAYS) bash tests/formal/run_proof.sh . $(W6_CHECKS_DIR)/proof
 
+# Walker firmware bit proof at six ways, then at four
+.PHONY: walker_proof_w6 walker_proof_w6-bad
+
+walker_proof_w6:
+	@failed=""; \
+	for ways in $(W6_WAYS) 4; do \
+	  echo "walker_proof_w6: WAYS = $$ways"; \
+	  PROOF_WAYS=$$ways bash tests/formal/run_walker_proof.sh . $(W6_CHECKS_DIR)/walker_proof_$$ways \
+	    || failed="$$failed $$ways"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "walker_proof_w6: FAIL at WAYS =$$failed"; exit 1; fi; \
+	echo "walker_proof_w6: PASS"
+
+# Show that the proof fails when strict operations carry the firmware bit
+walker_proof_w6-bad:
+	@rm -rf $(W6_CHECKS_DIR)/walker_proof_bad
+	@mkdir -p $(W6_CHECKS_DIR)/walker_proof_bad/copy/tests
+	@cp -r rtl macros $(W6_CHECKS_DIR)/walker_proof_bad/copy/
+	@cp -r tests/formal $(W6_CHECKS_DIR)/walker_proof_bad/copy/tests/
+	@patch -s -d $(W6_CHECKS_DIR)/walker_proof_bad/copy -p1 < tests/cases/walker_firmware_strict_op.patch
+	@echo "walker_proof_w6-bad: walker_firmware_strict_op, which must fail with a counterexample"
+	@if PROOF_WAYS=$(W6_WAYS) PROOF_TASKS=bmc bash tests/formal/run_walker_proof.sh \
+	  $(W6_CHECKS_DIR)/walker_proof_bad/copy $(W6_CHECKS_DIR)/walker_proof_bad \
+	  > $(W6_CHECKS_DIR)/walker_proof_bad.log 2>&1; \
+	  then echo "walker_proof_w6-bad: FAIL, the proof passed strict operations with the firmware bit"; exit 1; fi
+	@grep "^walker proof: \|^WALKER PROOF FAIL" $(W6_CHECKS_DIR)/walker_proof_bad.log
+	@grep -q "^WALKER PROOF FAIL: task bmc returned FAIL" $(W6_CHECKS_DIR)/walker_proof_bad.log \
+	  || (echo "walker_proof_w6-bad: FAIL, the proof failed for another reason"; exit 1)
+	@grep -q "^walker proof: Output [0-9]* of miter .* was asserted" $(W6_CHECKS_DIR)/walker_proof_bad.log \
+	  || (echo "walker_proof_w6-bad: FAIL, no assertion was broken"; exit 1)
+	@echo "walker_proof_w6-bad: PASS, the proof failed on the bad strict operations with a counterexample"
+
 # Shift through every chain of the stitched database
 scan_shift_w6:
 	@[ -n "$(W6_TOP)" ] || { echo "SCAN SHIFT FAIL: no top in $(W6_DESIGN_JSON)"; exit 1; }
@@ -57,7 +89,7 @@ clock_report_w6:
 
 # Every check above in series, each run even when another fails
 # The database checks take W6_DB, the final database unless it is set, and the settings above pass to each run.
-W6_CHECKS = xcheck_w6 gating_w6 proof_w6 scan_shift_w6 slvt_w6 idle_power_w6 clock_report_w6
+W6_CHECKS = xcheck_w6 gating_w6 proof_w6 walker_proof_w6 scan_shift_w6 slvt_w6 idle_power_w6 clock_report_w6
 W6_SETTINGS = $(foreach name,W6_BUILD_DIR W6_CHECKS_DIR W6_DESIGN_JSON W6_SLICE W6_WAYS W6_PERIOD_PS W6_DB \
   W6_SCAN_CHAINS,$(name)=$($(name)))
 
