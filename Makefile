@@ -32,12 +32,12 @@ model:
 	model/murphi/run.sh
 
 # Checks of every landing: the bench, the flow through placement, the floorplan check and the early sign-off
-# The RTL checks and the flow run side by side, each in its own order, to keep CI near 20 minutes.
+# The RTL checks and the flow run side by side, to keep CI within 20 minutes.
 check:
 	@$(MAKE) --no-print-directory -j 2 check_rtl check_flow
 
 check_rtl:
-	@$(MAKE) --no-print-directory -j 1 bench xcheck gating proof
+	@$(MAKE) --no-print-directory -j 4 bench xcheck gating proof
 
 check_flow:
 	@$(MAKE) --no-print-directory -j 1 SUPPLY_CHECK=placed place
