@@ -191,3 +191,5 @@ The records below give the cause and the fix of each run that changed the design
    signoff-w6-1
    signoff-w6-2
    rebuild-w6
+   ci-time
+   top-read-1

@@ -1,0 +1,88 @@
+ci-time-1 to ci-time-3: CI within 20 minutes
+=============================================
+
+CI runs ``make -j 2 check check_w6`` (``.ci/run``) for both slices. Each slice has an RTL branch (lock, design,
+bench, coverage and mutants by ``signoff``, and for the released slice the four-state reset, clock gating and
+write-back proof checks) and a flow branch (synthesis, floorplan, power grid, placement, then the checks of the
+placed design side by side). The aim is 20 minutes. CI at 37d2fac had taken 23 minutes 13 s beside other runs.
+
+Each run below started from a fresh clone with an empty build folder and an empty HOME, timed by ``/usr/bin/time``,
+with no flow, sign-off or other CI run on the machine. Small single-threaded jobs (bench builds of 2 minutes, a
+SymbiYosys proof, OpenSTA reads) ran beside ci-time-1 and ci-time-2, and one bench build beside ci-time-3. During
+ci-time-3 the processes of run release-1.1 were held by SIGSTOP, so it ran alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - step (tme, tme_w6)
+     - ci-time-1, f2d6bd6
+     - ci-time-2, aa0e2d8
+     - ci-time-3, 3d5df5a
+   * - synthesis
+     - 186, 205 s
+     - 185, 203 s
+     - 208, 220 s
+   * - power grid
+     - 154, 190 s
+     - 13, 14 s
+     - 15, 15 s
+   * - placement
+     - 604, 660 s
+     - 498, 514 s
+     - 499, 540 s
+   * - supply check of the placed design, VDD and VSS side by side
+     - in the stages
+     - 79, 88 s
+     - 77, 93 s
+   * - early sign-off
+     - 157, 149 s
+     - 158, 149 s
+     - 158, 155 s
+   * - bench, coverage and mutants (tme_w6: lock, design and bench only in ci-time-1)
+     - 575, 121 s
+     - 605, 798 s
+     - 635, 810 s
+   * - whole run
+     - 20:43.71 (1,244 s)
+     - 21:21.30 (1,281 s)
+     - **16:16.08 (976 s)**
+
+Cause
+-----
+
+In ci-time-1 both branches ended within a minute of each other. The flow branch of tme_w6 took 1,236 s, of which
+``check_power_grid`` took about 280 s: the power grid and placement stages each check VDD and then VSS, and one
+check of this grid takes 53 to 90 s on one thread whatever the thread count (measured on the power grid database of
+ci-time-1: 53.3 and 90.1 s at 4 threads, 55.8 and 84.8 s at 8). The RTL branch of tme ran its checks one after the
+other: mutants ended at 575 s, and the four-state reset, clock gating and proof checks took about 660 s more.
+
+Fixes
+-----
+
+ci-time-2 (commit 1ae5282): under ``make check``, the power grid and placement stages run with their supply checks
+deferred (``flow/ci/defer_supply_check.tcl``), and ``check_supply`` checks both nets once on the placed database,
+each in a session of its own, beside the early sign-off. The derivative's CI gained coverage and mutants, which the
+requirements ask of CI for every level. The flow branch fell to about 907 s, but the extra mutant runs loaded the
+machine, and the RTL branch of tme, still in sequence, became the longest at 1,281 s. So ci-time-2 missed the aim.
+
+ci-time-3 (commit 3d5df5a): the four-state reset, clock gating and proof checks run beside the bench instead of
+after it (``check_rtl`` at -j 4). Every branch then ends within about 16 minutes.
+
+Both fixes keep every check that CI had. ``check_power_grid`` only reports, so the placed database should not depend
+on where it runs, but the placed databases of CI and of a full build were not compared byte for byte. ``make``
+outside CI keeps the checks in the stages, and its stage inputs record which way a stage ran. The placement gate of
+tme_w6 stays in CI.
+
+Verdicts
+--------
+
+All three runs ended ``ci: ... passed, 0 failed`` (16 steps in ci-time-1, 18 with the two supply checks after). The
+mutant draws of ci-time-3 gave 26 of 30 and 20 of 20 for tme, with survivors 10, 11, 16 and 19 as in release-1,
+and 27 of 30 and 19 of 20 for tme_w6, with survivors 6, 17, 23 and 95 as in bench-w6-2.
+
+Not checked
+-----------
+
+Only one run was made at each commit, so the spread of CI's time on an idle machine is not known. ci-time-3 was
+3 minutes 44 s within the aim.
