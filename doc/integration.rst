@@ -82,6 +82,19 @@ one set of extraction rules, so the two SPEF files are equal except for their ``
 reads the slow corner's file. Use the LEF's SIZE for the outline, because the area attribute of the Liberty views
 counts only cells and macros.
 
+Run top-read-1 read the views of all three databases from a top that places one slice (``make top_read``). Pins,
+directions and widths agree between the LEF, the Liberty views and the netlist, every pin lies on its track with the
+slice at a legal origin, and the slice passes ``check_placement`` in ASAP7 rows. Two limits of the Liberty views come
+from ``write_timing_model`` and are not corrected by the flow:
+
+* VDD and VSS appear as signal inputs with no capacitance, and the views have no pg_pin or voltage_map. Leave the
+  two pins unconnected in your netlist, or remove them from a copy of the views, and take the supplies from the LEF.
+* The arcs are at nominal delay. The session sets the 5% on-chip variation and the SRAMs' 10% derate, but
+  ``write_timing_model`` does not apply them. Timed through the views with the port budgets, the input setup and hold
+  of the slice look up to 75 ps better than in its sign-off (hdr setup at SS on the base, where the sign-off gives
+  +30.5 ps), and its output setup up to 35 ps worse. No interface is negative either way. Judge the slice's ports by
+  the sign-off's slacks, which run top-read-1 lists interface by interface, and not by the views alone.
+
 ``views/tme.sdc`` refers its port delays to a register clock pin inside the slice (``-reference_pin``), so it is
 only meaningful on the slice's netlist and SPEF. Both databases write it in the session of the slow Liberty view, so
 it has a source latency of 0 and no port drivers, like the views. To constrain the slice at your level, start from
@@ -504,7 +517,8 @@ The kit's SRAM macros have typical-only Liberty models, and the flow reads the s
 constraint files therefore derate the four macro cells by 10% (``set_timing_derate -cell_delay -early 0.90 -late
 1.10``), in ``constraints/tme_func.sdc`` and ``constraints/tme_shift.sdc`` and not in the sign-off settings. The
 sign-off requires a derate of at least 10% on a cell that has only a typical view. The Liberty views are written
-with the derate in force, and the written SDC carries it too. Any arc of the Liberty views and any slack that runs
+in a session with the derate set, but ``write_timing_model`` does not apply it (run top-read-1), so the views hold
+the macros' nominal delays. The written SDC carries the derate. Any arc of the Liberty views and any slack that runs
 through a RAM is an estimate, and so are the SRAM power, the total power, the idle ratio and the static drop. The
 sign-off marks these figures as estimates in its notes (release-1). The two SPEF corners share one set of extraction
 rules, so the wire capacitance was 129.0 pF at SS, TT and FF alike (release-1), and the corners differ in their
@@ -555,7 +569,8 @@ different database from the frozen base. The raise is the ECO on the base, and `
 Six-way derivative
 ------------------
 
-``tme_w6`` is the slice with six ways per bin instead of four, so that fewer bins overflow to firmware. It holds 21
+``tme_w6`` is the slice with six ways per bin instead of four, so that fewer bins overflow to firmware. It serves
+the 400 Gb/s part at core_clk 1.30 ns. It holds 21
 SRAM macros, twelve of them way RAMs, in a larger outline. Its top (``rtl/tme_w6.sv``) wraps the released RTL with
 WAYS = 6 as instance ``u_slice`` and has the same ports, clocks, modes and port budgets. The derivative is signed off
 at core_clk 1.30 ns only. No clock raise has been made for it, so it comes as one routed database. Its floorplan and
