@@ -569,12 +569,12 @@ different database from the frozen base. The raise is the ECO on the base, and `
 Six-way derivative
 ------------------
 
-``tme_w6`` is the slice with six ways per bin instead of four, so that fewer bins overflow to firmware. It serves
-the 400 Gb/s part at core_clk 1.30 ns. It holds 21
-SRAM macros, twelve of them way RAMs, in a larger outline. Its top (``rtl/tme_w6.sv``) wraps the released RTL with
-WAYS = 6 as instance ``u_slice`` and has the same ports, clocks, modes and port budgets. The derivative is signed off
-at core_clk 1.30 ns only. No clock raise has been made for it, so it comes as one routed database. Its floorplan and
-sizes are derived in Implementation plan of the tag-matching slice, section Six-way derivative.
+``tme_w6`` is the slice with six ways per bin instead of four, so that fewer bins overflow to firmware. It serves the
+400 Gb/s part at core_clk 1.30 ns. It holds 21 SRAM macros, twelve of them way RAMs, in a larger outline. Its top
+(``rtl/tme_w6.sv``) wraps the released RTL with WAYS = 6 as instance ``u_slice`` and has the same ports, clocks, modes
+and port budgets. The derivative is signed off at core_clk 1.30 ns only. No clock raise has been made for it, so it
+comes as one routed database. Its floorplan and sizes are derived in Implementation plan of the tag-matching slice,
+section Six-way derivative.
 
 Each figure in this section names its run. Run signoff-w6-1 is ``make signoff_w6`` in a fresh clone with an empty
 build folder. Its flow ran at commit 9e7c3f8, and its sign-off and own checks at 37d2fac, which changes no file that a
