@@ -193,3 +193,4 @@ The records below give the cause and the fix of each run that changed the design
    rebuild-w6
    ci-time
    top-read-1
+   walker-proof-1
