@@ -70,7 +70,7 @@ that row, and ended with SIGNOFF PASS (28 checks) and the same figures. `signoff
 | global route | no overflow before detailed routing | 0 on every layer, at placement and in the routing stage; at most 277 M6 wires across a way RAM against 924 usable tracks | runs place-w6-1, signoff-w6-1 |
 | relaxed throughput, latency, strict walk | at least 500 per 1000 cycles, at most 7 cycles, at most 2 cycles per entry | 500, 6, 2 | runs bench-w6-1, bench-w6-2, signoff-w6-1 |
 | coverage | 90% of lines and branches | 98.76%, 98.06% | runs bench-w6-2, signoff-w6-1 |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; survivors 6 and 17 fail the clock gating check, 23 and 95 are open | run bench-w6-2 |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; survivors 6 and 17 fail the clock gating check, 95 is proved harmless in functional mode, 23 is open | runs bench-w6-2, ci-time-3, walker-proof-1 |
 | core_clk setup | 1.30 ns, no negative slack | met: +13.1 ps at SS, +150.5 ps at TT, +222.7 ps at FF, both modes | run signoff-w6-1 |
 | core_clk hold | no negative slack | met: +9.7 ps at SS, +7.5 ps at TT, +4.5 ps at FF, both modes | run signoff-w6-1 |
 | static IR drop | 3% per rail | 2.80% (19.6 mV), on the lock's SRAM power estimates | run signoff-w6-1 |
@@ -81,13 +81,19 @@ that row, and ended with SIGNOFF PASS (28 checks) and the same figures. `signoff
 | die area | at most 76,800 um2 (locked goal, the outline of run signoff-w6-1) | 338.256 x 226.8 um, 76,716 um2; core 333.936 x 222.48 um (1.501:1), 47.3% utilization | run signoff-w6-1 |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL on `record` alone in signoff-w6-1 (no row yet); SIGNOFF PASS, 28 checks, in signoff-w6-2, which recorded the row | runs signoff-w6-1, signoff-w6-2 |
 
-Closed for the derivative: the bench at six ways, the lock copy, first synthesis, floorplan with its check, the
-placement gate with its bad-input test, the flow to GDS and the hand-off views from a clean checkout (run
-signoff-w6-1), and the sign-off (run signoff-w6-2). CI runs its lock, design, bench and flow through placement beside the released slice's checks.
+Closed for the derivative: the bench at six ways, the lock copy with the die-area goal, first synthesis, floorplan
+with its check, the placement gate with its bad-input test, the flow to GDS and the hand-off views from a clean
+checkout (run signoff-w6-1), the sign-off (run signoff-w6-2), the integration notes (`doc/integration.rst`, section
+Six-way derivative) and the proof that mutant 95 changes nothing in functional mode (`make walker_proof_w6`, run
+walker-proof-1, one of the derivative's own checks from 8103e60 on). CI runs its lock, design, bench, coverage and
+mutants and its flow through placement with the placement gate beside the released slice's checks.
 
-Open for the derivative: the die-area goal, which the lock now holds and no sign-off has judged yet; mutants 23 (the core reset synchronizer bypassed
-in functional mode, 259 against 261 cycles to hdr_ready, which the interface does not fix) and 95 (argued equivalent,
-not proved in 40 minutes) survive; the SRAM timing and power are estimates as in the released slice; hold is +4.5 ps at
+Open for the derivative: the die-area goal, which the lock now holds and no sign-off has judged yet; mutant 23 (the
+core reset synchronizer bypassed in functional mode, 259 against 261 cycles to hdr_ready) survives the sign-off's
+draw, because the sign-off simulates its mutants on a flattened netlist, where the bench's check at the synchronizer
+wrapper (an extra bench in `signoff/tme_w6.toml`, `make -f scripts/checks.mk reset_sync-bad`) finds no wrapper to
+check; the sign-off still counts 95 as a survivor; the Liberty views have supply pins as signal inputs and no on-chip
+variation (run top-read-1, as for the released slice); the SRAM timing and power are estimates as in the released slice; hold is +4.5 ps at
 FF, and setup +13.1 ps at SS, with no ECO round after the flow's own stage; the IR drop of 2.80% leaves 0.2 points.
 The derivative's figures come from runs at 9e7c3f8 (flow) and 37d2fac (bench, sign-off, own checks). The released
 slice was rebuilt from a fresh clone of 812b90e, the last commit that changes a file its build reads, and all 20
@@ -146,22 +152,29 @@ e4addb2, signoff-7 at 26c181f, and release-1 at 9481639, the first with the writ
 inside, in 4 hours 11 minutes (15,085 s) with a largest process of 21.4 GB.
 
 CI (`.ci/run`) runs the test command `make -j 2 check check_w6`: the released slice's checks below and, beside them,
-the six-way derivative's lock, design and bench checks and its flow through placement with the floorplan check, its
-bad-input test, the early sign-off and the placement gate with its bad-input test (16 steps). It passed at 37d2fac in
-a fresh clone with HOME set to an empty folder, in 23 minutes 13 s (1,393 s), while the ECO stage of run signoff-w6-1
-and the routing of run rebuild-w6 ran beside it; the two placements took 729 and 766 s. Before the
-derivative, with `make check` alone, CI passed at 91f6d1c in 19 minutes 43 s (1,183 s) and at d5ce711 in 25 minutes
-30 s (1,530 s) as the only job on the machine. In the run at d5ce711 the flow branch (synthesis, floorplan, power grid
-and placement, then the four checks of the placed design side by side) and the RTL branch (lock, design, bench,
-coverage and mutants by `signoff`, then the reset, gating and proof checks) ended a minute apart, so placement, pinned
-at 4 threads so that it repeats exactly, is the largest step. No faster setting was tried. CI therefore stays near its
-aim of 20 minutes without meeting it reliably.
+the six-way derivative's lock, design, bench, coverage and mutants and its flow through placement with the floorplan
+check, its bad-input test, the early sign-off, the supply check and the placement gate with its bad-input test (18
+steps). As the only job on the machine, from a fresh clone with HOME set to an empty folder, it took 20 minutes 43 s
+at f2d6bd6 (run ci-time-1) and 16 minutes 16 s at 3d5df5a (run ci-time-3), within its aim of 20 minutes. The supply
+checks, one to two minutes a net on this grid, now run once on the placed database beside the early sign-off
+instead of in turn in the power grid and placement stages, and the reset, gating and proof checks run beside the
+bench (`runs/ci-time.rst`). Only one run was timed at 3d5df5a. CI leaves to `make signoff_w6` only what needs the
+routed database.
 
 Open: round 1 of the raise, signed off on its own (`make signoff_raise_round1`, run signoff-round1), is equivalent
 and frozen but misses 1.25 ns by 4.5 ps, so it is a failed round that round 2 completes; only round 2 is handed off.
 The rounds' log line "0 wires removed" is explained (`runs/raise.rst`): repair_timing itself removes the wires of the
 nets that it changes, 41 nets in round 1 against the 37 that the script counts as changed, so the script's own
 removal finds none; the router routes every net left without wires, and the sign-off passed routing and lvs.
+
+The views of both databases were read by a top-level run (`make top_read`, run top-read-1). Pins, directions and
+widths agree between the LEF, the Liberty views and the netlist, and the slice sits legally in ASAP7 rows with every
+pin on its track. Two limits of the Liberty views are open and are described in `doc/integration.rst`: VDD and VSS
+are signal inputs without pg_pin, and the arcs are at nominal delay, because `write_timing_model` applies neither the
+5% on-chip variation nor the SRAMs' 10% derate. Timed through the views, the input setup and hold of the slice look up
+to 75 ps better than in its sign-off and output setup up to 35 ps worse, and no interface is negative either way.
+Changing the views would change release 1.0's hand-off, so they stay as they are, and the script's verdict stays
+TOP READ FAIL on these two groups.
 
 The four surviving mutants of the sign-off's draw change only clock gating, which no port shows. The own clock gating
 check (`make gating`) catches three of them applied as patches (run gating-1). The fourth, the strict gate's
@@ -199,8 +212,12 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and rumur for the protocol models.
 | `make proof` | the proof that the strict gate's write-back term never alone holds the gate open (about 2 minutes); `make -f scripts/checks.mk proof-bad` shows it failing on an issue stage that never picks a write-back |
 | `make idle_power DB=...` | the idle power ratio of a database |
 | `make model` | the Murphi models (outside CI, about 5 minutes) |
+| `make -f scripts/checks.mk top_read VIEWS=... TOP=... PERIOD=... DATABASE=... REPORT=...` | the top-level read of a database's views: pins of the LEF, Liberty views and netlist, the slice placed in ASAP7 rows, and port timing through each corner's Liberty view against the block (about 4 minutes); `top_read-bad` shows the pin check failing on a renamed and a missing pin |
+| `make -f scripts/checks.mk reset_sync-bad` | shows the bench's reset synchronizer check failing on a bypassed core and host synchronizer at both way counts (about 8 minutes) |
+| `make check_supply` | the supply check of VDD and VSS on the placed database, each net in a session of its own, as CI runs it |
 | `make check_w6` | the six-way derivative's lock, design and bench by `signoff`, its flow through placement in `build/tme_w6`, the floorplan check and its bad-input test, `signoff --early`, and the placement gate with its bad-input test |
-| `make signoff_w6` | the derivative's flow to GDS and hand-off views with the placement gate, then `signoff run signoff/tme_w6.toml` beside its own checks (`own_checks_w6`) |
+| `make signoff_w6` | the derivative's flow to GDS and hand-off views with the placement gate, then `signoff run signoff/tme_w6.toml` beside its own checks (`own_checks_w6`, which include the walker firmware proof from 8103e60 on) |
+| `make walker_proof_w6` | the proof that mutant 95 changes nothing in functional mode, at six and four ways (about 6 minutes); `make -f scripts/checks_w6.mk walker_proof_w6-bad` shows it failing on a bad input |
 | `make bench_w6`, `place_w6`, `gds_w6`, `views_w6`, `handoff_w6`, `own_checks_w6` | single steps of the derivative; every target ending in `_w6` runs `flow/w6/tme_w6.mk` |
 | `make column_demand_w6`, `congestion_w6` | the M6 demand over each way column, from the columns alone and from the placed nets, and the M6 map of a global route of the placed derivative (`doc/congestion_w6.png`) |
 | `make CORE_PERIOD_PS=1250 BUILD_DIR=build/p1250 place` | the same flow at 1.25 ns |
