@@ -22,6 +22,9 @@ module tme_tb;
   localparam int HEADER_READY_LIMIT = 300;
   localparam int POST_READY_LIMIT = 20;
 
+  // initialization sweep after a core reset (Implementation plan of the tag-matching slice, section Resets)
+  localparam int HEADER_READY_EDGES = 261;
+
   // clocks, resets and ports
   logic         core_clk;
   logic         host_clk;
@@ -105,6 +108,9 @@ module tme_tb;
   bit           core_reset_done;
   bit           host_reset_done;
   bit           host_after_core_reset;
+  int           ready_edges;
+  bit           ready_timed;
+  bit           ready_functional;
   bit           previous_match_valid;
   bit           previous_match_ready;
   logic [95:0]  previous_match_data;
@@ -220,8 +226,23 @@ module tme_tb;
         model.fail("match_valid or exc_valid during core reset");
       core_reset_edges++;
       core_ready_wait = 0;
+      ready_edges = 0;
+      ready_timed = 1'b1;
     end else begin
       core_reset_edges = 0;
+
+      // Time the first rise of hdr_ready after a core reset by the edge that raised it, so edges are counted
+      // only while hdr_ready is still seen low.
+      if (ready_timed && hdr_ready) begin
+        if (trace)
+          $display("%t hdr_ready up %0d core edges after the core reset", $realtime, ready_edges);
+        if (ready_functional && ready_edges != HEADER_READY_EDGES)
+          model.fail($sformatf("hdr_ready rose %0d core_clk edges after core_rst_n, expected %0d", ready_edges,
+                               HEADER_READY_EDGES));
+        ready_timed = 1'b0;
+      end else if (ready_timed)
+        ready_edges++;
+
       if (hdr_valid && !hdr_ready) begin
         core_ready_wait++;
         if (core_ready_wait == HEADER_READY_LIMIT + 1 && core_reset_done)
@@ -253,6 +274,14 @@ module tme_tb;
     previous_sample_valid = core_rst_n;
     core_cycle <= core_cycle + 1;
   end
+
+  // Track the mode between clock edges too, because test_mode may change before the first edge of a reset.
+  always @(negedge core_rst_n)
+    ready_functional = test_mode === 1'b0 && scan_en === 1'b0;
+
+  always @(test_mode or scan_en)
+    if (test_mode !== 1'b0 || scan_en !== 1'b0)
+      ready_functional = 1'b0;
 
   // host clock side
   always @(posedge host_clk) begin
@@ -1831,6 +1860,9 @@ module tme_tb;
     core_reset_done = 1'b0;
     host_reset_done = 1'b0;
     host_after_core_reset = 1'b1;
+    ready_edges = 0;
+    ready_timed = 1'b0;
+    ready_functional = 1'b1;
     previous_sample_valid = 1'b0;
     previous_match_valid = 1'b0;
     previous_match_ready = 1'b0;
