@@ -194,3 +194,4 @@ The records below give the cause and the fix of each run that changed the design
    ci-time
    top-read-1
    walker-proof-1
+   bench-w6-3
