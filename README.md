@@ -70,7 +70,7 @@ that row, and ended with SIGNOFF PASS (28 checks) and the same figures. `signoff
 | global route | no overflow before detailed routing | 0 on every layer, at placement and in the routing stage; at most 277 M6 wires across a way RAM against 924 usable tracks | runs place-w6-1, signoff-w6-1 |
 | relaxed throughput, latency, strict walk | at least 500 per 1000 cycles, at most 7 cycles, at most 2 cycles per entry | 500, 6, 2 | runs bench-w6-1, bench-w6-2, signoff-w6-1 |
 | coverage | 90% of lines and branches | 98.76%, 98.06% | runs bench-w6-2, signoff-w6-1 |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; survivors 6 and 17 fail the clock gating check, 95 is proved harmless in functional mode, 23 is open | runs bench-w6-2, ci-time-3, walker-proof-1 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 at 55ae634, where the bench catches 23; survivors 6 and 17 fail the clock gating check, and 95 is proved harmless in functional mode | runs bench-w6-3, walker-proof-1 |
 | core_clk setup | 1.30 ns, no negative slack | met: +13.1 ps at SS, +150.5 ps at TT, +222.7 ps at FF, both modes | run signoff-w6-1 |
 | core_clk hold | no negative slack | met: +9.7 ps at SS, +7.5 ps at TT, +4.5 ps at FF, both modes | run signoff-w6-1 |
 | static IR drop | 3% per rail | 2.80% (19.6 mV), on the lock's SRAM power estimates | run signoff-w6-1 |
@@ -84,15 +84,15 @@ that row, and ended with SIGNOFF PASS (28 checks) and the same figures. `signoff
 Closed for the derivative: the bench at six ways, the lock copy with the die-area goal, first synthesis, floorplan
 with its check, the placement gate with its bad-input test, the flow to GDS and the hand-off views from a clean
 checkout (run signoff-w6-1), the sign-off (run signoff-w6-2), the integration notes (`doc/integration.rst`, section
-Six-way derivative) and the proof that mutant 95 changes nothing in functional mode (`make walker_proof_w6`, run
-walker-proof-1, one of the derivative's own checks from 8103e60 on). CI runs its lock, design, bench, coverage and
+Six-way derivative), the proof that mutant 95 changes nothing in functional mode (`make walker_proof_w6`, run
+walker-proof-1, one of the derivative's own checks from 8103e60 on) and mutant 23, which the bench catches from
+55ae634 on, because hdr_ready must rise exactly 261 core_clk edges after a functional core reset (run bench-w6-3). CI runs its lock, design, bench, coverage and
 mutants and its flow through placement with the placement gate beside the released slice's checks.
 
-Open for the derivative: the die-area goal, which the lock now holds and no sign-off has judged yet; mutant 23 (the
-core reset synchronizer bypassed in functional mode, 259 against 261 cycles to hdr_ready) survives the sign-off's
-draw, because the sign-off simulates its mutants on a flattened netlist, where the bench's check at the synchronizer
-wrapper (an extra bench in `signoff/tme_w6.toml`, `make -f scripts/checks.mk reset_sync-bad`) finds no wrapper to
-check; the sign-off still counts 95 as a survivor; the Liberty views have supply pins as signal inputs and no on-chip
+Open for the derivative: the die-area goal, which the lock now holds and no sign-off has judged yet; the bench's
+check at the reset synchronizer wrappers (an extra bench in `signoff/tme_w6.toml`, `make -f scripts/checks.mk
+reset_sync-bad`) cannot count for mutants, because the sign-off simulates mutants on a flattened netlist; the
+sign-off still counts 95 as a survivor; the Liberty views have supply pins as signal inputs and no on-chip
 variation (run top-read-1, as for the released slice); the SRAM timing and power are estimates as in the released slice; hold is +4.5 ps at
 FF, and setup +13.1 ps at SS, with no ECO round after the flow's own stage; the IR drop of 2.80% leaves 0.2 points.
 The derivative's figures come from runs at 9e7c3f8 (flow) and 37d2fac (bench, sign-off, own checks). The released
