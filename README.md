@@ -241,10 +241,12 @@ only when the content of its inputs changes.
 | `runs/` | table and records of the runs |
 | `doc/` | specification, plan and review |
 
-The figures above come from the runs named in the table, made with the commits named there. This README was last
-brought up to date after release-1, which ran at 9481639. Its figures equal those of signoff-7 (26c181f). 9481639
-adds the typical Liberty views, the hand-off manifest, round 1's sign-off target and the locked die-area goal to the
-flow and configuration of 26c181f, which equal those of signoff-5, signoff-6 and signoff-raise-1; gating-1 ran at
-4af7bfb, proof-1 at d4046d3, signoff-round1 and the die-area runs at 9481639, and the CI runs at 91f6d1c and d5ce711. Commits
-after 9481639 add records, documents and `scripts/gds_digest.py`, and change no RTL, flow script, constraint or
-sign-off configuration.
+The figures above come from the runs named in the tables, made with the commits named there. The released slice's
+figures come from release-1 at 9481639 and equal those of signoff-7 (26c181f); gating-1 ran at 4af7bfb, proof-1 at
+d4046d3, signoff-round1 and the die-area runs at 9481639. The derivative's come from signoff-w6-1 (flow at 9e7c3f8,
+sign-off and own checks at 37d2fac), signoff-w6-2, bench-w6-3 (55ae634) and walker-proof-1 (8103e60). CI's times
+come from ci-time-1 to ci-time-3 (f2d6bd6, aa0e2d8, 3d5df5a) and the top-level read from top-read-1 (scripts of
+18c6f7d on the builds of release-1 and signoff-w6-1). Since 9481639 no RTL file, stage script, constraint or setting
+of the released slice's build has changed. The commits since add the derivative, the bench's checks of the reset
+release, the supply checks that CI runs on the placed design (`flow/ci/`, used only by `make check`), own checks,
+documents and records.
