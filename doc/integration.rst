@@ -1049,15 +1049,15 @@ Open items of the derivative
 
 * The margins are small, and no ECO round follows the flow's own stage. Functional setup slack is +13.1 ps at SS and
   hold slack +4.5 ps at FF (signoff-w6-1).
-* Four mutants of the derivative's draw survive the testbench (run bench-w6-2). The clock gating check catches
-  mutants 6 and 17. Mutant 23 bypasses the core reset synchronizer in the functional mode, so hdr_ready rises 259
-  core cycles after a core reset instead of 261, which the interface's limit of 300 cycles does not show. Mutant 95
-  is argued equivalent in the functional mode and not proved.
+* Three mutants of the derivative's draw survive the testbench (run bench-w6-3). The clock gating check catches
+  mutants 6 and 17, and mutant 95 is proved harmless in the functional mode (run walker-proof-1). The bench now
+  requires hdr_ready to rise exactly 261 core cycles after a functional core reset, which catches mutant 23.
 * The derivative's lock holds a die-area goal of at most 76,800 um2, which no sign-off has judged yet. The die of
   signoff-w6-1 is 76,716 um2.
 * Each SRAM figure is an estimate, and the VDD drop leaves 0.2 points of the 3% for the top.
-* No 1.25 ns version of the derivative exists, and no DRC or LVS of slices placed side by side, top-level timing or
-  top-level analysis of the static drop has been run with it.
+* No 1.25 ns version of the derivative exists, and no DRC or LVS of slices placed side by side or top-level
+  analysis of the static drop has been run with it. Its views were read by a top in run top-read-1, with the two
+  limits of the Liberty views that the released slice has (section Databases and views).
 
 Rebuilding the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
