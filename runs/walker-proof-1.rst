@@ -86,5 +86,8 @@ Not checked
 The step from the proved invariant to equivalence, that the bit is read only under ``finish``, was read from the RTL
 and is not part of the proof. The bounded bad-input task stops at its first failure, which is the queue invariant,
 so the main assertion's failure on that input was not shown on its own. Test and shift modes are not covered.
-k-induction was not retried with more invariants. The proof joined ``own_checks_w6`` after release 1.1, so the
+k-induction was not retried with more invariants. A miter of the design against the mutant, with
+the two copies' registers paired and their RAM outputs shared, was tried afterwards to close the step read from the
+RTL: abc pdr closed it in under two seconds at six ways and a bad input failed, but no reach task ended within 10
+minutes, so the miter could be vacuous. It is not part of the repository. The proof joined ``own_checks_w6`` after release 1.1, so the
 release's own checks did not run it.
