@@ -38,6 +38,15 @@ models with a 10% derate and are estimates; no view has been read by a top-level
 in the last two runs, against an aim of 20. The commits after 9481639
 add records, documents and a GDS digest script, and change nothing that release-1 depends on.
 
+## Release 1.1
+
+Release 1.1 is to be commit aa0e2d8, once run release-1.1 signs it off: `make signoff` and `make signoff_w6` side by
+side in one fresh clone of aa0e2d8 with an empty build folder. When this section was written the run had not ended.
+Its base had given SIGNOFF PASS (29 checks, the die-area goal among them), and the base's ten hand-off views equalled
+release 1.0's (DEF, netlist, LEF, Liberty and SDC byte for byte, SPEF apart from the date line, GDS by
+`scripts/gds_digest.py`). The raise and `tme_w6` were still being built. Until the run ends with SIGNOFF PASS at every
+level, release 1.0 is the release.
+
 ## Six-way derivative tme_w6
 
 `tme_w6` is the same slice with six ways per bin (WAYS = 6): 21 macros, twelve of them way RAMs, in a core of
