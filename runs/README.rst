@@ -195,3 +195,4 @@ The records below give the cause and the fix of each run that changed the design
    top-read-1
    walker-proof-1
    bench-w6-3
+   release-1.1

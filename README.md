@@ -40,12 +40,22 @@ add records, documents and a GDS digest script, and change nothing that release-
 
 ## Release 1.1
 
-Release 1.1 is to be commit aa0e2d8, once run release-1.1 signs it off: `make signoff` and `make signoff_w6` side by
-side in one fresh clone of aa0e2d8 with an empty build folder. When this section was written the run had not ended.
-Its base had given SIGNOFF PASS (29 checks, the die-area goal among them), and the base's ten hand-off views equalled
-release 1.0's (DEF, netlist, LEF, Liberty and SDC byte for byte, SPEF apart from the date line, GDS by
-`scripts/gds_digest.py`). The raise and `tme_w6` were still being built. Until the run ends with SIGNOFF PASS at every
-level, release 1.0 is the release.
+Release 1.1 is not made yet. It is to be commit aa0e2d8, signed off by run release-1.1 (`runs/release-1.1.rst`): `make
+signoff` and `make signoff_w6` side by side in one fresh clone of aa0e2d8 with an empty build folder, the memory-heavy
+stages held so that one ran at a time. The run did not end within its session. By then the base had given SIGNOFF PASS
+(29 checks, the die-area goal among them) with every own check passing, and its ten hand-off views equalled release
+1.0's (DEF, netlist, LEF, Liberty and SDC byte for byte, SPEF apart from the date line, GDS by
+`scripts/gds_digest.py`). The derivative's views equalled those of run signoff-w6-1, and its sign-off had passed 16
+checks and was still timing; its own idle power check failed on a Verilator time-out under the load of the run. The
+raise had finished its two rounds and its views, which also equalled release 1.0's, and its sign-off had not ended. Until a run ends with SIGNOFF PASS at every level, release
+1.0 is the release.
+
+Release 1.1 is to add to release 1.0 the six-way derivative `tme_w6` at core_clk 1.30 ns for the 400 Gb/s part, with
+its views (`make handoff_w6`) and its section in `doc/integration.rst`; the top-level read of the views of all three
+databases (`make top_read`, run top-read-1); and the better tests: the bench's check of the reset synchronizers, CI
+within 20 minutes with the derivative's coverage and mutants (runs ci-time-1 to ci-time-3), and, after aa0e2d8, the
+bench's port check of the reset release that catches mutant 23 (run bench-w6-3) and the walker firmware proof that
+shows mutant 95 harmless (run walker-proof-1).
 
 ## Six-way derivative tme_w6
 
