@@ -9,7 +9,8 @@ limit=${2:-${LIMIT:-15}}
 work=${IDLE_POWER_WORK:-build/idle_power}
 netlist_seconds=600
 models_seconds=300
-build_seconds=3600
+# The Verilator build of the six-way netlist ran past 3600 s beside two sign-offs and a raise round (run release-1.1)
+build_seconds=7200
 bench_seconds=1200
 window_seconds=1800
 seed=7
