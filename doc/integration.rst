@@ -106,7 +106,11 @@ target fails when a view is missing or empty. The digests of the GDS files chang
 records carry the time of writing, and the SPEF files differ in their date line. DEF, netlists, LEF, Liberty and SDC
 are repeatable. In release-1 every DEF, netlist, LEF, Liberty view and SDC rebuilt from a clean checkout equalled
 the working build's byte for byte, the SPEF files did except for their date line, and the GDS files did with their
-time stamps cleared (``scripts/gds_digest.py``). The manifest of release-1 is quoted in its run record.
+time stamps cleared (``scripts/gds_digest.py``). The manifest of release-1 is quoted in its run record. Release
+1.1 (run release-1.1) rebuilt both databases from a clean clone of c17efba, and all 20 views equal that manifest:
+DEF, netlists, LEF, Liberty and SDC by digest, SPEF by digest with release-1's date lines put back
+(``scripts/spef_date_match.py``), and GDS with its time stamps cleared. The views of release 1.0 and release 1.1 are
+therefore the same.
 
 Outline and pins
 ----------------
@@ -648,9 +652,10 @@ your level from ``constraints/tme_func.sdc`` and ``constraints/tme_shift.sdc``, 
      - ``8c81f1d303fafac9157d30baf198d3be9f015db906f438566f09dbe1e1e2074b``
 
 The two SPEF files of signoff-w6-1 differ only in their ``*DATE`` line, and the GDS digest changes with each build,
-as for the released slice. No second build of the derivative has been carried past placement and compared with this
-one, so whether its routed views repeat byte for byte is not known. Run place-w6-1 found the netlist and the placed
-database of two builds equal byte for byte.
+as for the released slice. Run release-1.1 rebuilt the derivative from a clean clone of c17efba for release 1.1.
+Its DEF, netlist, LEF, Liberty views and SDC equal the digests above, its SPEF files do once the date lines of
+signoff-w6-1 are put back, and its GDS equals signoff-w6-1's with the time stamps cleared. These are the derivative's
+views of release 1.1.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~

@@ -160,6 +160,36 @@ global route and detailed route.
      - 0
      - 0
      - 34,876 um2, 47.3%
+   * - release-1.1, base
+     - c17efba, clean clone
+     - 1.30 ns
+     - routed, extracted, GDS and views; SIGNOFF PASS, views equal release 1.0's
+     - +30.5 ps
+     - 0
+     - +6.9 ps
+     - 0
+     - 0
+     - 28,888 um2, 47%
+   * - release-1.1, raise
+     - c17efba, clean clone
+     - 1.25 ns
+     - ECO rounds 1 and 2, GDS and views; SIGNOFF PASS, views equal release 1.0's
+     - +29.4 ps
+     - 0
+     - +6.9 ps
+     - 0
+     - 0
+     - 28,888 um2, 47%
+   * - release-1.1, tme_w6
+     - c17efba, clean clone
+     - 1.30 ns
+     - routed, extracted, GDS and views; SIGNOFF PASS with the die-area goal, views equal signoff-w6-1's
+     - +13.1 ps
+     - 0
+     - +4.5 ps
+     - 0
+     - 0
+     - 34,876 um2, 47.3%
 
 The records below give the cause and the fix of each run that changed the design.
 

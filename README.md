@@ -19,7 +19,9 @@ ran the two ECO rounds of the raise on its final database (runs raise-1 and rais
 hand-off view of both databases, and ended with SIGNOFF PASS from `signoff run signoff/tme.toml` (29 checks) and from
 `signoff run signoff/tme_raise.toml` (30 checks), each in both modes (func and shift) at the slow, typical and fast
 corners, and with every own check passing, the write-back proof among them. The raise keeps the base's layout except
-for 21 resized cells and 1 added buffer. The RTL is frozen as of commit 9b80a46.
+for 21 resized cells and 1 added buffer. The RTL is frozen as of commit 9b80a46. Release 1.1 (commit c17efba, run
+release-1.1) rebuilt both databases again from a clean clone beside the six-way derivative `tme_w6`, which also signs
+off at 1.30 ns, and its figures and views equal release 1.0's.
 
 ## Release 1.0
 
@@ -40,22 +42,27 @@ add records, documents and a GDS digest script, and change nothing that release-
 
 ## Release 1.1
 
-Release 1.1 is not made yet. It is to be commit aa0e2d8, signed off by run release-1.1 (`runs/release-1.1.rst`): `make
-signoff` and `make signoff_w6` side by side in one fresh clone of aa0e2d8 with an empty build folder, the memory-heavy
-stages held so that one ran at a time. The run did not end within its session. By then the base had given SIGNOFF PASS
-(29 checks, the die-area goal among them) with every own check passing, and its ten hand-off views equalled release
-1.0's (DEF, netlist, LEF, Liberty and SDC byte for byte, SPEF apart from the date line, GDS by
-`scripts/gds_digest.py`). The derivative's views equalled those of run signoff-w6-1, and its sign-off had passed 16
-checks and was still timing; its own idle power check failed on a Verilator time-out under the load of the run. The
-raise had finished its two rounds and its views, which also equalled release 1.0's, and its sign-off had not ended. Until a run ends with SIGNOFF PASS at every level, release
-1.0 is the release.
+Release 1.1 is commit c17efba (tag v1.1), signed off by run release-1.1 (`runs/release-1.1.rst`). One fresh clone of
+c17efba with an empty build folder ran `make signoff` and `make signoff_w6` side by side, unchanged during the run,
+and both ended with every part passed after 3 hours 56 minutes and 3 hours 46 minutes, with a largest process of 22.7
+GB (the derivative's ECO stage). `signoff run` gave SIGNOFF PASS for `tme` (29 checks), `tme_raise` (30 checks) and
+`tme_w6` (29 checks, the die-area goal of at most 76,800 um2 among them at 76,716 um2), and every own check of the
+three databases passed. The released slice's 20 hand-off views equal release 1.0's: DEF, netlists, LEF, Liberty and
+SDC by digest, SPEF by digest once release 1.0's date line is put back (`scripts/spef_date_match.py`), and GDS by
+`scripts/gds_digest.py` (cleared digests 69d86ca2... for the base and fa83b13e... for the raise). The derivative's
+views equal those of run signoff-w6-1 in the same way.
 
-Release 1.1 is to add to release 1.0 the six-way derivative `tme_w6` at core_clk 1.30 ns for the 400 Gb/s part, with
-its views (`make handoff_w6`) and its section in `doc/integration.rst`; the top-level read of the views of all three
-databases (`make top_read`, run top-read-1); and the better tests: the bench's check of the reset synchronizers, CI
-within 20 minutes with the derivative's coverage and mutants (runs ci-time-1 to ci-time-3), and, after aa0e2d8, the
-bench's port check of the reset release that catches mutant 23 (run bench-w6-3) and the walker firmware proof that
-shows mutant 95 harmless (run walker-proof-1).
+Release 1.1 adds to release 1.0 the six-way derivative `tme_w6` at core_clk 1.30 ns for the 400 Gb/s part, with its
+views (`make handoff_w6`) and its section in `doc/integration.rst`; the top-level read of the views of all three
+databases (`make top_read`, run top-read-1); and better tests: the bench's checks of the reset release at the
+synchronizer wrappers and at the ports (the latter catches mutant 23, run bench-w6-3), the walker firmware proof that
+shows mutant 95 harmless (run walker-proof-1), and CI within 20 minutes with the derivative's coverage and mutants
+(runs ci-time-1 to ci-time-3). The base and the raise are unchanged from release 1.0.
+
+Closed at release 1.1: every locked limit and goal of the three sign-offs and every own check, in one run. Open for
+the released slice: the items listed under Closed and open below. Open for the derivative: the items listed in its
+own section. Open for all three: the Liberty views have supply pins as signal inputs and arcs at nominal delay (run
+top-read-1), and the SRAM timing and power are estimates.
 
 ## Six-way derivative tme_w6
 
@@ -74,7 +81,8 @@ picture_w6`) as for the released slice: the six way columns in pairs, the outer 
 shared channels, the 40 um spine between the inner columns, the strict pool, links and table in the west zone, and the
 M8 and M9 mesh.
 
-The derivative is **signed off at 1.30 ns**. Run signoff-w6-1 (`runs/signoff-w6-1.rst`) is its first full pass: one
+The derivative is **signed off at 1.30 ns**, in release 1.1 (run release-1.1 at c17efba: SIGNOFF PASS, 29 checks with
+the die-area goal, every own check passed, views equal to signoff-w6-1's). Run signoff-w6-1 (`runs/signoff-w6-1.rst`) is its first full pass: one
 `make signoff_w6` in a fresh clone of 9e7c3f8, moved to 37d2fac before its sign-off part, in 4 hours 9 minutes with a
 largest process of 22.6 GB. It built the routed database, the GDS and every hand-off view
 (`build/tme_w6/handoff/manifest.txt`), and every own check passed. `signoff run signoff/tme_w6.toml` passed 28 checks
@@ -89,7 +97,7 @@ that row, and ended with SIGNOFF PASS (28 checks) and the same figures. `signoff
 | global route | no overflow before detailed routing | 0 on every layer, at placement and in the routing stage; at most 277 M6 wires across a way RAM against 924 usable tracks | runs place-w6-1, signoff-w6-1 |
 | relaxed throughput, latency, strict walk | at least 500 per 1000 cycles, at most 7 cycles, at most 2 cycles per entry | 500, 6, 2 | runs bench-w6-1, bench-w6-2, signoff-w6-1 |
 | coverage | 90% of lines and branches | 98.76%, 98.06% | runs bench-w6-2, signoff-w6-1 |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 at 55ae634, where the bench catches 23; survivors 6 and 17 fail the clock gating check, and 95 is proved harmless in functional mode | runs bench-w6-3, walker-proof-1 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 at 55ae634 and in release-1.1, where the bench catches 23; survivors 6 and 17 fail the clock gating check, and 95 is proved harmless in functional mode | runs bench-w6-3, walker-proof-1, release-1.1 |
 | core_clk setup | 1.30 ns, no negative slack | met: +13.1 ps at SS, +150.5 ps at TT, +222.7 ps at FF, both modes | run signoff-w6-1 |
 | core_clk hold | no negative slack | met: +9.7 ps at SS, +7.5 ps at TT, +4.5 ps at FF, both modes | run signoff-w6-1 |
 | static IR drop | 3% per rail | 2.80% (19.6 mV), on the lock's SRAM power estimates | run signoff-w6-1 |
@@ -97,8 +105,8 @@ that row, and ended with SIGNOFF PASS (28 checks) and the same figures. `signoff
 | idle power ratio | at most 15% | 4.62% | run signoff-w6-1 (own checks) |
 | SLVT share | at most 32% | 0.55% | run signoff-w6-1 (own checks) |
 | routing, DRC, LVS, clocks | sign-off checks | passed; 0 router markers, 0 judged DRC markers; skew 50.8 ps, latency 338 ps at SS | run signoff-w6-1 |
-| die area | at most 76,800 um2 (locked goal, the outline of run signoff-w6-1) | 338.256 x 226.8 um, 76,716 um2; core 333.936 x 222.48 um (1.501:1), 47.3% utilization | run signoff-w6-1 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on `record` alone in signoff-w6-1 (no row yet); SIGNOFF PASS, 28 checks, in signoff-w6-2, which recorded the row | runs signoff-w6-1, signoff-w6-2 |
+| die area | at most 76,800 um2 (locked goal, the outline of run signoff-w6-1) | 338.256 x 226.8 um, 76,716 um2; core 333.936 x 222.48 um (1.501:1), 47.3% utilization; goal passed | runs signoff-w6-1, release-1.1 (goals check) |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on `record` alone in signoff-w6-1 (no row yet); SIGNOFF PASS, 28 checks, in signoff-w6-2, which recorded the row; SIGNOFF PASS, 29 checks with the die-area goal, from a clean clone in release-1.1 | runs signoff-w6-1, signoff-w6-2, release-1.1 |
 
 Closed for the derivative: the bench at six ways, the lock copy with the die-area goal, first synthesis, floorplan
 with its check, the placement gate with its bad-input test, the flow to GDS and the hand-off views from a clean
@@ -108,13 +116,17 @@ walker-proof-1, one of the derivative's own checks from 8103e60 on) and mutant 2
 55ae634 on, because hdr_ready must rise exactly 261 core_clk edges after a functional core reset (run bench-w6-3). CI runs its lock, design, bench, coverage and
 mutants and its flow through placement with the placement gate beside the released slice's checks.
 
-Open for the derivative: the die-area goal, which the lock now holds and no sign-off has judged yet; the bench's
+Closed too: the die-area goal, which the sign-off of release-1.1 passed, and the rebuild of the whole derivative from
+a clean clone with views that repeat signoff-w6-1's (run release-1.1).
+
+Open for the derivative: the bench's
 check at the reset synchronizer wrappers (an extra bench in `signoff/tme_w6.toml`, `make -f scripts/checks.mk
 reset_sync-bad`) cannot count for mutants, because the sign-off simulates mutants on a flattened netlist; the
 sign-off still counts 95 as a survivor; the Liberty views have supply pins as signal inputs and no on-chip
 variation (run top-read-1, as for the released slice); the SRAM timing and power are estimates as in the released slice; hold is +4.5 ps at
 FF, and setup +13.1 ps at SS, with no ECO round after the flow's own stage; the IR drop of 2.80% leaves 0.2 points.
-The derivative's figures come from runs at 9e7c3f8 (flow) and 37d2fac (bench, sign-off, own checks). The released
+The derivative's figures come from runs at 9e7c3f8 (flow) and 37d2fac (bench, sign-off, own checks), and run
+release-1.1 at c17efba gave the same figures from a clean clone. The released
 slice was rebuilt from a fresh clone of 812b90e, the last commit that changes a file its build reads, and all 20
 hand-off views of the base and the raise equal release 1.0's: DEF, netlists, LEF, Liberty and SDC byte for byte, SPEF
 apart from the date line and GDS by `scripts/gds_digest.py` (run rebuild-w6).
@@ -168,7 +180,8 @@ the raise signs off with the same locked limits, the SLVT share at 0.61% and the
 1.25 ns. Both routed databases have GDS and hand-off views (`make handoff`). The whole of it, base and raise,
 sign-offs, views and own checks, rebuilt from a clean checkout in one `make signoff` three times: signoff-6 at
 e4addb2, signoff-7 at 26c181f, and release-1 at 9481639, the first with the write-back proof and the die-area goal
-inside, in 4 hours 11 minutes (15,085 s) with a largest process of 21.4 GB.
+inside, in 4 hours 11 minutes (15,085 s) with a largest process of 21.4 GB. Release-1.1 at c17efba made it a fourth
+time, beside the derivative, in 3 hours 56 minutes, with the same figures and views.
 
 CI (`.ci/run`) runs the test command `make -j 2 check check_w6`: the released slice's checks below and, beside them,
 the six-way derivative's lock, design, bench, coverage and mutants and its flow through placement with the floorplan
@@ -232,6 +245,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and rumur for the protocol models.
 | `make idle_power DB=...` | the idle power ratio of a database |
 | `make model` | the Murphi models (outside CI, about 5 minutes) |
 | `make -f scripts/checks.mk top_read VIEWS=... TOP=... PERIOD=... DATABASE=... REPORT=...` | the top-level read of a database's views: pins of the LEF, Liberty views and netlist, the slice placed in ASAP7 rows, and port timing through each corner's Liberty view against the block (about 4 minutes); `top_read-bad` shows the pin check failing on a renamed and a missing pin |
+| `python3 scripts/spef_date_match.py SPEF SHA256 DAY FIRST LAST` | compares a SPEF file with an older build's digest by putting back each date line of that day between the two times (HH:MM); used for the views of release-1.1 |
 | `make -f scripts/checks.mk reset_sync-bad` | shows the bench's reset synchronizer check failing on a bypassed core and host synchronizer at both way counts (about 8 minutes) |
 | `make check_supply` | the supply check of VDD and VSS on the placed database, each net in a session of its own, as CI runs it |
 | `make check_w6` | the six-way derivative's lock, design and bench by `signoff`, its flow through placement in `build/tme_w6`, the floorplan check and its bad-input test, `signoff --early`, and the placement gate with its bad-input test |
@@ -240,6 +254,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and rumur for the protocol models.
 | `make bench_w6`, `place_w6`, `gds_w6`, `views_w6`, `handoff_w6`, `own_checks_w6` | single steps of the derivative; every target ending in `_w6` runs `flow/w6/tme_w6.mk` |
 | `make column_demand_w6`, `congestion_w6` | the M6 demand over each way column, from the columns alone and from the placed nets, and the M6 map of a global route of the placed derivative (`doc/congestion_w6.png`) |
 | `make CORE_PERIOD_PS=1250 BUILD_DIR=build/p1250 place` | the same flow at 1.25 ns |
+
+Side by side, `make signoff` and `make signoff_w6` took 3.9 hours from a clean clone in run release-1.1, with
+both routes and later both ECO stages overlapping. Memory in use then reached the machine's 47 GB, and 9.4 GB of idle
+sign-off processes went to a 40 GB swap file. On a machine without swap, run them one after the other.
 
 `build/` holds every result. Make it a link to a cache folder if you keep results between checkouts. A stage reruns
 only when the content of its inputs changes.
@@ -261,9 +279,10 @@ only when the content of its inputs changes.
 | `doc/` | specification, plan and review |
 
 The figures above come from the runs named in the tables, made with the commits named there. The released slice's
-figures come from release-1 at 9481639 and equal those of signoff-7 (26c181f); gating-1 ran at 4af7bfb, proof-1 at
+figures come from release-1 at 9481639 and equal those of signoff-7 (26c181f) and of release-1.1 (c17efba); gating-1 ran at 4af7bfb, proof-1 at
 d4046d3, signoff-round1 and the die-area runs at 9481639. The derivative's come from signoff-w6-1 (flow at 9e7c3f8,
-sign-off and own checks at 37d2fac), signoff-w6-2, bench-w6-3 (55ae634) and walker-proof-1 (8103e60). CI's times
+sign-off and own checks at 37d2fac), signoff-w6-2, bench-w6-3 (55ae634) and walker-proof-1 (8103e60), and equal those
+of release-1.1 (c17efba). CI's times
 come from ci-time-1 to ci-time-3 (f2d6bd6, aa0e2d8, 3d5df5a) and the top-level read from top-read-1 (scripts of
 18c6f7d on the builds of release-1 and signoff-w6-1). Since 9481639 no RTL file, stage script, constraint or setting
 of the released slice's build has changed. The commits since add the derivative, the bench's checks of the reset
