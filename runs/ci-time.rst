@@ -1,4 +1,4 @@
-ci-time-1 to ci-time-3: CI within 20 minutes
+ci-time-1 to ci-time-4: CI within 20 minutes
 =============================================
 
 CI runs ``make -j 2 check check_w6`` (``.ci/run``) for both slices. Each slice has an RTL branch (lock, design,
@@ -13,40 +13,48 @@ ci-time-3 the processes of run release-1.1 were held by SIGSTOP, so it ran alone
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - step (tme, tme_w6)
      - ci-time-1, f2d6bd6
      - ci-time-2, aa0e2d8
      - ci-time-3, 3d5df5a
+     - ci-time-4, e61dd4e
    * - synthesis
      - 186, 205 s
      - 185, 203 s
      - 208, 220 s
+     - 177, 193 s
    * - power grid
      - 154, 190 s
      - 13, 14 s
      - 15, 15 s
+     - 13, 14 s
    * - placement
      - 604, 660 s
      - 498, 514 s
      - 499, 540 s
+     - 449, 499 s
    * - supply check of the placed design, VDD and VSS side by side
      - in the stages
      - 79, 88 s
      - 77, 93 s
+     - 73, 76 s
    * - early sign-off
      - 157, 149 s
      - 158, 149 s
      - 158, 155 s
+     - 151, 149 s
    * - bench, coverage and mutants (tme_w6: lock, design and bench only in ci-time-1)
      - 575, 121 s
      - 605, 798 s
      - 635, 810 s
+     - 639, 822 s
    * - whole run
      - 20:43.71 (1,244 s)
      - 21:21.30 (1,281 s)
      - **16:16.08 (976 s)**
+     - **14:54.35 (894 s)**
 
 Cause
 -----
@@ -69,6 +77,14 @@ machine, and the RTL branch of tme, still in sequence, became the longest at 1,2
 ci-time-3 (commit 3d5df5a): the four-state reset, clock gating and proof checks run beside the bench instead of
 after it (``check_rtl`` at -j 4). Every branch then ends within about 16 minutes.
 
+ci-time-4 (commit e61dd4e, the release 1.1 content with its records): timed again after run release-1.1 had ended,
+with no other job on the machine (load average at most 12.7), from a fresh clone with an empty build folder and HOME.
+The steps that CI runs are those of 3d5df5a plus the bench's port check of the reset release (55ae634). It took 14
+minutes 54 s, the package step of ``.ci/run`` included, and the placements ran about 50 s faster than in ci-time-3.
+Its draws gave 26 of 30 and 20 of 20 for tme (survivors 10, 11, 16 and 19) and 28 of 30 and 19 of 20 for tme_w6
+(survivors 6, 17 and 95), as in bench-w6-3. CI's own run of 9964492, whose steps are the same, reported 25 minutes
+35 s. Its machine, load and step times were not seen here, so the cause of that difference is not known.
+
 Both fixes keep every check that CI had. ``check_power_grid`` only reports, so the placed database should not depend
 on where it runs, but the placed databases of CI and of a full build were not compared byte for byte. ``make``
 outside CI keeps the checks in the stages, and its stage inputs record which way a stage ran. The placement gate of
@@ -85,4 +101,5 @@ Not checked
 -----------
 
 Only one run was made at each commit, so the spread of CI's time on an idle machine is not known. ci-time-3 was
-3 minutes 44 s within the aim.
+3 minutes 44 s within the aim and ci-time-4 5 minutes 6 s. The one CI run seen elsewhere, at 9964492, took 25 minutes
+35 s, which is over the aim.

@@ -57,7 +57,7 @@ views (`make handoff_w6`) and its section in `doc/integration.rst`; the top-leve
 databases (`make top_read`, run top-read-1); and better tests: the bench's checks of the reset release at the
 synchronizer wrappers and at the ports (the latter catches mutant 23, run bench-w6-3), the walker firmware proof that
 shows mutant 95 harmless (run walker-proof-1), and CI within 20 minutes with the derivative's coverage and mutants
-(runs ci-time-1 to ci-time-3). The base and the raise are unchanged from release 1.0.
+(runs ci-time-1 to ci-time-4). The base and the raise are unchanged from release 1.0.
 
 Closed at release 1.1: every locked limit and goal of the three sign-offs and every own check, in one run. Open for
 the released slice: the items listed under Closed and open below. Open for the derivative: the items listed in its
@@ -187,10 +187,12 @@ CI (`.ci/run`) runs the test command `make -j 2 check check_w6`: the released sl
 the six-way derivative's lock, design, bench, coverage and mutants and its flow through placement with the floorplan
 check, its bad-input test, the early sign-off, the supply check and the placement gate with its bad-input test (18
 steps). As the only job on the machine, from a fresh clone with HOME set to an empty folder, it took 20 minutes 43 s
-at f2d6bd6 (run ci-time-1) and 16 minutes 16 s at 3d5df5a (run ci-time-3), within its aim of 20 minutes. The supply
+at f2d6bd6 (run ci-time-1), 16 minutes 16 s at 3d5df5a (run ci-time-3) and 14 minutes 54 s at e61dd4e (run
+ci-time-4), within its aim of 20 minutes. CI's own run of 9964492, with the same steps, reported 25 minutes 35 s on a
+machine and load not seen here, so the aim is met here but not shown for every CI run. The supply
 checks, one to two minutes a net on this grid, now run once on the placed database beside the early sign-off
 instead of in turn in the power grid and placement stages, and the reset, gating and proof checks run beside the
-bench (`runs/ci-time.rst`). Only one run was timed at 3d5df5a. CI leaves to `make signoff_w6` only what needs the
+bench (`runs/ci-time.rst`). One run was timed at each commit. CI leaves to `make signoff_w6` only what needs the
 routed database.
 
 Open: round 1 of the raise, signed off on its own (`make signoff_raise_round1`, run signoff-round1), is equivalent
@@ -283,7 +285,7 @@ figures come from release-1 at 9481639 and equal those of signoff-7 (26c181f) an
 d4046d3, signoff-round1 and the die-area runs at 9481639. The derivative's come from signoff-w6-1 (flow at 9e7c3f8,
 sign-off and own checks at 37d2fac), signoff-w6-2, bench-w6-3 (55ae634) and walker-proof-1 (8103e60), and equal those
 of release-1.1 (c17efba). CI's times
-come from ci-time-1 to ci-time-3 (f2d6bd6, aa0e2d8, 3d5df5a) and the top-level read from top-read-1 (scripts of
+come from ci-time-1 to ci-time-4 (f2d6bd6, aa0e2d8, 3d5df5a, e61dd4e) and the top-level read from top-read-1 (scripts of
 18c6f7d on the builds of release-1 and signoff-w6-1). Since 9481639 no RTL file, stage script, constraint or setting
 of the released slice's build has changed. The commits since add the derivative, the bench's checks of the reset
 release, the supply checks that CI runs on the placed design (`flow/ci/`, used only by `make check`), own checks,
