@@ -42,7 +42,7 @@ add records, documents and a GDS digest script, and change nothing that release-
 
 ## Release 1.1
 
-Release 1.1 is commit c17efba (tag v1.1), signed off by run release-1.1 (`runs/release-1.1.rst`). One fresh clone of
+Release 1.1 is commit c17efba, signed off by run release-1.1 (`runs/release-1.1.rst`). One fresh clone of
 c17efba with an empty build folder ran `make signoff` and `make signoff_w6` side by side, unchanged during the run,
 and both ended with every part passed after 3 hours 56 minutes and 3 hours 46 minutes, with a largest process of 22.7
 GB (the derivative's ECO stage). `signoff run` gave SIGNOFF PASS for `tme` (29 checks), `tme_raise` (30 checks) and
