@@ -56,13 +56,15 @@ Release 1.1 adds to release 1.0 the six-way derivative `tme_w6` at core_clk 1.30
 views (`make handoff_w6`) and its section in `doc/integration.rst`; the top-level read of the views of all three
 databases (`make top_read`, run top-read-1); and better tests: the bench's checks of the reset release at the
 synchronizer wrappers and at the ports (the latter catches mutant 23, run bench-w6-3), the walker firmware proof that
-shows mutant 95 harmless (run walker-proof-1), and CI within 20 minutes with the derivative's coverage and mutants
-(runs ci-time-1 to ci-time-4). The base and the raise are unchanged from release 1.0.
+shows mutant 95 harmless (run walker-proof-1), and CI with the derivative's coverage and mutants, within 20 minutes
+as the only job on this machine (runs ci-time-1 to ci-time-4). The base and the raise are unchanged from release 1.0.
 
 Closed at release 1.1: every locked limit and goal of the three sign-offs and every own check, in one run. Open for
 the released slice: the items listed under Closed and open below. Open for the derivative: the items listed in its
 own section. Open for all three: the Liberty views have supply pins as signal inputs and arcs at nominal delay (run
-top-read-1), and the SRAM timing and power are estimates.
+top-read-1), the SRAM timing and power are estimates, and CI's own run of 9964492 took 25 minutes 35 s against the
+aim of 20. Run release-1.1 had a 40 GB swap file, into which 9.4 GB of idle sign-off processes went at its peak
+(see Use).
 
 ## Six-way derivative tme_w6
 
