@@ -74,12 +74,32 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.inputs
 gds: $(BUILD_DIR)/final.gds
 
 # Liberty views, each corner in a session of its own
-.PRECIOUS: $(BUILD_DIR)/views_%.inputs
+# write_timing_model sets the derates aside, so its view is kept in views_nominal and the liberty step writes the
+# hand-off view with derated checks, guard bands and supply pins. The slow session also writes the SDC view.
+.PRECIOUS: $(BUILD_DIR)/views_%.inputs $(BUILD_DIR)/liberty_%.inputs
 $(BUILD_DIR)/views_%.inputs: $(BUILD_DIR)/final.odb FORCE
 	$(call inputs,views_$*,flow/setup.tcl flow/finish.tcl constraints/tme_func.sdc $(BUILD_DIR)/final.odb,CORE_PERIOD_PS=$(CORE_PERIOD_PS))
 
-$(BUILD_DIR)/views/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/views_%.inputs
+$(BUILD_DIR)/views_nominal/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/views_%.inputs
 	$(call run,views_$*,env VIEW_CORNER=$* $(OPENROAD) flow/finish.tcl)
+	@mkdir -p $(@D) && mv $(BUILD_DIR)/views/$(DESIGN_TOP)_$*.lib $@
+
+# $(call liberty,STAGE,CORNER,DATABASE,PERIOD_PS,TOP) writes DATABASE/views/TOP_CORNER.lib
+define liberty
+	$(call run,$(1),env VIEW_CORNER=$(2) LIBERTY_DATABASE=$(3) LIBERTY_PERIOD_PS=$(4) LIBERTY_SDC=$(3)/views/$(5).sdc \
+	  LIBERTY_FIGURES=$(3)/views_nominal/$(5)_$(2).figures $(OPENROAD) flow/liberty_views.tcl)
+	@python3 scripts/liberty_views.py $(3)/views_nominal/$(5)_$(2).lib $(3)/views_nominal/$(5)_$(2).figures \
+	  $(3)/views/$(5)_$(2).lib --summary $(3)/views_nominal/$(5)_$(2).summary > $(LOGS)/$(1)_write.log 2>&1 \
+	  || (cat $(LOGS)/$(1)_write.log; echo "$(1): FAILED"; exit 1)
+	@grep -E "^(PASS|FAIL|guard_band|reference_arrival)" $(LOGS)/$(1)_write.log
+endef
+
+$(BUILD_DIR)/liberty_%.inputs: $(BUILD_DIR)/views_nominal/$(DESIGN_TOP)_%.lib $(BUILD_DIR)/views_nominal/$(DESIGN_TOP)_slow.lib FORCE
+	$(call inputs,liberty_$*,flow/setup.tcl flow/liberty_views.tcl scripts/liberty_views.py constraints/tme_func.sdc \
+	  $(BUILD_DIR)/final.odb $(BUILD_DIR)/views_nominal/$(DESIGN_TOP)_$*.lib $(BUILD_DIR)/views/$(DESIGN_TOP).sdc,CORE_PERIOD_PS=$(CORE_PERIOD_PS))
+
+$(BUILD_DIR)/views/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/liberty_%.inputs
+	$(call liberty,liberty_$*,$*,$(BUILD_DIR),$(CORE_PERIOD_PS),$(DESIGN_TOP))
 
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/$(DESIGN_TOP)_$(corner).lib)
 

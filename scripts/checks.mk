@@ -151,19 +151,31 @@ reset_sync-bad:
 	done; \
 	echo "reset_sync-bad: passed, the check failed on each bypassed synchronizer at both way counts"
 
-# Top-level read of a database's hand-off views: pins, placement in ASAP7 rows and port timing of the Liberty views
-# against the block. DATABASE holds final.def and the SPEF files, REPORT is the sign-off's report.json with the
-# mean clock arrivals.
+# Top-level read of a database's hand-off views: pins, supplies, placement in ASAP7 rows and port timing of the
+# Liberty views against the block. DATABASE holds final.def and the SPEF files.
 VIEWS ?= build/tme/views
 TOP ?= tme
 PERIOD ?= 1300
 DATABASE ?= $(patsubst %/,%,$(dir $(VIEWS)))
-REPORT ?= build/signoff/$(TOP)/report.json
 
-.PHONY: top_read top_read-bad
+.PHONY: top_read top_read-bad top_read-bad-nominal
 
 top_read:
-	@TOP_READ_DIR=$(CHECKS_DIR)/top_read/$(TOP)_$(PERIOD) bash scripts/top_read.sh $(VIEWS) $(TOP) $(PERIOD) $(DATABASE) $(REPORT)
+	@TOP_READ_DIR=$(CHECKS_DIR)/top_read/$(TOP)_$(PERIOD) bash scripts/top_read.sh $(VIEWS) $(TOP) $(PERIOD) $(DATABASE)
+
+# Show that views at nominal delay without supplies, such as release 1.1's in OLD_VIEWS, fail the supply check and
+# the comparison on hdr and exc input setup, timed with the reference arrivals of the views in VIEWS
+top_read-bad-nominal:
+	@out=$(CHECKS_DIR)/top_read_bad_nominal/$(TOP)_$(PERIOD); mkdir -p $$out; \
+	if TOP_READ_DIR=$$out TOP_READ_ARRIVALS=$(VIEWS) bash scripts/top_read.sh $(OLD_VIEWS) $(TOP) $(PERIOD) $(DATABASE) \
+	  > $$out/top_read.log 2>&1; then echo "top_read-bad-nominal: FAILED, the top read passed $(OLD_VIEWS)"; exit 1; fi; \
+	grep -E "^(FAIL|TOP READ)" $$out/top_read.log; \
+	for pattern in "liberty slow supply VDD" "top against block SS: more than 5 ps optimistic on.* hdr/setup( |$$)" \
+	  "top against block SS: more than 5 ps optimistic on.* exc/setup( |$$)"; do \
+	  grep -q -E "^FAIL $$pattern" $$out/top_read.log \
+	    || { echo "top_read-bad-nominal: FAILED, no line matches $$pattern"; exit 1; }; \
+	done; \
+	echo "top_read-bad-nominal: passed, the supply check and the hdr and exc input setup rows failed"
 
 # Show that the pin check fails on a slow view with hdr_valid renamed and scan_en removed
 top_read-bad:
@@ -175,3 +187,48 @@ top_read-bad:
 	@grep -q "^FAIL liberty slow pins: .*missing: hdr_valid, scan_en, not in the LEF: hdr_vld" $(CHECKS_DIR)/top_read_bad/pins.log \
 	  || (echo "top_read-bad: FAILED, the pin check failed for another reason"; exit 1)
 	@echo "top_read-bad: passed, the pin check named the renamed and the removed pin"
+
+# Show that the liberty step refuses a nominal view whose constraint differs from its timed margin
+NOMINAL ?= $(patsubst %/,%,$(dir $(VIEWS)))/views_nominal
+
+.PHONY: liberty_views-bad
+liberty_views-bad:
+	@bash tests/cases/liberty_views_bad.sh $(NOMINAL) $(TOP) $(CHECKS_DIR)/liberty_views_bad
+
+# Clean read of each corner's Liberty view in OpenSTA and Yosys
+.PHONY: liberty_read liberty_read-bad top_read-bad-supply top_read-bad-unsupplied
+
+liberty_read:
+	@bash scripts/liberty_read.sh $(CHECKS_DIR)/liberty_read/$(TOP)_$(PERIOD) \
+	  $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_typ.lib $(VIEWS)/$(TOP)_fast.lib
+
+# Show that the clean read fails on an undefined bus type, an arc from an undefined pin and a pin without direction
+liberty_read-bad:
+	@bash tests/cases/liberty_read_bad_view.sh $(VIEWS) $(TOP) $(CHECKS_DIR)/liberty_read_bad/views
+	@if bash scripts/liberty_read.sh $(CHECKS_DIR)/liberty_read_bad $(CHECKS_DIR)/liberty_read_bad/views/*.lib \
+	  > $(CHECKS_DIR)/liberty_read_bad/read.log 2>&1; then echo "liberty_read-bad: FAILED, the clean read passed a bad view"; exit 1; fi
+	@grep "^FAIL" $(CHECKS_DIR)/liberty_read_bad/read.log
+	@for pattern in "bus_type sta: .*undefined_type" "bus_type yosys: .*exc_data" "related_pin sta: .*undefined_clock" \
+	  "direction yosys: .*direction"; do \
+	  grep -q -E "^FAIL liberty read $(TOP)_$$pattern" $(CHECKS_DIR)/liberty_read_bad/read.log \
+	    || { echo "liberty_read-bad: FAILED, no line matches $$pattern"; exit 1; }; \
+	done
+	@test $$(grep -c "^FAIL" $(CHECKS_DIR)/liberty_read_bad/read.log) -eq 4 \
+	  || (echo "liberty_read-bad: FAILED, a read failed for another reason"; exit 1)
+	@echo "liberty_read-bad: passed, each tool failed on the views that it cannot read cleanly"
+
+# Show that the supply check fails on views stripped of their supply pins, without pg_pin groups, with VDD on the
+# typical corner's voltage and with a bus bit that lacks its related power pin
+SUPPLY_BAD_CASES = stripped no_pg_pin voltage_map bus_bit
+
+top_read-bad-supply:
+	@for case in $(SUPPLY_BAD_CASES); do \
+	  bash tests/cases/top_read_bad_supply.sh $$case $(VIEWS) $(TOP) $(DATABASE) $(CHECKS_DIR)/top_read_bad_supply/$$case \
+	    || exit 1; \
+	done
+	@echo "top_read-bad-supply: passed, the supply check failed on each bad view by name"
+
+# Show that the supply check fails on views written without supply pins, such as those of release 1.1
+top_read-bad-unsupplied:
+	@bash tests/cases/top_read_bad_supply.sh given $(VIEWS) $(TOP) $(DATABASE) \
+	  $(CHECKS_DIR)/top_read_bad_supply/given_$(TOP)_$(PERIOD)

@@ -1,17 +1,18 @@
 #!/bin/bash
 # Top-level read of a hand-off database
-# Usage: top_read.sh VIEWS TOP PERIOD_PS [DATABASE] [REPORT]
+# Usage: top_read.sh VIEWS TOP PERIOD_PS [DATABASE]
+# TOP_READ_ARRIVALS names the views whose comments give the reference arrivals, VIEWS by default.
 set -uo pipefail
 views=$1
 top=$2
 period=$3
 database=${4:-$(dirname "$views")}
-report=${5:-}
 limits=${TOP_READ_LIMITS:-signoff/$top.limits.toml}
 out=${TOP_READ_DIR:-build/checks/top_read/$top}
 tolerance=5
 mkdir -p "$out"
 export TOP_READ_VIEWS=$views TOP_READ_TOP=$top TOP_READ_DATABASE=$database TOP_READ_OUT=$out
+export TOP_READ_ARRIVALS=${TOP_READ_ARRIVALS:-$views}
 failures=0
 
 # Pins, supplies and placement in the top
@@ -23,6 +24,10 @@ if [ $status -ne 0 ]; then
   failures=$((failures + 1))
   grep -q "^top_read: wrote" "$out/pins.log" || { tail -5 "$out/pins.log"; echo "FAIL top_read: no top netlist"; exit 1; }
 fi
+
+# Read each corner's Liberty view in OpenSTA and Yosys
+bash scripts/liberty_read.sh "$out/liberty_read" "$views/${top}_slow.lib" "$views/${top}_typ.lib" "$views/${top}_fast.lib" \
+  || failures=$((failures + 1))
 
 # Check the SDC's periods and port budgets against the limits' shares
 python3 - "$views/$top.sdc" "$limits" "$period" <<'EOF' || failures=$((failures + 1))
@@ -47,12 +52,6 @@ print(f"{'PASS' if checked and not wrong else 'FAIL'} sdc budgets: {checked} max
 sys.exit(0 if ok and checked and not wrong else 1)
 EOF
 
-# Read the mean register arrivals of the sign-off's report
-arrivals() {
-  python3 -c "import json, sys; figures = json.load(open('$report'))['figures']; \
-print(1000 * figures['clock_arrival_$1_func_$2_ns'])"
-}
-
 # Time the ports at each corner, on the Liberty view at the top and on the block, one session at a time
 : > "$out/slack.txt"
 for corner in slow typ fast; do
@@ -60,14 +59,6 @@ for corner in slow typ fast; do
   for side in top block; do
     log=$out/timing_${side}_$corner.log
     echo "top_read: timing $side at $tag, log in $log"
-    if [ $side = top ]; then
-      if [ ! -f "$report" ]; then
-        echo "FAIL timing top $tag: no sign-off report with the mean clock arrivals"
-        failures=$((failures + 1))
-        continue
-      fi
-      export TOP_READ_ARRIVAL_core_clk=$(arrivals core_clk $tag) TOP_READ_ARRIVAL_host_clk=$(arrivals host_clk $tag)
-    fi
     TOP_READ_CORNER=$corner TOP_READ_SIDE=$side timeout 900 sta -no_init -no_splash -exit -threads 1 \
       scripts/top_read_timing.tcl > "$log" 2>&1
     if [ $? -ne 0 ] || ! grep -q "^slack $side $tag reset hold" "$log"; then
@@ -80,7 +71,9 @@ for corner in slow typ fast; do
 done
 
 # Compare the top with the block interface by interface
-awk -v tolerance=$tolerance '
+# The top may be at most 5 ps more optimistic than the block. More pessimism than 5 ps is listed for its cause to be
+# named, and more than 25 ps is listed as open, since it costs the neighbours budget.
+awk -v tolerance=$tolerance -v open_limit=25 '
   $1 == "slack" { key = $3 " " $4 " " $5; slack[$2, key] = $6; if (!(key in seen)) { seen[key] = 1; order[++count] = key } }
   END {
     printf "%-4s %-6s %-6s %10s %10s %10s\n", "corner", "iface", "check", "top ps", "block ps", "diff ps"
@@ -94,7 +87,9 @@ awk -v tolerance=$tolerance '
       difference = top - block
       printf "%-6s %-6s %-6s %10.1f %10.1f %+10.1f\n", part[1], part[2], part[3], top, block, difference
       if (top < 0) negative[part[1]] = negative[part[1]] " " part[2] "/" part[3]
-      if (difference > tolerance || difference < -tolerance) apart[part[1]] = apart[part[1]] " " part[2] "/" part[3]
+      if (difference > tolerance) apart[part[1]] = apart[part[1]] " " part[2] "/" part[3]
+      if (difference < -open_limit) opened[part[1]] = opened[part[1]] " " part[2] "/" part[3]
+      else if (difference < -tolerance) pessimistic[part[1]] = pessimistic[part[1]] " " part[2] "/" part[3]
       corners[part[1]] = 1
     }
     split("SS TT FF", tags, " ")
@@ -102,7 +97,9 @@ awk -v tolerance=$tolerance '
       corner = tags[t]
       if (!(corner in corners)) continue
       print (negative[corner] == "" ? "PASS" : "FAIL") " top slack " corner ": " (negative[corner] == "" ? "no negative slack" : "negative on" negative[corner])
-      print (apart[corner] == "" ? "PASS" : "FAIL") " top against block " corner ": " (apart[corner] == "" ? "every interface within " tolerance " ps" : "more than " tolerance " ps apart on" apart[corner])
+      print (apart[corner] == "" ? "PASS" : "FAIL") " top against block " corner ": " (apart[corner] == "" ? "no interface more than " tolerance " ps optimistic" : "more than " tolerance " ps optimistic on" apart[corner])
+      if (pessimistic[corner] != "") print "NOTE top against block " corner ": " tolerance " to " open_limit " ps pessimistic on" pessimistic[corner]
+      if (opened[corner] != "") print "OPEN top against block " corner ": more than " open_limit " ps pessimistic on" opened[corner]
       failed += (negative[corner] != "") + (apart[corner] != "")
     }
     if (missing) print "FAIL top against block: " missing " interfaces timed on one side only"

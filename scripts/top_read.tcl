@@ -52,6 +52,59 @@ proc compare {what reference other} {
   verdict [expr {![llength $missing] && ![llength $extra] && ![llength $turned]}] $what $detail
 }
 
+# Read a Liberty text into groups
+# Each group is its type, name, parent index, simple attributes and complex attributes. Any text that is
+# not a group, an attribute or a comment stops the scan, so a damaged view fails rather than losing pins.
+proc liberty_groups {text} {
+  set token {/\*([^*]|\*+[^*/])*\*+/|\x7d|([A-Za-z_]\w*)\s*\(([^()]*)\)\s*([\x7b;]?)|([A-Za-z_]\w*)\s*:\s*("[^"]*"|[^;\n\x7b\x7d]*);?}
+  set groups {}
+  set stack {}
+  set last 0
+  foreach {whole comment type arguments opening name value} [regexp -all -inline -indices $token $text] {
+    lassign $whole start end
+    set gap [string range $text $last [expr {$start - 1}]]
+    if {[string trim $gap " \t\r\n\\"] ne ""} {
+      set line [expr {[regexp -all \n [string range $text 0 $last]] + 1}]
+      return -code error "unreadable text at line $line: [string range [string trim $gap] 0 39]"
+    }
+    set last [expr {$end + 1}]
+    set word [string range $text $start $end]
+    set depth [llength $stack]
+    if {[string match /* $word]} {
+      continue
+    } elseif {$word eq "\x7d"} {
+      if {!$depth} {
+        return -code error "a closing brace outside any group at line [expr {[regexp -all \n [string range $text 0 $start]] + 1}]"
+      }
+      set stack [lrange $stack 0 end-1]
+    } elseif {[lindex $name 0] >= 0} {
+      dict set attributes([lindex $stack end]) [string range $text {*}$name] [string trim [string range $text {*}$value] " \t\r\""]
+    } else {
+      set values [lmap argument [split [string range $text {*}$arguments] ,] {string trim $argument " \t\r\n\\\""}]
+      if {[string range $text {*}$opening] eq "\x7b"} {
+        set index [llength $groups]
+        lappend groups [list [string range $text {*}$type] [lindex $values 0] [expr {$depth ? [lindex $stack end] : -1}]]
+        set attributes($index) {}
+        set complex($index) {}
+        lappend stack $index
+      } elseif {$depth} {
+        lappend complex([lindex $stack end]) [list [string range $text {*}$type] {*}$values]
+      }
+    }
+  }
+  if {[string trim [string range $text $last end] " \t\r\n\\"] ne ""} {
+    return -code error "unreadable text after line [expr {[regexp -all \n [string range $text 0 $last]] + 1}]"
+  }
+  if {[llength $stack]} {
+    return -code error "[llength $stack] groups left open at the end"
+  }
+  set index -1
+  return [lmap group $groups {
+    incr index
+    list {*}$group $attributes($index) $complex($index)
+  }]
+}
+
 # Read the abstract
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -133,19 +186,129 @@ foreach corner {slow typ fast} {
   regexp {nom_voltage\s*:\s*([\d.]+)} $text -> voltage($corner)
   regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\x7b\s*values\("([\d.]+)"} $text -> tree($corner)
 
-  # Check that each LEF supply is a power or ground pin of the Liberty view
+  # Read the view's groups
+  if {[catch {liberty_groups $text} groups]} {
+    verdict 0 "liberty $corner supply" "$liberty_file: $groups"
+    continue
+  }
+
+  # Collect the library's voltages
+  lassign [lindex $groups 0] library_type - - library_attributes library_complex
+  set nominal ""
+  if {[dict exists $library_attributes nom_voltage]} {
+    set nominal [dict get $library_attributes nom_voltage]
+  }
+  set voltage_maps [dict create]
+  foreach attribute $library_complex {
+    if {[lindex $attribute 0] eq "voltage_map"} {
+      dict set voltage_maps [lindex $attribute 1] [lindex $attribute 2]
+    }
+  }
+
+  # Find the cell and sort its pins
+  set cell_index ""
+  set index -1
+  foreach group $groups {
+    incr index
+    if {[lindex $group 0] eq "cell" && [lindex $group 1] eq $top && [lindex $group 2] == 0} {
+      set cell_index $index
+    }
+  }
+  if {$library_type ne "library" || $cell_index eq "" || ![string is double -strict $nominal]} {
+    verdict 0 "liberty $corner supply" "$liberty_file has no library group with a nom_voltage and a cell group $top"
+    continue
+  }
+  set pg_pins [dict create]
+  set signal_pins [dict create]
+  set index -1
+  foreach group $groups {
+    incr index
+    lassign $group type name parent attributes
+    set in_bus [expr {$parent > 0 && [lindex $groups $parent 0] eq "bus" && [lindex $groups $parent 2] == $cell_index}]
+    if {$type eq "pg_pin" && $parent == $cell_index} {
+      dict set pg_pins $name $attributes
+    } elseif {($type in {pin bus} && $parent == $cell_index) || ($type eq "pin" && $in_bus)} {
+      dict set signal_pins $name $attributes
+    }
+  }
+
+  # Check each supply's pg_pin and voltage
+  set power ""
+  set ground ""
   dict for {supply value} $lef_supplies {
     set kind [lindex $value 0]
     set wanted [expr {$kind eq "POWER" ? "primary_power" : "primary_ground"}]
-    if {[regexp "pg_pin\\s*\\(\\s*\"?$supply\"?\\s*\\)\\s*\\x7b\[^\\x7d\]*pg_type\\s*:\\s*(\\w+)" $text -> pg_type]} {
-      verdict [expr {$pg_type eq $wanted}] "liberty $corner supply $supply" "pg_pin of type $pg_type, LEF USE $kind"
-    } elseif {[dict exists $liberty_supplies $supply]} {
-      verdict 0 "liberty $corner supply $supply" \
-        "a signal pin of direction [lindex [dict get $liberty_supplies $supply] 1] and no pg_pin, LEF USE $kind"
+    set wanted_voltage [expr {$kind eq "POWER" ? $nominal : 0}]
+    if {$kind eq "POWER"} {
+      set power $supply
     } else {
-      verdict 0 "liberty $corner supply $supply" "absent, LEF USE $kind"
+      set ground $supply
+    }
+    if {![dict exists $pg_pins $supply]} {
+      if {[dict exists $liberty_supplies $supply]} {
+        verdict 0 "liberty $corner supply $supply" \
+          "a signal pin of direction [lindex [dict get $liberty_supplies $supply] 1] and no pg_pin, LEF USE $kind"
+      } else {
+        verdict 0 "liberty $corner supply $supply" "absent, LEF USE $kind"
+      }
+      continue
+    }
+    set attributes [dict get $pg_pins $supply]
+    set pg_type [expr {[dict exists $attributes pg_type] ? [dict get $attributes pg_type] : "none"}]
+    set voltage_name [expr {[dict exists $attributes voltage_name] ? [dict get $attributes voltage_name] : ""}]
+    set ok [expr {$pg_type eq $wanted}]
+    set detail "pg_pin of type $pg_type"
+    if {$voltage_name eq ""} {
+      set ok 0
+      append detail " without a voltage_name"
+    } elseif {![dict exists $voltage_maps $voltage_name]} {
+      set ok 0
+      append detail " on voltage $voltage_name, which has no voltage_map"
+    } else {
+      set map_voltage [dict get $voltage_maps $voltage_name]
+      if {![string is double -strict $map_voltage] || abs($map_voltage - $wanted_voltage) > 1e-6} {
+        set ok 0
+        append detail " on voltage $voltage_name of $map_voltage V against [format %g $wanted_voltage] V"
+      } else {
+        append detail " on voltage $voltage_name of $map_voltage V"
+      }
+    }
+    if {[dict exists $signal_pins $supply]} {
+      set ok 0
+      append detail " and also a signal pin"
+    }
+    verdict $ok "liberty $corner supply $supply" "$detail, nominal $nominal V, LEF USE $kind"
+  }
+  foreach supply [dict keys $pg_pins] {
+    if {![dict exists $lef_supplies $supply]} {
+      verdict 0 "liberty $corner supply $supply" "pg_pin not in the LEF"
     }
   }
+
+  # Check related supplies
+  set no_power {}
+  set no_ground {}
+  set count 0
+  dict for {name attributes} $signal_pins {
+    if {[dict exists $lef_supplies $name]} continue
+    incr count
+    if {![dict exists $attributes related_power_pin] || [dict get $attributes related_power_pin] ne $power} {
+      lappend no_power $name
+    }
+    if {![dict exists $attributes related_ground_pin] || [dict get $attributes related_ground_pin] ne $ground} {
+      lappend no_ground $name
+    }
+  }
+  set detail "$count signal pins and buses"
+  foreach {list label} [list $no_power "related_power_pin $power" $no_ground "related_ground_pin $ground"] {
+    if {[llength $list]} {
+      append detail ", [llength $list] without $label: [some $list]"
+    }
+  }
+  if {![llength $no_power] && ![llength $no_ground]} {
+    append detail " name related_power_pin $power and related_ground_pin $ground"
+  }
+  verdict [expr {$count && ![llength $no_power] && ![llength $no_ground]}] "liberty $corner supply related pins" $detail
 }
 
 # Check that each view carries its own corner's delays

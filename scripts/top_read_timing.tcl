@@ -24,23 +24,44 @@ if {$side eq "top"} {
   read_verilog $out/${top}_top.v
   link_design ${top}_top
 
+  # Read the reference register's arrivals from the view's comment
+  set file [open $::env(TOP_READ_ARRIVALS)/${top}_$corner.lib]
+  set text [read $file]
+  close $file
+  set arrivals [dict create]
+  foreach clock {core_clk host_clk} {
+    if {![regexp "reference_arrival $clock early (\\S+) late (\\S+)," $text -> early late]} {
+      error "no reference arrival of $clock in $::env(TOP_READ_ARRIVALS)/${top}_$corner.lib"
+    }
+    dict set arrivals $clock [dict create min $early max $late]
+    puts "top_read_timing: $clock neighbours' edge $early ps (hold) and $late ps (setup) after u_slice/$clock at $tag"
+  }
+
   # Read the block's SDC on the top's ports of the same names
   # Commands on the slice's insides are left out, the SRAM derates with them. The global derates stay and apply
-  # to the view's delay arcs, because the view is written at nominal delay. The port delays count from the
-  # neighbours' clock, which the source latency below does not move.
+  # to the view's clock-to-output arcs, which are nominal, while its checks carry their derates already. Each port
+  # delay counts from the neighbours' edge, which lies the reference register's late arrival after the slice's
+  # clock pin for setup and its early arrival for hold, so that arrival is added to input delays and taken from
+  # output delays.
   foreach command [sdc_commands $views/$top.sdc] {
     if {[regexp {get_cells|get_lib_cells|^current_design|^set_clock_latency} $command]} continue
-    regsub {\s-reference_pin \[get_pins \{[^\}]*\}\]} $command " -source_latency_included" command
+    if {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\w+)\}\] -(min|max) } $command -> kind delay clock \
+           min_max]} {
+      set shift [dict get $arrivals $clock $min_max]
+      set delay [expr {$kind eq "input" ? $delay + $shift : $delay - $shift}]
+      regsub {^(set_\w+_delay) \S+ } $command "\\1 $delay " command
+      regsub {\s-reference_pin \[get_pins \{[^\}]*\}\]} $command "" command
+    }
     eval $command
   }
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
-
-  # Let each clock reach the slice its mean register arrival before the neighbours' registers
-  foreach clock {core_clk host_clk} {
-    set arrival $::env(TOP_READ_ARRIVAL_$clock)
-    set_clock_latency -source [expr {-$arrival}] [get_clocks $clock]
-    puts "top_read_timing: $clock reaches the slice's registers with the neighbours', $arrival ps after u_slice/$clock at $tag"
+  set clock_ports [get_ports {core_clk host_clk}]
+  set data_inputs {}
+  foreach port [all_inputs] {
+    if {$port ni $clock_ports} {
+      lappend data_inputs $port
+    }
   }
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R $data_inputs
 } else {
   # Read this corner's cell and SRAM libraries as the flow does
   foreach vt {L R SL} {
