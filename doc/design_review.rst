@@ -6,7 +6,8 @@ first fixes. A review reports only faults that it can show with a concrete case.
 severity, how the design as built answers it, and the bench run, assertion or flow run that covers it. Rows 1.1 to 1.13
 come from the first review and rows 2.1 to 2.6 from the second. Row 3.1 comes from the protocol models run on the design
 as built, and rows 4.1 to 4.8 from a review of the changes that the design as built made to the plan. Rows 5.1 to 5.7
-come from the review of the six-way derivative's plan, whose findings 14 to 20 they are, in that order. Where the design answers a finding differently from the plan that was reviewed, the fix column gives the
+come from the review of the six-way derivative's plan, whose findings 14 to 20 they are, in that order. Rows 6.1 to
+6.5 come from the review of the plan for derated Liberty views, whose findings 21 to 25 they are. Where the design answers a finding differently from the plan that was reviewed, the fix column gives the
 answer as built. Sections named here are those of Implementation plan of the tag-matching slice, and bench runs are
 those of its section Verification plan.
 
@@ -312,3 +313,43 @@ medium when it costs throughput or leaves a step of the plan undefined, and low 
      - low
      - The proof runs on the six-way design among the derivative's own checks.
      - ``make proof_w6`` in ``make signoff_w6`` (run signoff-w6-1)
+   * - 6.1 (21)
+     - ``write_timing_model`` sets the derating factors aside before it times, so a view written in a session with
+       the derates set stays nominal. One view holds one clock-to-output arc per pin, and the top applies its own
+       global derate to the arcs, so a derated arc would be derated twice.
+     - high
+     - A liberty step of the flow times every input again with the derates and writes the derated setup and hold
+       constraints into the view, with a guard band per interface. Clock-to-output and clock tree arcs stay nominal,
+       and the top derates the slice's cell delay by its own 5% and applies no check derate to it (Implementation
+       plan of the tag-matching slice, section Hand-off views).
+     - the step's nominal margins equal write_timing_model's constraints to 0.01 ps in every view; run top-read-2
+   * - 6.2 (22)
+     - Even with exact derates, hdr setup at SS stays 25 ps more optimistic at the top, because the sign-off counts
+       the budget from the reference register's late arrival (360.1 ps) and the top from the mean (335.1 ps), and
+       about 7 ps more comes from the port slew and clock driver that the view's scalar tables do not see.
+     - medium
+     - Each view's comment and Integration of the tag-matching slice give the reference register's early and late
+       arrival from the slice's clock pin, and the top shifts its port delays by them. The port slew and the clock
+       driver go into the view as guard bands, sized per interface, corner and check.
+     - run top-read-2, top against block at 5 ps on every interface
+   * - 6.3 (23)
+     - The view's reset constraint subtracts clock latency that the block's ``-ignore_clock_latency`` bound leaves
+       out, so the top's slack exceeds the bound, and a bad-input test could pass on the reset rows alone.
+     - medium
+     - The liberty step gives each reset port rise and fall constraints of data delay plus check, without clock
+       latency, over every endpoint of the bound. The bad-input test names the hdr and exc input setup rows.
+     - run top-read-2 and ``make top_read-bad-nominal``
+   * - 6.4 (24)
+     - The session that writes the Liberty views also writes the SDC view, and for the raise the LEF and netlist, so
+       a change to it changes views that must stay equal, and can move the register that ``at_mean_arrival`` picks.
+     - medium
+     - The liberty step runs after that session and changes nothing that it writes. It reads the reference register
+       from the SDC view.
+     - digests of a rebuild compared with release 1.1's; run release-1.2
+   * - 6.5 (25)
+     - Release 1.1 ran the two routes and the two ECO stages side by side at 47.0 of 47 GB with 9.4 GB in swap. Its
+       first attempt, which kept those stages apart, ran past 6.5 hours and never finished.
+     - medium
+     - Release 1.2 runs as release 1.1 did, with the memory watcher and the swap file written in its record. The
+       liberty step's time and memory were measured on its own first, and the top read runs after both branches.
+     - run release-1.2 record

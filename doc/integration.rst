@@ -56,7 +56,8 @@ intermediate database, so take no view from it. Each database folder holds the s
      - ``write_abstract_lef -bloat_occupied_layers``
    * - timing models
      - ``views/tme_slow.lib``, ``views/tme_typ.lib``, ``views/tme_fast.lib``
-     - ``write_timing_model``, each corner in a separate OpenROAD session
+     - ``write_timing_model``, each corner in a separate OpenROAD session, then the liberty step, which derates the
+       checks, adds guard bands and declares the supplies
    * - netlist
      - ``views/tme.v``
      - ``write_verilog`` without fillers, taps and other cells that have no Liberty view
@@ -82,18 +83,36 @@ one set of extraction rules, so the two SPEF files are equal except for their ``
 reads the slow corner's file. Use the LEF's SIZE for the outline, because the area attribute of the Liberty views
 counts only cells and macros.
 
-Run top-read-1 read the views of all three databases from a top that places one slice (``make top_read``). Pins,
-directions and widths agree between the LEF, the Liberty views and the netlist, every pin lies on its track with the
-slice at a legal origin, and the slice passes ``check_placement`` in ASAP7 rows. Two limits of the Liberty views come
-from ``write_timing_model`` and are not corrected by the flow:
+The liberty step (``flow/liberty_views.tcl`` and ``scripts/liberty_views.py``) then rewrites each Liberty view,
+because ``write_timing_model`` sets the derates aside and declares the supplies as signal pins. The step leaves every
+other view as the session wrote it. Implementation plan of the tag-matching slice, section Hand-off views, describes
+how it measures. What the views hold:
 
-* VDD and VSS appear as signal inputs with no capacitance, and the views have no pg_pin or voltage_map. Leave the
-  two pins unconnected in your netlist, or remove them from a copy of the views, and take the supplies from the LEF.
-* The arcs are at nominal delay. The session sets the 5% on-chip variation and the SRAMs' 10% derate, but
-  ``write_timing_model`` does not apply them. Timed through the views with the port budgets, the input setup and hold
-  of the slice look up to 75 ps better than in its sign-off (hdr setup at SS on the base, where the sign-off gives
-  +30.5 ps), and its output setup up to 35 ps worse. No interface is negative either way. Judge the slice's ports by
-  the sign-off's slacks, which run top-read-1 lists interface by interface, and not by the views alone.
+* VDD and VSS are ``pg_pin`` groups, primary_power and primary_ground, with a ``voltage_map`` at the corner's
+  voltage, and every signal pin and bus names them as its related power and ground pins. They agree with the LEF,
+  where VDD is USE POWER and VSS is USE GROUND.
+* The setup and hold constraints carry the sign-off's on-chip variation: 5% on cells and wires, and 10% on the SRAM
+  cells in place of the 5%. Setup counts late data against an early capture clock, and hold early data against a
+  late capture clock. Each interface's constraints also carry a guard band for the input slew and the clock port
+  driver, which a scalar check cannot see (section Port budgets).
+* The clock-to-output arcs and the clock tree path arcs are at nominal delay. Your level scales them with its own
+  on-chip variation (section Port budgets).
+* core_rst_n and host_rst_n each have a setup constraint, rise and fall, of data delay plus check without clock
+  latency, which is how the block's bound of one core period is timed (section Resets).
+* The library's ``comment`` gives the reference register's early and late arrival from the slice's clock pin for
+  both clocks, and the guard bands, in ps.
+
+The views model the functional mode only. scan_en and test_mode are held at 0, so they have no arcs and the shift
+mode is not modelled. The views carry no power data, their checks do not depend on the input slew, and each output
+has one clock-to-output arc, that of its slowest path.
+
+Run top-read-2 read views written this way for the three databases of release 1.1 from a top that places one
+slice (``make -f scripts/checks.mk top_read``). All nine views pass the supply check and are read by OpenSTA and
+Yosys without an error or a warning. Timed with the procedure of section Port budgets, no interface of any
+database and corner is more than 4.2 ps more optimistic at the top than in the block, and none is more than 17.3 ps
+more pessimistic (run top-read-2 takes the pessimistic rows apart). Release 1.1's views, which ``write_timing_model``
+wrote without the liberty step, fail the supply check, and they are up to 51.8 ps optimistic on hdr setup (run
+top-read-1 describes them).
 
 ``views/tme.sdc`` refers its port delays to a register clock pin inside the slice (``-reference_pin``), so it is
 only meaningful on the slice's netlist and SPEF. Both databases write it in the session of the slow Liberty view, so
@@ -110,7 +129,8 @@ time stamps cleared (``scripts/gds_digest.py``). The manifest of release-1 is qu
 1.1 (run release-1.1) rebuilt both databases from a clean clone of c17efba, and all 20 views equal that manifest:
 DEF, netlists, LEF, Liberty and SDC by digest, SPEF by digest with release-1's date lines put back
 (``scripts/spef_date_match.py``), and GDS with its time stamps cleared. The views of release 1.0 and release 1.1 are
-therefore the same.
+therefore the same, and their Liberty views are those of ``write_timing_model`` alone. The liberty step comes after
+release 1.1 and changes only the Liberty views. A release that carries them needs its own run.
 
 Outline and pins
 ----------------
@@ -229,6 +249,41 @@ report of release-1). At SS all registers at the ports lie within 39.4 ps of the
 3.9 ps on host_clk (release-1), against the sign-off's bars of 65 ps at 1.30 ns, 62.5 ps at 1.25 ns and 83.3 ps on
 host_clk.
 
+The port budgets count from one register at each clock, the one that ``at_mean_arrival`` picks nearest the mean
+(section Port budgets), with its late arrival for maximum delays and its early arrival for minimum delays. Its
+arrivals from the slice's clock pin, with no driver on the clock port, are below. Each Liberty view's comment gives
+the same figures for its corner.
+
+.. list-table:: Reference registers' early and late arrival from the clock pin (run top-read-2)
+   :header-rows: 1
+   :widths: 14 20 22 22 22
+
+   * - clock
+     - database
+     - SS
+     - TT
+     - FF
+   * - core_clk
+     - base
+     - 283.2, 329.9 ps
+     - 217.3, 252.1 ps
+     - 181.7, 210.0 ps
+   * - core_clk
+     - raise
+     - 282.3, 330.8 ps
+     - 215.9, 251.9 ps
+     - 180.5, 209.2 ps
+   * - host_clk
+     - base and raise
+     - 61.1, 76.1 ps
+     - 47.4, 57.9 ps
+     - 40.1, 48.3 ps
+
+The registers are ``u_match_out.entries[7][31]$_DFFE_PP_/CLK`` on core_clk and
+``u_post_fifo.u_ram_high.write_address[4]$_SDFF_PP0_/CLK`` on host_clk, as the SDC view names them. With the
+sign-off's BUFx4_ASAP7_75t_R on the clock port, the core_clk register arrives at 310.1 and 360.1 ps at SS on the
+base. The guard bands hold that driver.
+
 To balance a slice in your tree, treat its clock pins as sinks with these mean arrivals as their insertion delay.
 The clock must then reach core_clk of the slice 335 ps before it reaches the neighbours' registers at SS, 249 ps at
 TT and 203 ps at FF, and host_clk 88 ps, 64 ps and 52 ps before. The delay scales with the corner by about 1.65
@@ -288,6 +343,49 @@ on all ports, so hold is checked with no delay outside the slice.
      - 833 ps
      - 833 ps
 
+To time the slice's ports through its Liberty views, place the neighbours' clock edge at the reference register:
+add the register's late arrival to every maximum input delay and take it from every maximum output delay, and do the
+same with its early arrival for the minimum delays, all measured from the slice's clock pin (section Clocks). Apply
+your on-chip variation of 0.95 early and 1.05 late to the slice's cell delay, as to any other cell, and no check
+derate to the slice, because its setup and hold constraints carry their derates already. Drive the data inputs as
+your level does. ``scripts/top_read_timing.tcl`` follows this procedure, with BUFx4_ASAP7_75t_R on every data input
+and no driver on the clock ports.
+
+Each interface's setup and hold constraints carry one guard band, the largest amount by which the sign-off's port
+drivers make a pin's margin worse than the ideal ports of the view's session. It covers the input slew that a scalar
+check does not see and the clock port's driver. The bands of the base and the raise are equal.
+
+.. list-table:: Guard bands in the Liberty views, setup and hold at SS, TT and FF (run top-read-2)
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - interface
+     - setup
+     - hold
+   * - hdr
+     - 13.9, 8.0, 4.4 ps
+     - 0.3, 0.8, 0.6 ps
+   * - post
+     - 13.6, 7.5, 4.7 ps
+     - 0.0, 0.0, 0.3 ps
+   * - match
+     - 10.7, 5.4, 3.0 ps
+     - 0.0, 0.0, 0.1 ps
+   * - exc
+     - 8.6, 4.7, 2.9 ps
+     - 0.0, 0.6, 0.5 ps
+   * - scan
+     - 10.9, 6.6, 4.1 ps
+     - 0.0, 0.0, 0.0 ps
+   * - reset
+     - 10.0, 5.0, 3.1 ps
+     - none
+
+Timed this way, each interface's worst slack through the views was at most 4.2 ps more optimistic than the block's
+and at most 17.3 ps more pessimistic (run top-read-2). The pessimism comes from the guard band, which is one figure
+for all pins of an interface, from the driver of a port with a large pin capacitance, which sees that capacitance as
+one load at your level, and from the clock-to-output tables at 5 fF.
+
 In the shift mode each port gets 50% of the 10 ns period (5,000 ps) on the clock of its link or chain. Input drivers
 are BUFx4_ASAP7_75t_R and output loads 5 fF in both modes, and each port has a buffer inside the slice. The reset
 ports reach only the reset synchronizers in the functional mode. They are bounded by ``set_max_delay
@@ -330,6 +428,12 @@ shorter reset is tested.
 No port accepts a word while the logic behind it is in reset. The first word offered in the first cycle in which
 ready is 1 again is taken. The SRAMs keep their contents through a reset, and the initialization sweep after a core
 reset clears the communicator table and the way RAMs before hdr_ready rises.
+
+In the Liberty views each reset port has a setup constraint on its own clock, rise and fall, of the data delay plus
+the check to the furthest endpoint of the bound, without clock latency. Keep the bound of ``constraints/tme_func.sdc``
+at your level (``set_max_delay -ignore_clock_latency`` of one core period from the reset ports), and it ends at that
+constraint as it ends inside the block. At SS on the base the constraint is 96.5 ps rising and 100.7 ps falling on
+core_rst_n before its guard band of 10.0 ps (run top-read-2).
 
 Scan
 ----
@@ -520,9 +624,10 @@ What the timing and power views rest on
 The kit's SRAM macros have typical-only Liberty models, and the flow reads the same model at SS, TT and FF. Both
 constraint files therefore derate the four macro cells by 10% (``set_timing_derate -cell_delay -early 0.90 -late
 1.10``), in ``constraints/tme_func.sdc`` and ``constraints/tme_shift.sdc`` and not in the sign-off settings. The
-sign-off requires a derate of at least 10% on a cell that has only a typical view. The Liberty views are written
-in a session with the derate set, but ``write_timing_model`` does not apply it (run top-read-1), so the views hold
-the macros' nominal delays. The written SDC carries the derate. Any arc of the Liberty views and any slack that runs
+sign-off requires a derate of at least 10% on a cell that has only a typical view. ``write_timing_model`` does not
+apply it (run top-read-1), so the liberty step does: the setup and hold constraints carry the macros' 10%. No output
+of the slice is reached from a macro, so the nominal clock-to-output arcs hold none of their delay (checked on the
+base and on tme_w6 at SS, run top-read-2). The written SDC carries the derate. Any arc of the Liberty views and any slack that runs
 through a RAM is an estimate, and so are the SRAM power, the total power, the idle ratio and the static drop. The
 sign-off marks these figures as estimates in its notes (release-1). The two SPEF corners share one set of extraction
 rules, so the wire capacitance was 129.0 pF at SS, TT and FF alike (release-1), and the corners differ in their
@@ -537,8 +642,10 @@ Open items
   shows. The own clock gating check catches three of them, and the write-back proof, which ran inside release-1,
   shows that the fourth changes nothing in the functional mode.
 * Each SRAM figure is an estimate until the macros have Liberty views for all corners and measured power data.
-* No DRC or LVS of slices placed side by side, no top-level timing with these views and no top-level analysis of the
-  static drop has been run.
+* No DRC or LVS of slices placed side by side and no top-level analysis of the static drop has been run. The
+  top-level timing of run top-read-2 used one slice, no clock tree and no neighbours.
+* The Liberty views of release 1.0 and 1.1 are at nominal delay and declare the supplies as signal pins. The liberty
+  step corrects both, and a release with its views still needs its own run.
 
 Rebuilding the views
 --------------------
@@ -556,7 +663,8 @@ of its inputs changes.
      - builds
    * - ``make gds views``
      - the base from the RTL through the finish stage, its GDS, DEF, netlist, SPEF, LEF, SDC and the three Liberty
-       views in ``build/tme``
+       views in ``build/tme``, with the views of ``write_timing_model`` and the liberty step's figures in
+       ``build/tme/views_nominal``
    * - ``make raise``
      - the two ECO rounds on the base's final database, and the GDS, DEF, netlist and SPEF of round 2 in
        ``build/tme/raise/round2``
@@ -655,7 +763,8 @@ The two SPEF files of signoff-w6-1 differ only in their ``*DATE`` line, and the 
 as for the released slice. Run release-1.1 rebuilt the derivative from a clean clone of c17efba for release 1.1.
 Its DEF, netlist, LEF, Liberty views and SDC equal the digests above, its SPEF files do once the date lines of
 signoff-w6-1 are put back, and its GDS equals signoff-w6-1's with the time stamps cleared. These are the derivative's
-views of release 1.1.
+views of release 1.1. The liberty step rewrites the derivative's three Liberty views as it does the released
+slice's, and changes none of its other views.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -872,6 +981,56 @@ for a released slice, so a tree balanced for ``tme`` slices is off by that much 
 about 1.61 between SS and FF. The Liberty views carry min_clock_tree_path and max_clock_tree_path arcs of 295.1 to
 459.6 ps rising on core_clk at SS (slow view of signoff-w6-1).
 
+The port budgets of the derivative count from ``u_slice.u_context.salts[185][5]$_DFFE_PP_/CLK`` on core_clk and
+``u_slice.u_post_fifo.u_ram_low.write_data[41]$_DFFE_PP_/CLK`` on host_clk. Time its ports through the views as for
+the released slice, with these arrivals and guard bands.
+
+.. list-table:: Reference registers of tme_w6, early and late arrival from the clock pin (run top-read-2)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - core_clk
+     - 299.5, 350.9 ps
+     - 231.8, 270.0 ps
+     - 195.7, 226.9 ps
+   * - host_clk
+     - 67.4, 84.2 ps
+     - 53.3, 65.6 ps
+     - 46.3, 56.2 ps
+
+.. list-table:: Guard bands in the Liberty views of tme_w6, setup and hold at SS, TT and FF (run top-read-2)
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - interface
+     - setup
+     - hold
+   * - hdr
+     - 12.9, 7.2, 4.1 ps
+     - 0.9, 0.9, 0.7 ps
+   * - post
+     - 15.9, 8.5, 5.1 ps
+     - 0.0, 0.0, 0.2 ps
+   * - match
+     - 14.8, 8.0, 4.5 ps
+     - 0.0, 0.0, 0.0 ps
+   * - exc
+     - 13.0, 7.1, 4.2 ps
+     - 0.0, 0.0, 0.0 ps
+   * - scan
+     - 12.7, 7.4, 4.5 ps
+     - 0.0, 0.0, 0.0 ps
+   * - reset
+     - 8.5, 4.7, 3.0 ps
+     - none
+
+Timed this way, the derivative's interfaces were at most 4.2 ps more optimistic at the top than in the block (hdr
+hold at SS) and at most 10.8 ps more pessimistic (scan setup at SS), in run top-read-2.
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -1057,12 +1216,13 @@ Open items of the derivative
 * Three mutants of the derivative's draw survive the testbench (run bench-w6-3). The clock gating check catches
   mutants 6 and 17, and mutant 95 is proved harmless in the functional mode (run walker-proof-1). The bench now
   requires hdr_ready to rise exactly 261 core cycles after a functional core reset, which catches mutant 23.
-* The derivative's lock holds a die-area goal of at most 76,800 um2, which no sign-off has judged yet. The die of
-  signoff-w6-1 is 76,716 um2.
+* The derivative's lock holds a die-area goal of at most 76,800 um2. Run release-1.1 judged it passed at
+  76,716 um2.
 * Each SRAM figure is an estimate, and the VDD drop leaves 0.2 points of the 3% for the top.
 * No 1.25 ns version of the derivative exists, and no DRC or LVS of slices placed side by side or top-level
-  analysis of the static drop has been run with it. Its views were read by a top in run top-read-1, with the two
-  limits of the Liberty views that the released slice has (section Databases and views).
+  analysis of the static drop has been run with it. Its views of release 1.1 were read by a top in run top-read-1,
+  with the two limits of the Liberty views that the released slice has, and views rewritten by the liberty step
+  passed the top read of run top-read-2 (section Databases and views).
 
 Rebuilding the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~

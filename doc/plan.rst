@@ -1074,6 +1074,55 @@ with both corners loaded the fast view takes the slow clock-to-output, and a dri
 counted into every arc. The GDS is streamed from the final DEF with the platform's layer map, with cells kept as
 instances. The SRAM abstracts have no layout, so their cells are empty in the GDS.
 
+Hand-off views
+~~~~~~~~~~~~~~
+
+Each database is handed off as GDS, DEF, LEF, netlist, SPEF, an SDC view and one Liberty view for each of SS, TT and
+FF. ``write_timing_model`` writes the Liberty views from the finished database, one corner per session, and the slow
+session also writes the SDC view (and, for the raise, the LEF and netlist). That command sets the design's derating
+factors aside before it times, and it declares the supplies as signal pins. A liberty step after the views session
+therefore rewrites each Liberty view, and it changes no other view. Only the Liberty files differ from those of
+release 1.1.
+
+The step times every data input again in the conditions of the views session: no port delays, no drivers, clock
+source latency 0, and each input in turn at time 0 on the default arrival clock. It does so three times, with the
+sign-off's derates, at nominal delay, and with the derates and the sign-off's port drivers. A setup margin is the
+late data delay less the early latency of the capture clock plus the setup time, and a hold margin is the late
+capture latency less the early data delay plus the hold time, the largest over every endpoint. The nominal margins
+must equal the constraints of the written view to 0.01 ps, which shows that the step measures what
+``write_timing_model`` measures, and the step fails otherwise. The derates are 5% on cells and wires and 10% on the
+SRAM cells. In OpenSTA a cell's own factor takes the place of the global one, so the SRAM read arc that the step
+reports is 1.100 times its nominal delay and not 1.155 times (239.80 against 218.00 ps, run top-read-2).
+
+One view is written per corner. Its setup and hold constraints carry the derates in the direction of each check and
+a guard band. Its clock-to-output arcs and its clock tree path arcs stay at nominal delay, and the top scales them
+with its own on-chip variation, 0.95 early and 1.05 late on the slice's cell delay, as it does for every other
+cell. The top applies no check derate to the slice, so no variation is counted twice. A pair of minimum and maximum
+views would carry the clock-to-output arcs exactly as well, but the top would then read two libraries per corner and
+leave the slice out of its own derates. Every output of the slice starts at a flip-flop and passes no SRAM (checked
+on the base and on tme_w6 at SS by ``scripts/output_startpoints.tcl``, run top-read-2), so the top's 5% covers the
+clock-to-output arcs.
+
+The port budgets of the sign-off count from the register that ``at_mean_arrival`` picks, with its late arrival for
+maximum delays and its early arrival for minimum delays. The step measures that register's early and late arrival
+from the slice's clock pin and writes them into the view's comment, and the top shifts its port delays by them.
+What a scalar check cannot represent goes into the view as a guard band: the input slew of the port's driver and the
+clock port's driver. For each interface, corner and check, the band is the largest amount by which a pin's margin
+with the sign-off's drivers, counted from the reference register, exceeds the view's margin counted from the
+published arrival with the port driver's delay added. The comment lists the bands.
+
+The block bounds core_rst_n and host_rst_n by ``set_max_delay -ignore_clock_latency`` of one core period, while
+``write_timing_model`` subtracts the clock latency from their setup constraint. The step gives each reset port rise
+and fall setup constraints of data delay plus check without clock latency, the largest over every endpoint of the
+bound, the reset bypass gate among them, which has no clock. The top applies the same bound from the SDC view, so it
+ends at that constraint.
+
+Each view declares VDD and VSS as ``pg_pin`` groups (primary_power and primary_ground) with a ``voltage_map`` at the
+corner's voltage, and every signal pin and bus names them as related power and ground pins. The views still model
+the functional mode only: scan_en and test_mode are held at 0, so these two pins have no arcs and the shift mode is
+not modelled. They carry no power data, their checks see no input slew, and a clock-to-output arc is that of the
+slowest path to its pin.
+
 Sizes and margins
 -----------------
 

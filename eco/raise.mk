@@ -39,6 +39,7 @@ signoff_raise: raise
 	signoff run signoff/tme_raise.toml --out build/signoff/tme_raise -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Liberty views of the raised database, each corner in a session of its own, and its LEF, netlist and SDC
+.PRECIOUS: $(RAISE_DIR)/round2/views_nominal/tme_%.lib
 $(RAISE_DIR)/round2/views_nominal/tme_%.lib: $(RAISE_DIR)/round2/final.odb eco/raise_views.tcl
 	$(call run,raise_views_$*,env VIEW_CORNER=$* $(OPENROAD) eco/raise_views.tcl)
 	@mkdir -p $(@D) && mv $(RAISE_DIR)/round2/views/tme_$*.lib $@

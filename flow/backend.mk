@@ -76,7 +76,7 @@ gds: $(BUILD_DIR)/final.gds
 # Liberty views, each corner in a session of its own
 # write_timing_model sets the derates aside, so its view is kept in views_nominal and the liberty step writes the
 # hand-off view with derated checks, guard bands and supply pins. The slow session also writes the SDC view.
-.PRECIOUS: $(BUILD_DIR)/views_%.inputs $(BUILD_DIR)/liberty_%.inputs
+.PRECIOUS: $(BUILD_DIR)/views_%.inputs $(BUILD_DIR)/liberty_%.inputs $(BUILD_DIR)/views_nominal/$(DESIGN_TOP)_%.lib
 $(BUILD_DIR)/views_%.inputs: $(BUILD_DIR)/final.odb FORCE
 	$(call inputs,views_$*,flow/setup.tcl flow/finish.tcl constraints/tme_func.sdc $(BUILD_DIR)/final.odb,CORE_PERIOD_PS=$(CORE_PERIOD_PS))
 

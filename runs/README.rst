@@ -223,6 +223,7 @@ The records below give the cause and the fix of each run that changed the design
    rebuild-w6
    ci-time
    top-read-1
+   top-read-2
    walker-proof-1
    bench-w6-3
    release-1.1

@@ -195,6 +195,24 @@ NOMINAL ?= $(patsubst %/,%,$(dir $(VIEWS)))/views_nominal
 liberty_views-bad:
 	@bash tests/cases/liberty_views_bad.sh $(NOMINAL) $(TOP) $(CHECKS_DIR)/liberty_views_bad
 
+# Outputs that an SRAM reaches, whose clock-to-output arcs would need the SRAM derate
+.PHONY: output_startpoints output_startpoints-bad
+output_startpoints:
+	@OUTPUT_VIEWS=$(VIEWS) OUTPUT_TOP=$(TOP) OUTPUT_DATABASE=$(DATABASE) timeout 900 sta -no_init -no_splash -exit \
+	  scripts/output_startpoints.tcl 2>&1 | grep "^output_startpoints" | tee $(CHECKS_DIR)/output_startpoints.log
+	@grep -q "^output_startpoints: PASS" $(CHECKS_DIR)/output_startpoints.log
+
+# Show that the check fails when the scan flops stand in for the SRAMs
+output_startpoints-bad:
+	@if OUTPUT_START_CELLS='SDFH*' OUTPUT_VIEWS=$(VIEWS) OUTPUT_TOP=$(TOP) OUTPUT_DATABASE=$(DATABASE) timeout 900 sta \
+	  -no_init -no_splash -exit scripts/output_startpoints.tcl 2>&1 | grep "^output_startpoints" \
+	  | tee $(CHECKS_DIR)/output_startpoints_bad.log | grep -q "^output_startpoints: PASS"; then \
+	  echo "output_startpoints-bad: FAILED, the check passed"; exit 1; fi
+	@grep -q "^output_startpoints: FAIL" $(CHECKS_DIR)/output_startpoints_bad.log \
+	  || (echo "output_startpoints-bad: FAILED, the check did not finish"; exit 1)
+	@cat $(CHECKS_DIR)/output_startpoints_bad.log
+	@echo "output_startpoints-bad: passed, the check failed when flops stood in for the SRAMs"
+
 # Clean read of each corner's Liberty view in OpenSTA and Yosys
 .PHONY: liberty_read liberty_read-bad top_read-bad-supply top_read-bad-unsupplied
 

@@ -21,7 +21,8 @@ hand-off view of both databases, and ended with SIGNOFF PASS from `signoff run s
 corners, and with every own check passing, the write-back proof among them. The raise keeps the base's layout except
 for 21 resized cells and 1 added buffer. The RTL is frozen as of commit 9b80a46. Release 1.1 (commit c17efba, run
 release-1.1) rebuilt both databases again from a clean clone beside the six-way derivative `tme_w6`, which also signs
-off at 1.30 ns, and its figures and views equal release 1.0's.
+off at 1.30 ns, and its figures and views equal release 1.0's. Release 1.2, whose only change is derated Liberty
+views with supply pins, is in preparation and has not had its release run.
 
 ## Release 1.0
 
@@ -65,6 +66,25 @@ own section. Open for all three: the Liberty views have supply pins as signal in
 top-read-1), the SRAM timing and power are estimates, and CI's own run of 9964492 took 25 minutes 35 s against the
 aim of 20. Run release-1.1 had a 40 GB swap file, into which 9.4 GB of idle sign-off processes went at its peak
 (see Use).
+
+## Release 1.2, in preparation
+
+Release 1.2 is to change only the Liberty views of the three databases. Commit 664b23c adds the liberty step
+(`flow/liberty_views.tcl`, `scripts/liberty_views.py`), which runs after `write_timing_model` and rewrites each
+corner's view: VDD and VSS become `pg_pin` groups with a `voltage_map`, every signal pin names them, the setup and
+hold constraints carry the sign-off's 5% on-chip variation and the SRAMs' 10% with a guard band per interface, the
+reset ports get the bound that the block signs off, and the view's comment gives the arrivals of the register that
+the port budgets count from. Clock-to-output arcs stay nominal for the top's own derate. The design is described in
+`doc/plan.rst` (Hand-off views) and its use in `doc/integration.rst`.
+
+Run top-read-2 applied the step to the databases of release 1.1 and read the views from a top (`runs/top-read-2.rst`):
+every view passes the supply check and a clean read in OpenSTA and Yosys, every nominal margin equals
+`write_timing_model`'s constraint to 0.01 ps, and no interface of the base, the raise or `tme_w6` is more than 4.2 ps
+more optimistic at the top than in the block (TOP READ PASS on all three, at most 17.3 ps pessimistic). Release 1.1's
+views fail the same read on their supplies and on hdr and exc input setup. What is still missing for release 1.2 is
+the release run itself: `make signoff` and `make signoff_w6` side by side in one fresh clone, the comparison of every
+other view with release 1.1's digests, and the top read on that clone's builds (run release-1.2). Until then the
+released views are those of release 1.1.
 
 ## Six-way derivative tme_w6
 
@@ -205,12 +225,12 @@ removal finds none; the router routes every net left without wires, and the sign
 
 The views of both databases were read by a top-level run (`make top_read`, run top-read-1). Pins, directions and
 widths agree between the LEF, the Liberty views and the netlist, and the slice sits legally in ASAP7 rows with every
-pin on its track. Two limits of the Liberty views are open and are described in `doc/integration.rst`: VDD and VSS
-are signal inputs without pg_pin, and the arcs are at nominal delay, because `write_timing_model` applies neither the
-5% on-chip variation nor the SRAMs' 10% derate. Timed through the views, the input setup and hold of the slice look up
-to 75 ps better than in its sign-off and output setup up to 35 ps worse, and no interface is negative either way.
-Changing the views would change release 1.0's hand-off, so they stay as they are, and the script's verdict stays
-TOP READ FAIL on these two groups.
+pin on its track. Two limits of the released Liberty views (release 1.1) stay open: VDD and VSS are signal inputs
+without pg_pin, and the arcs are at nominal delay, because `write_timing_model` applies neither the 5% on-chip
+variation nor the SRAMs' 10% derate. Timed through them, the input setup of the slice looks up to 75 ps better than
+in its sign-off, and their top read ends TOP READ FAIL on these two groups. The liberty step of 664b23c removes both
+on release 1.1's databases (run top-read-2, TOP READ PASS), and they leave this list once run release-1.2 shows the
+same on a release build. The views still do not model the shift mode and carry no power data.
 
 The four surviving mutants of the sign-off's draw change only clock gating, which no port shows. The own clock gating
 check (`make gating`) catches three of them applied as patches (run gating-1). The fourth, the strict gate's
@@ -234,7 +254,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and rumur for the protocol models.
 | `make -j 2 check check_w6` | the test command, which `.ci/run` calls: both rows below side by side |
 | `make check` | lock, design, bench, coverage and mutants by `signoff`, the four-state reset check, the clock gating check and the write-back proof beside the flow through placement, the floorplan check and its bad-input test, the scan shift check, and `signoff --early` on the placed database |
 | `make` | synthesis, floorplan, power grid and placement in `build/tme`, then the floorplan check |
-| `make gds views` | the clock tree, routing, the ECO stage, the finish stage, the GDS, the LEF, netlist and SDC views, and the Liberty views at the slow, typical and fast corners |
+| `make gds views` | the clock tree, routing, the ECO stage, the finish stage, the GDS, the LEF, netlist and SDC views, and the Liberty views at the slow, typical and fast corners, each written by `write_timing_model` into `views_nominal/` and rewritten by the liberty step (about 9 to 15 minutes a corner) |
 | `make handoff` | every hand-off view of both databases (GDS, DEF, LEF, Liberty per corner, netlist, SDC, SPEF), listed with sizes and SHA-256 digests in `build/handoff/manifest.txt`; `doc/integration.rst` describes them |
 | `make signoff` | everything above and the clock raise, then `signoff run` on `signoff/tme.toml` and `signoff/tme_raise.toml`, the own checks and the raise checks; from the base's final database on, the base's sign-off and own checks run beside the raise, its sign-off and its checks (4.2 hours from a clean checkout in run release-1: flow 2.0, then the base's sign-off of one hour beside the raise's ECO rounds of 1.2 hours, then the raise's sign-off of 1.0 hours) |
 | `make raise` | the clock raise to 1.25 ns: ECO rounds 1 and 2 on the final database of the base, and the GDS of round 2 in `build/tme/raise/round2` |
@@ -248,7 +268,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and rumur for the protocol models.
 | `make proof` | the proof that the strict gate's write-back term never alone holds the gate open (about 2 minutes); `make -f scripts/checks.mk proof-bad` shows it failing on an issue stage that never picks a write-back |
 | `make idle_power DB=...` | the idle power ratio of a database |
 | `make model` | the Murphi models (outside CI, about 5 minutes) |
-| `make -f scripts/checks.mk top_read VIEWS=... TOP=... PERIOD=... DATABASE=... REPORT=...` | the top-level read of a database's views: pins of the LEF, Liberty views and netlist, the slice placed in ASAP7 rows, and port timing through each corner's Liberty view against the block (about 4 minutes); `top_read-bad` shows the pin check failing on a renamed and a missing pin |
+| `make -f scripts/checks.mk top_read VIEWS=... TOP=... PERIOD=... DATABASE=...` | the top-level read of a database's views: pins and supplies of the LEF, Liberty views and netlist, a clean read of each Liberty view in OpenSTA and Yosys, the slice placed in ASAP7 rows, and port timing through each corner's Liberty view against the block, which fails on more than 5 ps of optimism (about 4 minutes); `top_read-bad` shows the pin check failing on a renamed and a missing pin |
+| `make -f scripts/checks.mk top_read-bad-nominal OLD_VIEWS=... VIEWS=... TOP=... PERIOD=... DATABASE=...` | shows the top read failing on views without supplies and derates (release 1.1's) by the supply check and the hdr and exc input setup rows; `top_read-bad-supply`, `liberty_read-bad` and `liberty_views-bad` show the supply check, the clean read and the liberty step's own check failing on bad views |
 | `python3 scripts/spef_date_match.py SPEF SHA256 DAY FIRST LAST` | compares a SPEF file with an older build's digest by putting back each date line of that day between the two times (HH:MM); used for the views of release-1.1 |
 | `make -f scripts/checks.mk reset_sync-bad` | shows the bench's reset synchronizer check failing on a bypassed core and host synchronizer at both way counts (about 8 minutes) |
 | `make check_supply` | the supply check of VDD and VSS on the placed database, each net in a session of its own, as CI runs it |
@@ -289,6 +310,7 @@ sign-off and own checks at 37d2fac), signoff-w6-2, bench-w6-3 (55ae634) and walk
 of release-1.1 (c17efba). CI's times
 come from ci-time-1 to ci-time-4 (f2d6bd6, aa0e2d8, 3d5df5a, e61dd4e) and the top-level read from top-read-1 (scripts of
 18c6f7d on the builds of release-1 and signoff-w6-1). Since 9481639 no RTL file, stage script, constraint or setting
-of the released slice's build has changed. The commits since add the derivative, the bench's checks of the reset
+of the released slice's build had changed up to c17efba (release 1.1). The commits since add the derivative, the bench's checks of the reset
 release, the supply checks that CI runs on the placed design (`flow/ci/`, used only by `make check`), own checks,
-documents and records.
+documents and records, and 664b23c adds the liberty step after the views sessions, which changes only the Liberty
+views. Run top-read-2 ran the scripts of 664b23c on the databases of release-1.1.
