@@ -345,7 +345,8 @@ medium when it costs throughput or leaves a step of the plan undefined, and low 
      - medium
      - The liberty step runs after that session and changes nothing that it writes. It reads the reference register
        from the SDC view.
-     - digests of a rebuild compared with release 1.1's; run release-1.2
+     - views rebuilt through make on release 1.1's databases, compared byte for byte with release 1.1's (run
+       top-read-2); run release-1.2
    * - 6.5 (25)
      - Release 1.1 ran the two routes and the two ECO stages side by side at 47.0 of 47 GB with 9.4 GB in swap. Its
        first attempt, which kept those stages apart, ran past 6.5 hours and never finished.

@@ -120,6 +120,18 @@ the figures that run top-read-1 took from the sign-off. The difference is the cl
      - 8.5, 4.7, 3.0
      - none
 
+Rebuild of the views through make
+---------------------------------
+
+``make views raise_views`` and ``make -f flow/w6/tme_w6.mk views`` then ran at 664b23c on copies of the three
+databases of release-1.1, with ``-o`` on each final database so that no earlier stage could run again. Each
+database's three views sessions of ``write_timing_model`` and its three liberty steps ran, and the nine Liberty views
+equal byte for byte those above. The SDC views of all three databases and the LEF and netlist views that the
+sessions write (all three for the raise, which writes them in its slow session) equal release 1.1's byte for byte,
+so the liberty step changes nothing that the views session writes. A liberty step took 477 to 687 s in this run, in
+2.7 to 3.1 GB. At 664b23c make deleted the ``write_timing_model`` views of the typical and fast corners as
+intermediate files after the run; d0aa357 keeps them.
+
 Supplies and clean read
 -----------------------
 

@@ -270,6 +270,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and rumur for the protocol models.
 | `make model` | the Murphi models (outside CI, about 5 minutes) |
 | `make -f scripts/checks.mk top_read VIEWS=... TOP=... PERIOD=... DATABASE=...` | the top-level read of a database's views: pins and supplies of the LEF, Liberty views and netlist, a clean read of each Liberty view in OpenSTA and Yosys, the slice placed in ASAP7 rows, and port timing through each corner's Liberty view against the block, which fails on more than 5 ps of optimism (about 4 minutes); `top_read-bad` shows the pin check failing on a renamed and a missing pin |
 | `make -f scripts/checks.mk top_read-bad-nominal OLD_VIEWS=... VIEWS=... TOP=... PERIOD=... DATABASE=...` | shows the top read failing on views without supplies and derates (release 1.1's) by the supply check and the hdr and exc input setup rows; `top_read-bad-supply`, `liberty_read-bad` and `liberty_views-bad` show the supply check, the clean read and the liberty step's own check failing on bad views |
+| `make -f scripts/checks.mk output_startpoints VIEWS=... TOP=... DATABASE=...` | looks for timing paths from an SRAM to an output at SS, which the nominal clock-to-output arcs would carry without the SRAM derate; `output_startpoints-bad` shows it failing with the scan flops in place of the SRAMs |
 | `python3 scripts/spef_date_match.py SPEF SHA256 DAY FIRST LAST` | compares a SPEF file with an older build's digest by putting back each date line of that day between the two times (HH:MM); used for the views of release-1.1 |
 | `make -f scripts/checks.mk reset_sync-bad` | shows the bench's reset synchronizer check failing on a bypassed core and host synchronizer at both way counts (about 8 minutes) |
 | `make check_supply` | the supply check of VDD and VSS on the placed database, each net in a session of its own, as CI runs it |
