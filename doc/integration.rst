@@ -627,7 +627,7 @@ constraint files therefore derate the four macro cells by 10% (``set_timing_dera
 sign-off requires a derate of at least 10% on a cell that has only a typical view. ``write_timing_model`` does not
 apply it (run top-read-1), so the liberty step does: the setup and hold constraints carry the macros' 10%. No output
 of the slice is reached from a macro, so the nominal clock-to-output arcs hold none of their delay (checked on the
-base and on tme_w6 at SS, run top-read-2). The written SDC carries the derate. Any arc of the Liberty views and any slack that runs
+three databases at SS, run top-read-2). The written SDC carries the derate. Any arc of the Liberty views and any slack that runs
 through a RAM is an estimate, and so are the SRAM power, the total power, the idle ratio and the static drop. The
 sign-off marks these figures as estimates in its notes (release-1). The two SPEF corners share one set of extraction
 rules, so the wire capacitance was 129.0 pF at SS, TT and FF alike (release-1), and the corners differ in their

@@ -1100,7 +1100,7 @@ with its own on-chip variation, 0.95 early and 1.05 late on the slice's cell del
 cell. The top applies no check derate to the slice, so no variation is counted twice. A pair of minimum and maximum
 views would carry the clock-to-output arcs exactly as well, but the top would then read two libraries per corner and
 leave the slice out of its own derates. Every output of the slice starts at a flip-flop and passes no SRAM (checked
-on the base and on tme_w6 at SS by ``scripts/output_startpoints.tcl``, run top-read-2), so the top's 5% covers the
+on all three databases at SS by ``scripts/output_startpoints.tcl``, run top-read-2), so the top's 5% covers the
 clock-to-output arcs.
 
 The port budgets of the sign-off count from the register that ``at_mean_arrival`` picks, with its late arrival for

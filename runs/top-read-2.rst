@@ -391,8 +391,7 @@ What was not checked
 
 This run is on release 1.1's databases and not on a release build. The DEF, SPEF and GDS were not read by the top,
 and neither was a mirrored slice or the shift mode. The views carry no power data. ``make -f scripts/checks.mk
-output_startpoints`` found no path from an SRAM to an output on the base and on tme_w6, at SS only (17 and 21
-SRAMs, 0 paths), and ``output_startpoints-bad`` shows it failing with the scan flops in place of the SRAMs; the raise
-was not checked. The output rows were taken apart only on match_valid, and the
+output_startpoints`` found no path from an SRAM to an output on the base, the raise and tme_w6, at SS only (17, 17
+and 21 SRAMs, 0 paths), and ``output_startpoints-bad`` shows it failing with the scan flops in place of the SRAMs. The output rows were taken apart only on match_valid, and the
 port driver's share only as the remainder. The reset rows compare the top's bound with the block's, which ends at the
 reset bypass gate (``_085143_/A`` on the base), and the remainder there was not taken apart further.
