@@ -129,8 +129,11 @@ time stamps cleared (``scripts/gds_digest.py``). The manifest of release-1 is qu
 1.1 (run release-1.1) rebuilt both databases from a clean clone of c17efba, and all 20 views equal that manifest:
 DEF, netlists, LEF, Liberty and SDC by digest, SPEF by digest with release-1's date lines put back
 (``scripts/spef_date_match.py``), and GDS with its time stamps cleared. The views of release 1.0 and release 1.1 are
-therefore the same, and their Liberty views are those of ``write_timing_model`` alone. The liberty step comes after
-release 1.1 and changes only the Liberty views. A release that carries them needs its own run.
+therefore the same, and their Liberty views are those of ``write_timing_model`` alone. Release 1.2 (run
+release-1.2, commit d0aa357) rebuilt all three databases from a clean clone with the liberty step. Its Liberty views
+are the ones described above, and every other view equals release 1.1's: DEF, netlists, LEF and SDC byte for byte,
+SPEF but for the date line, and GDS with its time stamps cleared. Its top read passed on all three databases with the
+figures of run top-read-2. The digests of its Liberty views are in its run record.
 
 Outline and pins
 ----------------
@@ -644,8 +647,8 @@ Open items
 * Each SRAM figure is an estimate until the macros have Liberty views for all corners and measured power data.
 * No DRC or LVS of slices placed side by side and no top-level analysis of the static drop has been run. The
   top-level timing of run top-read-2 used one slice, no clock tree and no neighbours.
-* The Liberty views of release 1.0 and 1.1 are at nominal delay and declare the supplies as signal pins. The liberty
-  step corrects both, and a release with its views still needs its own run.
+* The Liberty views of release 1.0 and 1.1 are at nominal delay and declare the supplies as signal pins. Take the
+  views of release 1.2, which the liberty step corrected.
 
 Rebuilding the views
 --------------------
@@ -764,7 +767,7 @@ as for the released slice. Run release-1.1 rebuilt the derivative from a clean c
 Its DEF, netlist, LEF, Liberty views and SDC equal the digests above, its SPEF files do once the date lines of
 signoff-w6-1 are put back, and its GDS equals signoff-w6-1's with the time stamps cleared. These are the derivative's
 views of release 1.1. The liberty step rewrites the derivative's three Liberty views as it does the released
-slice's, and changes none of its other views.
+slice's. In release 1.2 (run release-1.2) they are the derivative's only views that differ from those above.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~

@@ -190,6 +190,37 @@ global route and detailed route.
      - 0
      - 0
      - 34,876 um2, 47.3%
+   * - release-1.2, base
+     - d0aa357, clean clone
+     - 1.30 ns
+     - routed, extracted, GDS and views; SIGNOFF PASS, Liberty views derated, other views equal release 1.1's
+     - +30.5 ps
+     - 0
+     - +6.9 ps
+     - 0
+     - 0
+     - 28,888 um2, 47%
+   * - release-1.2, raise
+     - d0aa357, clean clone
+     - 1.25 ns
+     - ECO rounds 1 and 2, GDS and views; SIGNOFF PASS, Liberty views derated, other views equal release 1.1's
+     - +29.4 ps
+     - 0
+     - +6.9 ps
+     - 0
+     - 0
+     - 28,888 um2, 47%
+   * - release-1.2, tme_w6
+     - d0aa357, clean clone
+     - 1.30 ns
+     - routed, extracted, GDS and views; SIGNOFF PASS with the die-area goal, Liberty views derated, other views equal
+       release 1.1's
+     - +13.1 ps
+     - 0
+     - +4.5 ps
+     - 0
+     - 0
+     - 34,876 um2, 47.3%
 
 The records below give the cause and the fix of each run that changed the design.
 
@@ -227,3 +258,4 @@ The records below give the cause and the fix of each run that changed the design
    walker-proof-1
    bench-w6-3
    release-1.1
+   release-1.2

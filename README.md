@@ -21,8 +21,9 @@ hand-off view of both databases, and ended with SIGNOFF PASS from `signoff run s
 corners, and with every own check passing, the write-back proof among them. The raise keeps the base's layout except
 for 21 resized cells and 1 added buffer. The RTL is frozen as of commit 9b80a46. Release 1.1 (commit c17efba, run
 release-1.1) rebuilt both databases again from a clean clone beside the six-way derivative `tme_w6`, which also signs
-off at 1.30 ns, and its figures and views equal release 1.0's. Release 1.2, whose only change is derated Liberty
-views with supply pins, is in preparation and has not had its release run.
+off at 1.30 ns, and its figures and views equal release 1.0's. Release 1.2 (commit d0aa357, run release-1.2) changes
+only the Liberty views of the three databases, which now declare their supplies and carry the sign-off's on-chip
+variation, and signed off every level again.
 
 ## Release 1.0
 
@@ -67,24 +68,30 @@ top-read-1), the SRAM timing and power are estimates, and CI's own run of 996449
 aim of 20. Run release-1.1 had a 40 GB swap file, into which 9.4 GB of idle sign-off processes went at its peak
 (see Use).
 
-## Release 1.2, in preparation
+## Release 1.2
 
-Release 1.2 is to change only the Liberty views of the three databases. Commit 664b23c adds the liberty step
-(`flow/liberty_views.tcl`, `scripts/liberty_views.py`), which runs after `write_timing_model` and rewrites each
-corner's view: VDD and VSS become `pg_pin` groups with a `voltage_map`, every signal pin names them, the setup and
-hold constraints carry the sign-off's 5% on-chip variation and the SRAMs' 10% with a guard band per interface, the
-reset ports get the bound that the block signs off, and the view's comment gives the arrivals of the register that
-the port budgets count from. Clock-to-output arcs stay nominal for the top's own derate. The design is described in
-`doc/plan.rst` (Hand-off views) and its use in `doc/integration.rst`.
+Release 1.2 is commit d0aa357, signed off by run release-1.2 (`runs/release-1.2.rst`). It changes only the Liberty
+views of the base, the raise and `tme_w6`. One fresh clone of d0aa357 with an empty build folder ran `make signoff`
+and `make signoff_w6` side by side, unchanged during the run, and both ended with every part passed after 3 hours 24
+minutes and 3 hours 18 minutes. `signoff run` gave SIGNOFF PASS for `tme` (29 checks), `tme_raise` (30) and `tme_w6`
+(29, the die-area goal among them at 76,716 um2), with the figures of release 1.1, and every own check passed. Memory
+in use peaked at 44.7 GB with at most 2.3 GB in swap, and the largest process was the derivative's ECO stage at 22.4
+GB. Every view other than Liberty equals release 1.1's: DEF, netlists, LEF and SDC byte for byte, SPEF but for the
+date line, and GDS by `scripts/gds_digest.py`.
 
-Run top-read-2 applied the step to the databases of release 1.1 and read the views from a top (`runs/top-read-2.rst`):
-every view passes the supply check and a clean read in OpenSTA and Yosys, every nominal margin equals
-`write_timing_model`'s constraint to 0.01 ps, and no interface of the base, the raise or `tme_w6` is more than 4.2 ps
-more optimistic at the top than in the block (TOP READ PASS on all three, at most 17.3 ps pessimistic). Release 1.1's
-views fail the same read on their supplies and on hdr and exc input setup. What is still missing for release 1.2 is
-the release run itself: `make signoff` and `make signoff_w6` side by side in one fresh clone, the comparison of every
-other view with release 1.1's digests, and the top read on that clone's builds (run release-1.2). Until then the
-released views are those of release 1.1.
+The liberty step (`flow/liberty_views.tcl`, `scripts/liberty_views.py`, from 664b23c) runs after
+`write_timing_model` and rewrites each corner's view: VDD and VSS become `pg_pin` groups with a `voltage_map`, every
+signal pin names them, the setup and hold constraints carry the sign-off's 5% on-chip variation and the SRAMs' 10%
+with a guard band per interface, the reset ports get the bound that the block signs off, and the view's comment gives
+the arrivals of the register that the port budgets count from. Clock-to-output arcs stay nominal for the top's own
+derate. `doc/plan.rst` (Hand-off views) describes the step and `doc/integration.rst` how a top uses the views. The
+new Liberty views' digests are listed in the run record (base slow view `8f4d8026...`).
+
+The top read of the clone's builds passed on all three databases: every view passes the supply check and a clean
+read in OpenSTA and Yosys, and no interface is more than 5 ps more optimistic at the top than in the block (at most
+4.2 ps, hdr hold at SS on `tme_w6`), with at most 17.3 ps of pessimism, whose causes run top-read-2 names and sizes.
+Release 1.1's views fail the same read on their supplies and on hdr and exc input setup. Release 1.2 closes the two
+limits of the Liberty views that run top-read-1 found, and keeps the Release 1.0 and 1.1 databases as they were.
 
 ## Six-way derivative tme_w6
 
@@ -144,11 +151,12 @@ a clean clone with views that repeat signoff-w6-1's (run release-1.1).
 Open for the derivative: the bench's
 check at the reset synchronizer wrappers (an extra bench in `signoff/tme_w6.toml`, `make -f scripts/checks.mk
 reset_sync-bad`) cannot count for mutants, because the sign-off simulates mutants on a flattened netlist; the
-sign-off still counts 95 as a survivor; the Liberty views have supply pins as signal inputs and no on-chip
-variation (run top-read-1, as for the released slice); the SRAM timing and power are estimates as in the released slice; hold is +4.5 ps at
+sign-off still counts 95 as a survivor; the SRAM timing and power are estimates as in the released slice; hold is +4.5 ps at
 FF, and setup +13.1 ps at SS, with no ECO round after the flow's own stage; the IR drop of 2.80% leaves 0.2 points.
-The derivative's figures come from runs at 9e7c3f8 (flow) and 37d2fac (bench, sign-off, own checks), and run
-release-1.1 at c17efba gave the same figures from a clean clone. The released
+Closed for the derivative in release 1.2: the supply pins and on-chip variation of its Liberty views, which run
+top-read-1 found (run release-1.2, TOP READ PASS). The derivative's figures come from runs at 9e7c3f8 (flow) and
+37d2fac (bench, sign-off, own checks), and runs release-1.1 at c17efba and release-1.2 at d0aa357 gave the same
+figures from clean clones. The released
 slice was rebuilt from a fresh clone of 812b90e, the last commit that changes a file its build reads, and all 20
 hand-off views of the base and the raise equal release 1.0's: DEF, netlists, LEF, Liberty and SDC byte for byte, SPEF
 apart from the date line and GDS by `scripts/gds_digest.py` (run rebuild-w6).
@@ -223,14 +231,13 @@ The rounds' log line "0 wires removed" is explained (`runs/raise.rst`): repair_t
 nets that it changes, 41 nets in round 1 against the 37 that the script counts as changed, so the script's own
 removal finds none; the router routes every net left without wires, and the sign-off passed routing and lvs.
 
-The views of both databases were read by a top-level run (`make top_read`, run top-read-1). Pins, directions and
-widths agree between the LEF, the Liberty views and the netlist, and the slice sits legally in ASAP7 rows with every
-pin on its track. Two limits of the released Liberty views (release 1.1) stay open: VDD and VSS are signal inputs
-without pg_pin, and the arcs are at nominal delay, because `write_timing_model` applies neither the 5% on-chip
-variation nor the SRAMs' 10% derate. Timed through them, the input setup of the slice looks up to 75 ps better than
-in its sign-off, and their top read ends TOP READ FAIL on these two groups. The liberty step of 664b23c removes both
-on release 1.1's databases (run top-read-2, TOP READ PASS), and they leave this list once run release-1.2 shows the
-same on a release build. The views still do not model the shift mode and carry no power data.
+Closed in release 1.2: the two limits of the Liberty views that run top-read-1 found (VDD and VSS as signal inputs,
+and checks at nominal delay), on all three databases. The top read of release-1.2 passes with the views' supplies,
+a clean read in OpenSTA and Yosys, and port timing no more than 5 ps more optimistic than the block. Open about the
+views: they do not model the shift mode, carry no power data, and have one clock-to-output arc per output, that of
+its slowest path. The top read is 5 to 17.3 ps pessimistic on some rows, from the guard band's single figure per
+interface, the driver of a port with a large pin capacitance and the clock-to-output tables at 5 fF (run
+top-read-2).
 
 The four surviving mutants of the sign-off's draw change only clock gating, which no port shows. The own clock gating
 check (`make gating`) catches three of them applied as patches (run gating-1). The fourth, the strict gate's
@@ -314,4 +321,5 @@ come from ci-time-1 to ci-time-4 (f2d6bd6, aa0e2d8, 3d5df5a, e61dd4e) and the to
 of the released slice's build had changed up to c17efba (release 1.1). The commits since add the derivative, the bench's checks of the reset
 release, the supply checks that CI runs on the placed design (`flow/ci/`, used only by `make check`), own checks,
 documents and records, and 664b23c adds the liberty step after the views sessions, which changes only the Liberty
-views. Run top-read-2 ran the scripts of 664b23c on the databases of release-1.1.
+views. Run top-read-2 ran the scripts of 664b23c on the databases of release-1.1, and release-1.2 (d0aa357) made every
+figure of the three databases again; the figures above equal its own.
