@@ -147,12 +147,12 @@ Integration of the tag-matching slice, and the top-level read of the views of al
 run top-read-1, with the scripts of 18c6f7d on the builds of release-1 and signoff-w6-1). It also adds tests. The bench
 checks the reset release at the synchronizer wrappers and at the ports, and the port check catches mutant 23 from
 55ae634 on (run bench-w6-3). ``make -f scripts/checks.mk reset_sync-bad`` shows the wrapper check failing on a bypassed
-core and host synchronizer at both way counts. The walker firmware proof (run walker-proof-1, at 8103e60) shows mutant
-95 harmless. CI runs the derivative's coverage and mutants as well. Since 9481639 no RTL file, stage script, constraint
-or setting of the released slice's build changed up to c17efba. The commits add the derivative, the bench's checks of
-the reset release, the supply checks that CI runs on the placed design (``flow/ci/``, used only by ``make check``), own
-checks, documents and records. The released slice was also rebuilt from a fresh clone of 812b90e, the last commit that
-changes a file its build reads, and all 20 hand-off views equalled release 1.0's (run rebuild-w6).
+core and host synchronizer at both way counts (about 8 minutes). The walker firmware proof (run walker-proof-1, at
+8103e60) shows mutant 95 harmless. CI runs the derivative's coverage and mutants as well. Since 9481639 no RTL file,
+stage script, constraint or setting of the released slice's build changed up to c17efba. The commits add the derivative,
+the bench's checks of the reset release, the supply checks that CI runs on the placed design (``flow/ci/``, used only by
+``make check``), own checks, documents and records. The released slice was also rebuilt from a fresh clone of 812b90e,
+the last commit that changes a file its build reads, and all 20 hand-off views equalled release 1.0's (run rebuild-w6).
 
 CI (``.ci/run``) runs ``make -j 2 check check_w6``, the released slice's checks with the derivative's lock, design,
 bench, coverage and mutants beside them, and the derivative's flow through placement with the floorplan check, its
@@ -260,13 +260,14 @@ Integration of the tag-matching slice how a top uses the views. The new views' d
 
 Run top-read-2 ran the scripts of 664b23c on the databases of release 1.1. The top read of release-1.2's own builds
 passed on all three databases. Every view passes the supply check and a clean read in OpenSTA and Yosys, and no
-interface is more than 5 ps more optimistic at the top than in the block (at most 4.2 ps, hdr hold at SS on
-``tme_w6``), with at most 17.3 ps of pessimism, whose causes run top-read-2 names and sizes. Release 1.1's views fail
-the same read on their supplies and on hdr and exc input setup, which ``make -f scripts/checks.mk
-top_read-bad-nominal`` shows. ``top_read-bad-supply``, ``liberty_read-bad`` and ``liberty_views-bad`` show the supply
-check, the clean read and the liberty step's own check failing on bad views, and ``top_read-bad`` the pin check failing
-on a renamed and a missing pin. ``make -f scripts/checks.mk output_startpoints`` finds no timing path from an SRAM to an
-output at SS, which the nominal clock-to-output arcs would carry without the SRAM derate.
+interface is more than 5 ps more optimistic at the top than in the block (at most 4.2 ps, hdr hold at SS on ``tme_w6``),
+with at most 17.3 ps of pessimism, whose causes run top-read-2 names and sizes. Release 1.1's views fail the same read
+on their supplies and on hdr and exc input setup, which ``make -f scripts/checks.mk top_read-bad-nominal`` shows.
+``top_read-bad-supply``, ``liberty_read-bad`` and ``liberty_views-bad`` show the supply check, the clean read and the
+liberty step's own check failing on bad views, and ``top_read-bad`` the pin check failing on a renamed and a missing
+pin. ``make -f scripts/checks.mk output_startpoints`` finds no timing path from an SRAM to an output at SS, which the
+nominal clock-to-output arcs would carry without the SRAM derate. ``output_startpoints-bad`` shows it failing with the
+scan flops in place of the SRAMs.
 
 Release 1.2 closes the two limits of the Liberty views that run top-read-1 found, VDD and VSS as signal inputs and
 checks at nominal delay, on all three databases.
