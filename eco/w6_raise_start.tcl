@@ -58,10 +58,9 @@ proc path_class {path} {
   return "register to register, [unit_of $end_cell]"
 }
 
-# Report the failing endpoints, then those within the rounds' repair margin of 30 ps
-foreach {corner check name limit} {slow max setup 0 fast min hold 0 slow max setup 30 fast min hold 30} {
+# Report the failing endpoints, then those near the repair margins
+foreach {corner check name limit} {slow max setup 0 fast min hold 0 slow max setup 30 fast min hold 10} {
   puts "w6_raise_start: $name at $corner, 1.25 ns, endpoints under $limit ps"
-  report_worst_slack -corner $corner -$check -digits 1
   set paths [find_timing_paths -corner $corner -path_delay $check -group_path_count 1000000 -endpoint_path_count 1 \
     -slack_max $limit]
   set worst 1e9
@@ -77,7 +76,7 @@ foreach {corner check name limit} {slow max setup 0 fast min hold 0 slow max set
     }
     set class [path_class $path]
     if {![dict exists $groups $class]} {
-      dict set groups $class [list 0 0.0 $path]
+      dict set groups $class [list 0 $slack $path]
     }
     lassign [dict get $groups $class] count group_worst worst_path
     incr count
@@ -87,7 +86,11 @@ foreach {corner check name limit} {slow max setup 0 fast min hold 0 slow max set
     }
     dict set groups $class [list $count $group_worst $worst_path]
   }
-  puts [format "w6_raise_start: %s %s under %d ps: worst %.1f ps, total %.1f ps, %d endpoints" \
+  if {[llength $paths] == 0} {
+    puts "w6_raise_start: $corner $name under $limit ps: no endpoint"
+    continue
+  }
+  puts [format "w6_raise_start: %s %s under %d ps: worst %.1f ps, total negative %.1f ps, %d endpoints" \
     $corner $name $limit $worst $total [llength $paths]]
   set rows {}
   dict for {class value} $groups {
