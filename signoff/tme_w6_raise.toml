@@ -7,7 +7,7 @@ patience = 4
 # Folder of the signed-off round under the derivative's build folder; a run of another round names -D round=FOLDER
 [vars]
 flow = "build/tme_w6"
-round = "raise/round2"
+round = "raise/round1"
 
 [files]
 synth = "$flow/synth.v"
