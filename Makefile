@@ -14,6 +14,11 @@ export TMPDIR = /tmp
 
 OPENROAD = openroad -no_init -exit
 
+# Memory slots of the build folder, shared by make signoff and make signoff_w6 when they run side by side
+# An ECO round (about 22 GB) takes two of the three slots and a sign-off (about 13.5 GB) one, so that no round runs
+# beside another round or beside two sign-offs on the 47 GB machine.
+MEMORY_SLOTS = python3 scripts/memory_slots.py
+
 # Supply checks in the power grid and placement stages, or apart on the placed design (placed), as make check does
 SUPPLY_CHECK ?= stage
 STAGE = $(if $(filter placed,$(SUPPLY_CHECK)),env STAGE_TCL=$(1) $(OPENROAD) flow/ci/defer_supply_check.tcl,$(OPENROAD) $(1))
@@ -163,7 +168,8 @@ $(SIGNOFF_STATUS)/flow: place check_floorplan handoff
 	@echo 0 > $@
 
 part_signoff_tme: place check_floorplan gds views
-	@signoff run signoff/tme.toml --out build/signoff/tme -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(SIGNOFF_STATUS)/signoff_tme
+	@$(MEMORY_SLOTS) 1 -- signoff run signoff/tme.toml --out build/signoff/tme -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
+	echo $$? > $(SIGNOFF_STATUS)/signoff_tme
 
 part_own_checks: part_signoff_tme
 	@$(MAKE) --no-print-directory own_checks; echo $$? > $(SIGNOFF_STATUS)/own_checks
@@ -172,7 +178,7 @@ part_raise_checks: raise
 	@$(MAKE) --no-print-directory raise_checks; echo $$? > $(SIGNOFF_STATUS)/raise_checks
 
 part_signoff_tme_raise: $(SIGNOFF_STATUS)/flow
-	@signoff run signoff/tme_raise.toml --out build/signoff/tme_raise -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
+	@$(MEMORY_SLOTS) 1 -- signoff run signoff/tme_raise.toml --out build/signoff/tme_raise -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
 	echo $$? > $(SIGNOFF_STATUS)/signoff_tme_raise
 
 # Every hand-off view of both databases (GDS, DEF, LEF, Liberty at the slow, typical and fast corners, netlist, SDC and
