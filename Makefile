@@ -150,7 +150,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_STATUS = build/signoff_status
 SIGNOFF_PARTS = signoff_tme own_checks raise_checks signoff_tme_raise
 
-.PHONY: signoff_parts $(addprefix part_,$(SIGNOFF_PARTS))
+.PHONY: signoff_parts $(addprefix part_,$(SIGNOFF_PARTS)) test_memory_slots
 
 signoff:
 	@rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS)
@@ -180,6 +180,10 @@ part_raise_checks: raise
 part_signoff_tme_raise: $(SIGNOFF_STATUS)/flow
 	@$(MEMORY_SLOTS) 1 -- signoff run signoff/tme_raise.toml --out build/signoff/tme_raise -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
 	echo $$? > $(SIGNOFF_STATUS)/signoff_tme_raise
+
+# Show the memory slots at work with stand-in commands, and refusing a wrong use
+test_memory_slots:
+	@bash tests/memory_slots.sh build/slots_test
 
 # Every hand-off view of both databases (GDS, DEF, LEF, Liberty at the slow, typical and fast corners, netlist, SDC and
 # SPEF), listed with sizes and digests
