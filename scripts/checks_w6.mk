@@ -10,9 +10,11 @@ W6_PERIOD_PS ?= 1300
 W6_DB ?= $(W6_BUILD_DIR)/final.odb
 W6_SCAN_CHAINS ?= $(W6_BUILD_DIR)/scan_chains.txt
 W6_TOP := $(shell python3 -c 'import json; print(json.load(open("$(W6_DESIGN_JSON)"))["top"])')
+W6_LIMITS ?= signoff/tme_w6.limits.toml
 W6_OPENROAD = timeout 1800 openroad -no_init -exit -threads 4
 
-.PHONY: xcheck_w6 gating_w6 proof_w6 scan_shift_w6 slvt_w6 idle_power_w6 clock_report_w6 own_checks_w6
+.PHONY: xcheck_w6 gating_w6 proof_w6 scan_shift_w6 slvt_w6 idle_power_w6 clock_report_w6 clock_slew_w6 clock_slew_w6-bad \
+  own_checks_w6
 
 # Four-state reset check of the RTL
 xcheck_w6:
@@ -86,6 +88,58 @@ clock_report_w6:
 	  if [ $$status -ne 0 ]; then tail -20 $(W6_CHECKS_DIR)/clock_report.log; \
 	    echo "clock_report_w6: FAILED with exit status $$status"; exit 1; fi; \
 	  echo "clock_report_w6: passed"
+
+# Slew at every pin of the clock tree, insertion delay and skew, in each mode at both corners, one session each
+# The register clock pins are held to clock_slew_ps of the limits file, or to sign-off's bar for ASAP7 (60 ps) where
+# the file sets none.
+CLOCK_SLEW_LIMIT = python3 -c 'import sys, tomllib; limits = tomllib.load(open(sys.argv[1], "rb")); \
+  print(limits.get("limits", {}).get("clock_slew_ps", {"asap7": 60}.get(limits["kit"], "")))'
+
+# $(call clock_slew_w6,DATABASE,MODE,CORNER,LIMIT,FOLDER) runs the check once and keeps its log in FOLDER
+define clock_slew_w6
+BUILD_DIR=$(W6_BUILD_DIR) CORE_PERIOD_PS=$(W6_PERIOD_PS) CLOCK_SLEW_ODB=$(1) CLOCK_SLEW_MODE=$(2) CLOCK_SLEW_CORNER=$(3) \
+  CLOCK_SLEW_LIMIT_PS=$(4) CLOCK_SLEW_WORK=$(5) $(W6_OPENROAD) scripts/clock_slew.tcl > $(5)/$(2)_$(3).log 2>&1
+endef
+
+clock_slew_w6:
+	@mkdir -p $(W6_CHECKS_DIR)/clock_slew
+	@limit=$$($(CLOCK_SLEW_LIMIT) $(W6_LIMITS)); \
+	[ -n "$$limit" ] || { echo "clock_slew_w6: FAILED, no clock slew limit in $(W6_LIMITS)"; exit 1; }; \
+	failed=""; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    echo "clock_slew_w6: $(W6_DB), $$mode at $$corner, log in $(W6_CHECKS_DIR)/clock_slew/$${mode}_$$corner.log"; \
+	    $(call clock_slew_w6,$(W6_DB),$${mode},$${corner},$$limit,$(W6_CHECKS_DIR)/clock_slew) \
+	      || failed="$$failed $$mode/$$corner"; \
+	    sed -n '/^Clock slew in mode/,/^$$/p;/^Insertion delay/,/^$$/p' $(W6_CHECKS_DIR)/clock_slew/$${mode}_$$corner.log; \
+	    grep -E "^(FAIL|CLOCK SLEW)|^Error" $(W6_CHECKS_DIR)/clock_slew/$${mode}_$$corner.log; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clock_slew_w6: FAILED at$$failed"; exit 1; fi; \
+	echo "clock_slew_w6: passed"
+
+# Show that it fails on a database whose busiest leaf clock buffer is swapped for the smallest buffer, and that it
+# names the register clock pins behind that buffer alone
+clock_slew_w6-bad:
+	@rm -rf $(W6_CHECKS_DIR)/clock_slew_bad
+	@mkdir -p $(W6_CHECKS_DIR)/clock_slew_bad
+	@echo "clock_slew_w6-bad: weakening one leaf clock buffer of $(W6_DB)"
+	@CLOCK_SLEW_CASE_ODB=$(W6_DB) CLOCK_SLEW_CASE_OUT=$(W6_CHECKS_DIR)/clock_slew_bad $(W6_OPENROAD) \
+	  tests/cases/clock_slew_weak_buffer.tcl > $(W6_CHECKS_DIR)/clock_slew_bad/case.log 2>&1 \
+	  || (tail -20 $(W6_CHECKS_DIR)/clock_slew_bad/case.log; echo "clock_slew_w6-bad: FAILED, no bad database"; exit 1)
+	@grep "^clock_slew_case:" $(W6_CHECKS_DIR)/clock_slew_bad/case.log
+	@ln -s $(abspath $(basename $(W6_DB))_slow.spef) $(W6_CHECKS_DIR)/clock_slew_bad/final_slow.spef
+	@echo "clock_slew_w6-bad: checking func at the slow corner, which must fail"
+	@limit=$$($(CLOCK_SLEW_LIMIT) $(W6_LIMITS)); \
+	if $(call clock_slew_w6,$(W6_CHECKS_DIR)/clock_slew_bad/final.odb,func,slow,$$limit,$(W6_CHECKS_DIR)/clock_slew_bad); \
+	then echo "clock_slew_w6-bad: FAILED, the check passed a weak clock buffer"; exit 1; fi
+	@grep -E "^(FAIL|CLOCK SLEW)" $(W6_CHECKS_DIR)/clock_slew_bad/func_slow.log
+	@grep "^FAIL clock slew func slow: .* ps at " $(W6_CHECKS_DIR)/clock_slew_bad/func_slow.log | sed 's/.* ps at //' \
+	  > $(W6_CHECKS_DIR)/clock_slew_bad/failed_pins.txt
+	@[ -s $(W6_CHECKS_DIR)/clock_slew_bad/failed_pins.txt ] \
+	  && ! grep -v -x -F -f $(W6_CHECKS_DIR)/clock_slew_bad/sinks.txt $(W6_CHECKS_DIR)/clock_slew_bad/failed_pins.txt \
+	  || (echo "clock_slew_w6-bad: FAILED, the check did not name the weak buffer's register clock pins alone"; exit 1)
+	@echo "clock_slew_w6-bad: passed, the check failed on the register clock pins behind the weak buffer"
 
 # Every check above in series, each run even when another fails
 # The database checks take W6_DB, the final database unless it is set, and the settings above pass to each run.
