@@ -217,4 +217,7 @@ clean:
 ifndef W6_MAKE
 %_w6:
 	@$(MAKE) --no-print-directory -f flow/w6/tme_w6.mk $@
+
+signoff_w6_raise_%:
+	@$(MAKE) --no-print-directory -f flow/w6/tme_w6.mk $@
 endif

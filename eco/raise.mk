@@ -1,5 +1,7 @@
 # Clock raise of tme to 1.25 ns by timing ECO rounds on the routed base, included by the Makefile
 
+# The derivative's make file reads the Makefile too, and its raise has rules of its own in eco/w6_raise.mk.
+ifndef W6_MAKE
 RAISE_DIR = $(BUILD_DIR)/raise
 export RAISE_DIR
 
@@ -49,3 +51,4 @@ $(RAISE_DIR)/round2/views/tme_%.lib: $(RAISE_DIR)/round2/views_nominal/tme_%.lib
 	$(call liberty,raise_liberty_$*,$*,$(RAISE_DIR)/round2,1250,tme)
 
 raise_views: $(foreach corner,$(VIEW_CORNERS),$(RAISE_DIR)/round2/views/tme_$(corner).lib)
+endif

@@ -1,7 +1,8 @@
 #!/bin/bash
 # List the hand-off views of the base and of the raised database with their sizes and SHA-256 digests
 # Usage: handoff_manifest.sh BUILD_DIR OUT_FILE
-# HANDOFF_TOP names the top (tme) and HANDOFF_DATABASES the databases listed (base raise).
+# HANDOFF_TOP names the top (tme), HANDOFF_DATABASES the databases listed (base raise) and HANDOFF_RAISE_DIR the
+# raised database's folder (BUILD_DIR/raise/round2).
 # Fails when a view is missing or empty. The GDS files carry the time of their writing, so their digests differ
 # between two builds of the same layout; the DEF, netlists, LEF, Liberty and SDC files do not.
 set -euo pipefail
@@ -13,7 +14,7 @@ base_views="final.gds final.def views/$top.lef views/${top}_slow.lib views/${top
 missing=0
 rows=()
 for database in ${HANDOFF_DATABASES:-base raise}; do
-  if [ $database = base ]; then dir=$build; else dir=$build/raise/round2; fi
+  if [ $database = base ]; then dir=$build; else dir=${HANDOFF_RAISE_DIR:-$build/raise/round2}; fi
   for view in $base_views; do
     file=$dir/$view
     if [ ! -s "$file" ]; then

@@ -14,9 +14,10 @@ PICTURE = doc/layout_w6.png
 
 include Makefile
 -include scripts/checks_w6.mk
+include eco/w6_raise.mk
 
 .PHONY: synth_w6 floorplan_w6 pdn_w6 place_w6 place_gate_w6 test_place_gate_w6 column_demand_w6 check_floorplan_w6 \
-  test_check_floorplan_w6 early_w6 bench_w6 cts_w6 route_w6 eco_w6 finish_w6 gds_w6 views_w6 handoff_w6 picture_w6 \
+  test_check_floorplan_w6 early_w6 bench_w6 cts_w6 route_w6 eco_w6 finish_w6 gds_w6 views_w6 picture_w6 \
   congestion_w6 check_w6 check_flow_w6 signoff_w6 signoff_parts_w6 part_signoff_w6 part_own_checks_w6
 
 synth_w6: synth
@@ -63,10 +64,6 @@ test_place_gate_w6:
 	@if bash flow/w6/place_gate.sh tests/cases/place_gate_negative.log; then \
 	  echo "test_place_gate_w6: FAILED, the gate passed negative slack"; exit 1; fi
 	@echo "test_place_gate_w6: passed, the gate failed on negative slack"
-
-# Hand-off views of the routed database, listed with sizes and digests
-handoff_w6: gds views
-	@HANDOFF_TOP=tme_w6 HANDOFF_DATABASES=base bash scripts/handoff_manifest.sh $(BUILD_DIR) $(BUILD_DIR)/handoff/manifest.txt
 
 # Checks of every landing for the derivative: lock, design and bench, then the flow through placement with the
 # floorplan check and the early sign-off
