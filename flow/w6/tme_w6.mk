@@ -17,8 +17,9 @@ include Makefile
 include eco/w6_raise.mk
 
 .PHONY: synth_w6 floorplan_w6 pdn_w6 place_w6 place_gate_w6 test_place_gate_w6 column_demand_w6 check_floorplan_w6 \
-  test_check_floorplan_w6 early_w6 bench_w6 cts_w6 route_w6 eco_w6 finish_w6 gds_w6 views_w6 picture_w6 \
-  congestion_w6 check_w6 check_flow_w6 signoff_w6 signoff_parts_w6 part_signoff_w6 part_own_checks_w6
+  test_check_floorplan_w6 early_w6 bench_w6 cts_w6 route_w6 eco_w6 finish_w6 gds_w6 views_w6 picture_w6 congestion_w6 \
+  check_w6 check_flow_w6 signoff_w6 signoff_raise_w6 part_signoff_w6 part_own_checks_w6 part_signoff_raise_w6 \
+  part_raise_checks_w6
 
 synth_w6: synth
 floorplan_w6: floorplan
@@ -78,30 +79,55 @@ check_flow_w6:
 	@$(MAKE) --no-print-directory -f flow/w6/tme_w6.mk -j 6 SUPPLY_CHECK=placed check_floorplan test_check_floorplan early \
 	  check_supply place_gate_w6 test_place_gate_w6
 
-# Full build and sign-off of the derivative: the flow to GDS and views, then its sign-off beside its own checks
-# Both parts run even when the other fails, and the target fails if either failed or left no status.
+# Full build and sign-off of the derivative and of its clock raise
+# The base's sign-off and own checks start once its views exist, beside the raise's rounds, and the raise's sign-off
+# starts once its GDS exists, beside its views and then its own checks. Every part runs even when another fails: each
+# one writes its exit status, and the target fails if any part failed or left no status. signoff_raise_w6 runs the
+# raise's parts alone, with their status in the raise's folder.
 W6_STATUS = $(BUILD_DIR)/signoff_status
+W6_PARTS = flow signoff own_checks raise signoff_raise raise_checks
+W6_RAISE_PARTS = raise signoff_raise raise_checks
+
+# $(call signoff_parts_w6,TARGET,PARTS,STATUS) runs the parts side by side and reports each one's exit status
+define signoff_parts_w6
+	@rm -rf $(3); mkdir -p $(3)
+	@$(MAKE) --no-print-directory -f flow/w6/tme_w6.mk -k -j 4 W6_STATUS=$(3) \
+	  $(foreach part,$(2),$(if $(filter flow raise,$(part)),$(3)/$(part),part_$(part)_w6)); \
+	failed=""; for part in $(2); do \
+	  status=$$(cat $(3)/$$part 2> /dev/null || echo none); \
+	  echo "$(1): $$part: exit status $$status"; [ "$$status" = 0 ] || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$(1): FAILED:$$failed"; exit 1; fi; echo "$(1): every part passed"
+endef
 
 signoff_w6:
-	@rm -rf $(W6_STATUS); mkdir -p $(W6_STATUS)
-	@$(MAKE) --no-print-directory -f flow/w6/tme_w6.mk -k -j 2 signoff_parts_w6; \
-	failed=""; for part in flow signoff own_checks; do \
-	  status=$$(cat $(W6_STATUS)/$$part 2> /dev/null || echo none); \
-	  echo "signoff_w6: $$part: exit status $$status"; [ "$$status" = 0 ] || failed="$$failed $$part"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff_w6: FAILED:$$failed"; exit 1; fi; echo "signoff_w6: every part passed"
+	$(call signoff_parts_w6,signoff_w6,$(W6_PARTS),$(W6_STATUS))
 
-signoff_parts_w6: part_signoff_w6 part_own_checks_w6
+signoff_raise_w6:
+	$(call signoff_parts_w6,signoff_raise_w6,$(W6_RAISE_PARTS),$(W6_RAISE_DIR)/signoff_status)
 
+# The flow: both databases through GDS and views, listed in the hand-off manifest
 $(W6_STATUS)/flow: place check_floorplan column_demand_w6 handoff_w6
 	@echo 0 > $@
 
-part_signoff_w6: $(W6_STATUS)/flow
-	@signoff run $(SIGNOFF_TOML) --out build/signoff/tme_w6 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
+# The clock raise: the handed-off round with its GDS and views
+$(W6_STATUS)/raise: raise_w6 raise_views_w6
+	@echo 0 > $@
+
+part_signoff_w6: place check_floorplan column_demand_w6 gds views
+	@$(MEMORY_SLOTS) 1 -- signoff run $(SIGNOFF_TOML) --out build/signoff/tme_w6 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
 	echo $$? > $(W6_STATUS)/signoff
 
-part_own_checks_w6: $(W6_STATUS)/flow
+part_own_checks_w6: place check_floorplan column_demand_w6 gds views
 	@$(MAKE) --no-print-directory -f flow/w6/tme_w6.mk own_checks_w6; echo $$? > $(W6_STATUS)/own_checks
+
+part_signoff_raise_w6: raise_w6
+	@$(MEMORY_SLOTS) 1 -- signoff run signoff/tme_w6_raise.toml -D round=raise/$(W6_RAISE_HANDOFF) \
+	  --out build/signoff/tme_w6_raise -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
+	echo $$? > $(W6_STATUS)/signoff_raise
+
+part_raise_checks_w6: $(W6_STATUS)/raise
+	@$(MAKE) --no-print-directory -f flow/w6/tme_w6.mk raise_checks_w6; echo $$? > $(W6_STATUS)/raise_checks
 
 # Congestion map of the placed design: global route as the routing stage runs it, then M6 use over each way RAM
 $(BUILD_DIR)/congestion_place.segments: $(BUILD_DIR)/place.odb flow/w6/congestion.tcl
