@@ -14,6 +14,11 @@ export TMPDIR = /tmp
 
 OPENROAD = openroad -no_init -exit
 
+# Memory slots of the build folder, shared by make signoff and make signoff_w6 when they run side by side
+# An ECO round (about 22 GB) takes two of the three slots and a sign-off (about 13.5 GB) one, so that no round runs
+# beside another round or beside two sign-offs on the 47 GB machine.
+MEMORY_SLOTS = python3 scripts/memory_slots.py
+
 # Supply checks in the power grid and placement stages, or apart on the placed design (placed), as make check does
 SUPPLY_CHECK ?= stage
 STAGE = $(if $(filter placed,$(SUPPLY_CHECK)),env STAGE_TCL=$(1) $(OPENROAD) flow/ci/defer_supply_check.tcl,$(OPENROAD) $(1))
@@ -145,7 +150,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_STATUS = build/signoff_status
 SIGNOFF_PARTS = signoff_tme own_checks raise_checks signoff_tme_raise
 
-.PHONY: signoff_parts $(addprefix part_,$(SIGNOFF_PARTS))
+.PHONY: signoff_parts $(addprefix part_,$(SIGNOFF_PARTS)) test_memory_slots
 
 signoff:
 	@rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS)
@@ -163,7 +168,8 @@ $(SIGNOFF_STATUS)/flow: place check_floorplan handoff
 	@echo 0 > $@
 
 part_signoff_tme: place check_floorplan gds views
-	@signoff run signoff/tme.toml --out build/signoff/tme -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(SIGNOFF_STATUS)/signoff_tme
+	@$(MEMORY_SLOTS) 1 -- signoff run signoff/tme.toml --out build/signoff/tme -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
+	echo $$? > $(SIGNOFF_STATUS)/signoff_tme
 
 part_own_checks: part_signoff_tme
 	@$(MAKE) --no-print-directory own_checks; echo $$? > $(SIGNOFF_STATUS)/own_checks
@@ -172,8 +178,12 @@ part_raise_checks: raise
 	@$(MAKE) --no-print-directory raise_checks; echo $$? > $(SIGNOFF_STATUS)/raise_checks
 
 part_signoff_tme_raise: $(SIGNOFF_STATUS)/flow
-	@signoff run signoff/tme_raise.toml --out build/signoff/tme_raise -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
+	@$(MEMORY_SLOTS) 1 -- signoff run signoff/tme_raise.toml --out build/signoff/tme_raise -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
 	echo $$? > $(SIGNOFF_STATUS)/signoff_tme_raise
+
+# Show the memory slots at work with stand-in commands, and refusing a wrong use
+test_memory_slots:
+	@bash tests/memory_slots.sh build/slots_test
 
 # Every hand-off view of both databases (GDS, DEF, LEF, Liberty at the slow, typical and fast corners, netlist, SDC and
 # SPEF), listed with sizes and digests
@@ -206,5 +216,8 @@ clean:
 # Six-way derivative, built in build/tme_w6 by its own make file, which reads this one with its own settings
 ifndef W6_MAKE
 %_w6:
+	@$(MAKE) --no-print-directory -f flow/w6/tme_w6.mk $@
+
+signoff_w6_raise_%:
 	@$(MAKE) --no-print-directory -f flow/w6/tme_w6.mk $@
 endif

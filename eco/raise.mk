@@ -1,5 +1,7 @@
 # Clock raise of tme to 1.25 ns by timing ECO rounds on the routed base, included by the Makefile
 
+# The derivative's make file reads the Makefile too, and its raise has rules of its own in eco/w6_raise.mk.
+ifndef W6_MAKE
 RAISE_DIR = $(BUILD_DIR)/raise
 export RAISE_DIR
 
@@ -11,7 +13,7 @@ $(BUILD_DIR)/raise.inputs: $(BUILD_DIR)/final.odb FORCE
 	  $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef,)
 
 $(RAISE_DIR)/final.odb: $(BUILD_DIR)/raise.inputs
-	$(call run,raise,$(OPENROAD) eco/raise_round1.tcl)
+	$(call run,raise,$(MEMORY_SLOTS) 2 -- $(OPENROAD) eco/raise_round1.tcl)
 
 # Round 2: the same repair with a wider setup margin, on the database of round 1
 $(BUILD_DIR)/raise2.inputs: $(RAISE_DIR)/final.odb FORCE
@@ -19,7 +21,7 @@ $(BUILD_DIR)/raise2.inputs: $(RAISE_DIR)/final.odb FORCE
 	  $(RAISE_DIR)/final_slow.spef $(RAISE_DIR)/final_fast.spef,)
 
 $(RAISE_DIR)/round2/final.odb: $(BUILD_DIR)/raise2.inputs
-	$(call run,raise2,$(OPENROAD) eco/raise_round2.tcl)
+	$(call run,raise2,$(MEMORY_SLOTS) 2 -- $(OPENROAD) eco/raise_round2.tcl)
 
 $(RAISE_DIR)/round2/final.gds: $(RAISE_DIR)/round2/final.odb
 	$(call stream,raise_gds,$(RAISE_DIR)/round2)
@@ -49,3 +51,4 @@ $(RAISE_DIR)/round2/views/tme_%.lib: $(RAISE_DIR)/round2/views_nominal/tme_%.lib
 	$(call liberty,raise_liberty_$*,$*,$(RAISE_DIR)/round2,1250,tme)
 
 raise_views: $(foreach corner,$(VIEW_CORNERS),$(RAISE_DIR)/round2/views/tme_$(corner).lib)
+endif
