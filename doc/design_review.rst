@@ -7,7 +7,8 @@ severity, how the design as built answers it, and the bench run, assertion or fl
 come from the first review and rows 2.1 to 2.6 from the second. Row 3.1 comes from the protocol models run on the design
 as built, and rows 4.1 to 4.8 from a review of the changes that the design as built made to the plan. Rows 5.1 to 5.7
 come from the review of the six-way derivative's plan, whose findings 14 to 20 they are, in that order. Rows 6.1 to
-6.5 come from the review of the plan for derated Liberty views, whose findings 21 to 25 they are. Where the design answers a finding differently from the plan that was reviewed, the fix column gives the
+6.5 come from the review of the plan for derated Liberty views, whose findings 21 to 25 they are, and rows 7.1
+to 7.4 from the review of the plan for the clock raise of the six-way derivative, whose findings 26 to 29 they are. Where the design answers a finding differently from the plan that was reviewed, the fix column gives the
 answer as built. Sections named here are those of Implementation plan of the tag-matching slice, and bench runs are
 those of its section Verification plan.
 
@@ -354,3 +355,36 @@ medium when it costs throughput or leaves a step of the plan undefined, and low 
      - Release 1.2 runs as release 1.1 did, with the memory watcher and the swap file written in its record. The
        liberty step's time and memory were measured on its own first, and the top read runs after both branches.
      - run release-1.2 record
+   * - 7.1 (26)
+     - In release 1.2 memory stood at 44.7 of 47 GB when the derivative's final database was ready. Its round 1 (about
+       22 GB) beside the released round 1 and the base's sign-off would need about 67 GB, and in series the two
+       branches take about 8 hours.
+     - medium
+     - Every raise round takes two of three memory slots and every sign-off one (``scripts/memory_slots.py``), so that
+       no round runs beside another round or beside two sign-offs when ``make signoff`` and ``make signoff_w6`` share
+       a build folder. The schedule's time and memory peak are written in Implementation plan of the tag-matching
+       slice, section Clock raise of the derivative.
+     - ``make test_memory_slots``; schedule run; run release-1.3
+   * - 7.2 (27)
+     - Only the handed-off round was to be signed off, and the round checks prove no equivalence. The derivative's
+       round 1 may miss, as the released round 1 did by 4.5 ps.
+     - high
+     - Every round is signed off at 1.25 ns on its own database, with its equivalence, frozen check and slack recorded.
+       The repair margin of 25 ps covers the resizer's 17 ps of optimism. Round 1 kept +25.3 ps at sign-off and is
+       the only round.
+     - run raise-w6-1, sign-off of round 1
+   * - 7.3 (28)
+     - A round that ends at +0.5 ps in the block can fail the top read, because the exc input row is 1.3 ps more
+       pessimistic at the top from the guard band and the port driver.
+     - medium
+     - A round keeps every input port's net and first cell, so the port's pin capacitance is unchanged, and a round is
+       accepted only with TOP READ PASS on its own views at 1,250 ps.
+     - run raise-w6-1, top read of round 1 (exc input +24.5 ps at the top, +25.9 ps in the block)
+   * - 7.4 (29)
+     - ``runs/signoff.csv`` had no row for the new configuration, so its first sign-off would fail ``record``, as the
+       derivative's first pass did.
+     - low
+     - The first raised database to be handed off was signed off once with ``--record``, and its row was committed
+       before the release run.
+     - run raise-w6-1, sign-off of round 1 with ``--record``
+

@@ -1831,8 +1831,9 @@ posted receives and six unexpected headers, so fewer bins overflow to firmware. 
 wrapped in a top of its own (``rtl/tme_w6.sv``, instance ``u_slice``) with the ports, clocks, modes and port budgets of
 ``tme``. Its design file is ``design_w6.json``, its sign-off configuration ``signoff/tme_w6.toml``, and it builds in
 ``build/tme_w6`` by ``flow/w6/tme_w6.mk``, which every make target ending in ``_w6`` runs. The released slice builds
-from the same checkout exactly as before. The derivative is signed off at core_clk 1.30 ns, with no timing ECO round
-after it. Its bench, throughput and latency goals are those of the released slice.
+from the same checkout exactly as before. The derivative is signed off at core_clk 1.30 ns with no ECO round in its
+flow, and then raised to 1.25 ns by a timing ECO as the released slice is (section Clock raise of the derivative).
+Its bench, throughput and latency goals are those of the released slice.
 
 First synthesis
 ~~~~~~~~~~~~~~~
@@ -1944,7 +1945,7 @@ about 640 usable before its supply straps.
 Placement gate
 ~~~~~~~~~~~~~~
 
-No ECO round follows the derivative, so placed setup slack at the slow corner, with scan flops, clock gates, 5% OCV and
+No ECO round follows the derivative at 1.30 ns, so placed setup slack at the slow corner, with scan flops, clock gates, 5% OCV and
 the 39 ps setup uncertainty in, must be at least 0 ps at 1.30 ns before the clock tree is built
 (``flow/w6/place_gate.sh``, which ``make signoff_w6`` runs after placement and which fails on
 ``tests/cases/place_gate_negative.log``). Global route must then show no overflow before detailed routing, which the
@@ -1957,3 +1958,63 @@ The first placement met the gate at +3.4 ps, on an input path from exc_ready und
 path into the exception push register kept +148.8 ps (run place-w6-1). The per-way compare was therefore not needed,
 and the derivative's RTL is the released RTL with WAYS = 6. Its global route showed no overflow, and at most 277 M6
 wires crossed a way RAM against the 924 usable tracks.
+
+Clock raise of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 800 Gb/s part takes the derivative at core_clk 1.25 ns as well. The raise follows the requirements' Clock raise
+section as the released slice's does: timing ECO rounds on the routed database of ``tme_w6``, with the RTL, netlist
+function, outline, pins, macros and clock tree structure frozen. A round may resize cells, swap thresholds within
+the SLVT cap, insert buffers and move at most 3% of the instances, and adds no flop. The raised database is
+``build/tme_w6/raise/round1``, signed off by ``signoff/tme_w6_raise.toml`` with the derivative's limits at 1.25 ns
+(39 ps setup uncertainty kept) and a goal of a period of at most 1.25 ns.
+
+Port budgets are shares of the period, so a port path loses only the part of the 50 ps that lies inside the block:
+about 30 ps for hdr inputs (60% of the period), 22.5 ps for exc inputs and 25 ps for match outputs. A path from
+register to register loses the whole 50 ps, and host_clk paths lose nothing. Timed at 1.25 ns with its own parasitics
+and no change, the derivative misses setup by 9.8 ps on 12 endpoints, all from exc_ready into the write enables of
+the exception output register (TNS -74.7 ps). The next class, register to register into ``pipe_exc_data``, keeps
++4.8 ps. Hold does not depend on the period and stays at +4.5 ps, on a relaxed way RAM's address (run raise-w6-0).
+
+The cause is the enable tree behind exc_ready: RVT gates and LVT placement buffers that carry the enable to 26 loads
+each, with 109 ps of slew into one of them. The port's first cell is a hold buffer whose input is the port's pin
+capacitance in the hand-off views, and the top reads the exc input row about 1.4 ps more pessimistically than the
+block, so a round keeps every input port's net and first cell (``set_dont_touch``) and repairs behind them. A round
+repairs setup first, with a margin of 25 ps because the resizer's estimate ran up to 17 ps ahead of the extracted
+result in the released slice's round 1, and then hold with a margin of 5 ps, since faster cells can only shorten hold
+paths. It legalizes the new and resized cells around the locked rest, routes the changed nets, extracts and times the
+result. It stops on an added register, on a changed clock net (pins or driver cell of any of the 998 clock nets) or on
+more than 3% of the start's instances moved or added, and lists every instance that it resized, swapped, added or
+moved (``touched.txt`` in the round's folder).
+
+Round 1 swapped 37 cells to SLVT, resized 5 buffers of the enable tree, added 3 buffers there and 1 hold buffer, and
+moved 1 cell. Its extracted result kept the whole margin, so no second round followed. Each round is signed off on
+its own database at 1.25 ns. Round 1's sign-off gave SIGNOFF PASS with 29 checks: equivalence and the frozen check
+passed, setup +25.3 ps at SS and hold +7.5 ps at TT, the SLVT share 0.59% and the static drop 2.91% on VDD, which the
+cells' power at 1.25 ns raises from 2.80% (run raise-w6-1). The top read of its views at 1,250 ps passed, with the exc
+input row at +24.5 ps at the top against +25.9 ps in the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - setup at SS
+     - hold
+     - instances touched
+     - run
+   * - ``tme_w6`` at 1.30 ns
+     - +13.1 ps
+     - +4.5 ps at FF
+     -
+     - release-1.2
+   * - the same database at 1.25 ns
+     - -9.8 ps
+     - +4.5 ps at FF
+     -
+     - raise-w6-0
+   * - round 1 at 1.25 ns
+     - +25.3 ps
+     - +7.5 ps at TT
+     - 42 resized (37 in threshold only), 4 added, 1 moved
+     - raise-w6-1
+

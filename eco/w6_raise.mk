@@ -5,7 +5,8 @@ W6_RAISE_PERIOD_PS = 1250
 export W6_RAISE_DIR
 
 # Rounds in order, each on the database of the one before, and the round that is handed off and signed off
-W6_RAISE_ROUNDS = round1 round2
+# Round 1 kept its whole setup margin once extracted, so it is the only round.
+W6_RAISE_ROUNDS = round1
 W6_RAISE_HANDOFF = $(lastword $(W6_RAISE_ROUNDS))
 W6_RAISE_ROUND = $(W6_RAISE_DIR)/$(W6_RAISE_HANDOFF)
 
@@ -27,19 +28,11 @@ endef
 
 # Round 1 on the routed derivative
 $(BUILD_DIR)/w6_raise_round1.inputs: $(BUILD_DIR)/final.odb FORCE
-	$(call inputs,w6_raise_round1,flow/setup.tcl eco/w6_raise_round1.tcl constraints/tme_func.sdc $(BUILD_DIR)/final.odb \
-	  $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef,CORE_PERIOD_PS=$(W6_RAISE_PERIOD_PS))
+	$(call inputs,w6_raise_round1,flow/setup.tcl eco/w6_raise_open.tcl eco/w6_raise_round1.tcl eco/w6_raise_close.tcl \
+	  constraints/tme_func.sdc $(BUILD_DIR)/final.odb $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef,CORE_PERIOD_PS=$(W6_RAISE_PERIOD_PS))
 
 $(W6_RAISE_DIR)/round1/final.odb: $(BUILD_DIR)/w6_raise_round1.inputs
 	$(call w6_raise_round,w6_raise_round1,eco/w6_raise_round1.tcl,$(@D))
-
-# Round 2 on the database of round 1
-$(BUILD_DIR)/w6_raise_round2.inputs: $(W6_RAISE_DIR)/round1/final.odb FORCE
-	$(call inputs,w6_raise_round2,flow/setup.tcl eco/w6_raise_round2.tcl constraints/tme_func.sdc \
-	  $(addprefix $(W6_RAISE_DIR)/round1/,final.odb final_slow.spef final_fast.spef),CORE_PERIOD_PS=$(W6_RAISE_PERIOD_PS))
-
-$(W6_RAISE_DIR)/round2/final.odb: $(BUILD_DIR)/w6_raise_round2.inputs
-	$(call w6_raise_round,w6_raise_round2,eco/w6_raise_round2.tcl,$(@D))
 
 # GDS of a round
 .PRECIOUS: $(W6_RAISE_DIR)/%/final.gds

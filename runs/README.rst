@@ -221,6 +221,26 @@ global route and detailed route.
      - 0
      - 0
      - 34,876 um2, 47.3%
+   * - raise-w6-0
+     - d37e277, on release-1.2's tme_w6
+     - 1.25 ns
+     - the routed derivative timed at the raised period, no change
+     - -9.8 ps
+     - -74.7 ps
+     - +4.5 ps
+     - 0
+     - 0
+     - 34,876 um2, 47.3%
+   * - raise-w6-1
+     - 34abb1e, on raise-w6-0
+     - 1.25 ns
+     - ECO round 1, routed, extracted, GDS and views; SIGNOFF PASS (29 checks, recorded), TOP READ PASS
+     - +25.3 ps
+     - 0
+     - +7.5 ps
+     - 0
+     - 0
+     - 34,877 um2, 47.3%
 
 The records below give the cause and the fix of each run that changed the design.
 
@@ -259,3 +279,5 @@ The records below give the cause and the fix of each run that changed the design
    bench-w6-3
    release-1.1
    release-1.2
+   raise-w6-0
+   raise-w6-1
