@@ -1211,6 +1211,55 @@ slice, so every arc and slack through a RAM is an estimate here too. The wire ca
 FF alike (signoff-w6-1). DRC ran its deck on 157 of the die's 782 windows and found 0 judged markers, and LVS found
 no open or short, with the macros taken as their LEF pins (signoff-w6-1).
 
+Clock raise of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For the 800 Gb/s part the derivative also comes at core_clk 1.25 ns, as ``tme_w6_raise``. It is one timing ECO round
+(``eco/w6_raise_round1.tcl``) on the routed database of ``tme_w6``, with the RTL, netlist function, outline, pins,
+macros and clock tree frozen. Its database is ``build/tme_w6/raise/round1`` and its sign-off configuration
+``signoff/tme_w6_raise.toml``, with the limits in ``signoff/tme_w6_raise.limits.toml``. The round resized 42 cells
+(37 of them by threshold only), added 4 buffers and moved 1 cell, so the LEF, the pins, the clock arrivals and the
+tree are those of ``tme_w6`` at 1.30 ns, and everything in this section so far holds for it except the figures below
+(run raise-w6-1).
+
+.. list-table:: Sign-off of the raised derivative at 1.25 ns (run raise-w6-1)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - tme_w6 at 1.30 ns
+     - tme_w6_raise at 1.25 ns
+   * - setup slack at SS, TT, FF
+     - +13.1, +150.5, +222.7 ps
+     - +25.3, +159.9, +218.6 ps
+   * - hold slack at SS, TT, FF
+     - +9.7, +7.5, +4.5 ps
+     - +9.6, +7.5, +7.9 ps
+   * - power on the workload at TT
+     - 145.2 mW
+     - 148.1 mW
+   * - static drop, VDD and VSS
+     - 2.80%
+     - 2.91% (20.4 mV), 2.31% (16.2 mV)
+   * - idle power ratio, SLVT share
+     - 4.62%, 0.55%
+     - 4.58%, 0.59%
+
+The port budgets are the shares of section Port budgets at 1.25 ns: 500 ps for the hdr link, 625 ps for the match
+link and the core_clk scan ports, 687.5 ps for the exc link, and 749.7 ps and 833 ps on host_clk as before. The
+reference registers, their early and late arrivals and the guard bands of the views are those of ``tme_w6`` in the
+tables above, equal to 0.1 ps in the raised views. Time the raised derivative's ports as described there, with the
+budgets at 1.25 ns.
+
+``make handoff_w6`` lists the raised views beside the derivative's (``raise`` in the first column of
+``build/tme_w6/handoff/manifest.txt``): ``final.gds``, ``final.def``, ``final_slow.spef`` and ``final_fast.spef`` in
+``build/tme_w6/raise/round1``, and ``tme_w6.lef``, ``tme_w6_slow.lib``, ``tme_w6_typ.lib``, ``tme_w6_fast.lib``,
+``tme_w6.v`` and ``tme_w6.sdc`` in its ``views`` folder. The Liberty views are written at 1,250 ps and carry the
+library names ``tme_w6_raise_slow`` and the like, with the cell name ``tme_w6``. The written SDC has core_clk at
+1,250 ps. Read at the top with the raised budgets, the views passed at every corner, at most 4.2 ps more optimistic
+than the block (hdr hold at SS) and 10.8 ps more pessimistic (scan setup at SS). The exc input row, the one closest to
+its limit, read +24.5 ps at the top and +25.9 ps in the block at SS (run raise-w6-1).
+
 Open items of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1222,8 +1271,9 @@ Open items of the derivative
 * The derivative's lock holds a die-area goal of at most 76,800 um2. Run release-1.1 judged it passed at
   76,716 um2.
 * Each SRAM figure is an estimate, and the VDD drop leaves 0.2 points of the 3% for the top.
-* No 1.25 ns version of the derivative exists, and no DRC or LVS of slices placed side by side or top-level
-  analysis of the static drop has been run with it. Its views of release 1.1 were read by a top in run top-read-1,
+* The 1.25 ns version of the derivative (section Clock raise of the derivative) is signed off on its own database
+  (run raise-w6-1) but not yet in a release run. No DRC or LVS of slices placed side by side or top-level analysis of
+  the static drop has been run with either version. Its views of release 1.1 were read by a top in run top-read-1,
   with the two limits of the Liberty views that the released slice has, and views rewritten by the liberty step
   passed the top read of run top-read-2 (section Databases and views).
 
@@ -1243,10 +1293,14 @@ handoff`` and ``make signoff`` do not build the derivative.
    * - ``make gds_w6 views_w6``
      - the derivative from the RTL through the finish stage, with the placement gate after placement, and its GDS,
        DEF, netlist, SPEF, LEF, SDC and three Liberty views in ``build/tme_w6``
+   * - ``make raise_w6 raise_views_w6``
+     - the ECO round of the raise on ``build/tme_w6/final.odb``, with its GDS, DEF, netlist and SPEF, and its LEF,
+       SDC and three Liberty views at 1,250 ps in ``build/tme_w6/raise/round1``
    * - ``make handoff_w6``
-     - all of the above and ``build/tme_w6/handoff/manifest.txt``, one line for each of the ten views with
-       ``base`` as its database, its size in bytes, its SHA-256 digest and its path
+     - all of the above and ``build/tme_w6/handoff/manifest.txt``, one line for each of the twenty views with
+       ``base`` or ``raise`` as its database, its size in bytes, its SHA-256 digest and its path
    * - ``make signoff_w6``
-     - all of the above with the floorplan check and the column demand, then the sign-off on
-       ``signoff/tme_w6.toml`` beside the own checks (4 hours 9 minutes with a largest process of 22.6 GB in
-       signoff-w6-1, of which 2 hours 33 minutes to the manifest)
+     - all of the above with the floorplan check and the column demand, then the sign-offs on
+       ``signoff/tme_w6.toml`` and ``signoff/tme_w6_raise.toml`` beside the own checks of both databases
+       (``own_checks_w6`` and ``raise_checks_w6``). Before the raise, the derivative alone took 4 hours 9 minutes
+       with a largest process of 22.6 GB in signoff-w6-1, of which 2 hours 33 minutes to the manifest

@@ -1,5 +1,5 @@
 raise-w6-0: the six-way derivative timed at 1.25 ns
-==================================================
+===================================================
 
 The clock raise of ``tme_w6`` starts from the final database that run release-1.2 built from d0aa357 and signed off at
 1.30 ns (+13.1 ps of setup at SS, +4.5 ps of hold at FF). ``eco/w6_raise_start.tcl`` reads that database with its own

@@ -1,5 +1,5 @@
 raise-w6-1: clock raise of the six-way derivative, round 1
-=========================================================
+==========================================================
 
 Round 1 (``eco/w6_raise_round1.tcl``, with the steps that every round shares in ``eco/w6_raise_open.tcl`` and
 ``eco/w6_raise_close.tcl``) ran on the final database of run release-1.2 (``build/tme_w6``), which run raise-w6-0

@@ -14,34 +14,36 @@ west zone and the FIFO RAMs in the north-west corner, under the M8 (blue) and M9
 
 ## Targets and results
 
-The base, its clock raise and the derivative are **signed off**. Every figure below was made again by run release-1.2
-from a fresh clone of release 1.2 (commit d0aa357), and equals the figure of the run named in the last column
-(`runs/README.rst`). Slack is the worst of the func and shift modes, with 5% OCV and a core_clk uncertainty of 39 ps for
+The base, its clock raise and the derivative are **signed off** in release 1.2. Every figure of their columns was made
+again by run release-1.2 from a fresh clone of release 1.2 (commit d0aa357), and equals the figure of the run named in
+the last column (`runs/README.rst`). The derivative's clock raise to 1.25 ns is signed off on its own database (run
+raise-w6-1, commit 34abb1e) but not yet in a release run ¹. Slack is the worst of the func and shift modes, with 5% OCV and a core_clk uncertainty of 39 ps for
 setup and 8 ps for hold.
 
-| | target | tme | tme_raise | tme_w6 | tme_w6_raise ¹ | source |
+| | target | tme | tme_raise | tme_w6 | tme_w6_raise | source |
 |---|---|---|---|---|---|---|
-| core_clk period | 1.30 ns, raised to 1.25 ns | 1.30 ns | 1.25 ns | 1.30 ns | 1.25 ns (target) | release-1.2 |
-| sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 29 checks | open | release-1.2 |
-| setup slack at SS, TT, FF | at least 0 | +30.5, +198.2, +256.2 ps | +29.4, +175.0, +234.0 ps | +13.1, +150.5, +222.7 ps | open | release-1.1 |
-| hold slack at SS, TT, FF | at least 0 | +7.3, +11.4, +6.9 ps | +7.3, +11.4, +6.9 ps | +9.7, +7.5, +4.5 ps | open | release-1.1 |
-| die area | goal 63,500 um2 (four ways), 76,800 um2 (six ways) | 63,422 um2 | 63,422 um2 | 76,716 um2 | open, at most 76,800 um2 | release-1.1 |
-| core, aspect, utilization | about 1.5:1 at 48% | 301.54 x 203.04 um, 1.485:1, 47.2% | the same as `tme` | 333.936 x 222.48 um, 1.501:1, 47.3% | frozen outline | signoff-7, signoff-w6-1 |
-| SRAM macros | 15 to 21 | 17 | 17 | 21 | 21 (frozen) | plan |
-| cells, synthesized and placed | ceiling 100,000 (four ways), 114,000 (six ways) | 84,970, 88,541 | 84,970, 88,542 | 89,926, 93,968 | open | signoff-7, raise-2, signoff-w6-1 |
-| ECO instances touched | resize, swap, buffer, at most 3% moved, no flop added | | 21 resized, 1 buffer added, none moved | | open | raise-2 |
-| SLVT share | at most 32% | 0.59% | 0.61% | 0.55% | open | release-1.2 |
-| idle power ratio | at most 15% | 4.85% | 4.81% (at 1.25 ns) | 4.62% | open | release-1.2 |
-| power on the workload at TT | reported | 119.5 mW | 122.0 mW | 145.2 mW | open | release-1.1 |
-| static IR drop | 3% per rail | 2.05% (14.4 mV) | 2.08% (14.6 mV) | 2.80% (19.6 mV) | open | signoff-7, signoff-w6-1 |
-| clock skew, insertion delay at SS | sign-off clocks check | 62.3 ps, 335 ps | 62.3 ps, 335 ps | 50.8 ps, 338 ps | open | signoff-7, signoff-w6-1 |
-| routing and DRC markers | none beyond a stock block's | 0, 0 | 0, 0 | 0, 0 | open | signoff-7, signoff-w6-1 |
-| relaxed ops per 1000 cycles, latency, strict walk | at least 500, at most 7 cycles, at most 2 cycles per entry | 500.0, 6, 2.00 | 500.0, 6, 2.00 | 500, 6, 2 | open | signoff-7, bench-w6-1, bench-w6-2 |
-| coverage of lines, branches | 90% | 98.8%, 98.1% | 98.8%, 98.1% | 98.76%, 98.06% | open | signoff-7, signoff-w6-1 |
-| mutants caught, control | 85% of 30, 70% of 20 | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 | 28 of 30, 19 of 20 | open | release-1.1 |
+| core_clk period | 1.30 ns, raised to 1.25 ns | 1.30 ns | 1.25 ns | 1.30 ns | 1.25 ns | release-1.2, raise-w6-1 |
+| sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 29 checks | PASS, 29 checks | release-1.2, raise-w6-1 |
+| setup slack at SS, TT, FF | at least 0 | +30.5, +198.2, +256.2 ps | +29.4, +175.0, +234.0 ps | +13.1, +150.5, +222.7 ps | +25.3, +159.9, +218.6 ps | release-1.1, raise-w6-1 |
+| hold slack at SS, TT, FF | at least 0 | +7.3, +11.4, +6.9 ps | +7.3, +11.4, +6.9 ps | +9.7, +7.5, +4.5 ps | +9.6, +7.5, +7.9 ps | release-1.1, raise-w6-1 |
+| die area | goal 63,500 um2 (four ways), 76,800 um2 (six ways) | 63,422 um2 | 63,422 um2 | 76,716 um2 | 76,716 um2 | release-1.1, raise-w6-1 |
+| core, aspect, utilization | about 1.5:1 at 48% | 301.54 x 203.04 um, 1.485:1, 47.2% | the same as `tme` | 333.936 x 222.48 um, 1.501:1, 47.3% | the same as `tme_w6` | signoff-7, signoff-w6-1 |
+| SRAM macros | 15 to 21 | 17 | 17 | 21 | 21 | plan |
+| cells, synthesized and placed | ceiling 100,000 (four ways), 114,000 (six ways) | 84,970, 88,541 | 84,970, 88,542 | 89,926, 93,968 | 89,926, 93,972 | signoff-7, raise-2, signoff-w6-1, raise-w6-1 |
+| ECO instances touched | resize, swap, buffer, at most 3% moved, no flop added | | 21 resized, 1 buffer added, none moved | | 42 resized (37 in threshold only), 4 added, 1 moved | raise-2, raise-w6-1 |
+| SLVT share | at most 32% | 0.59% | 0.61% | 0.55% | 0.59% | release-1.2, raise-w6-1 |
+| idle power ratio | at most 15% | 4.85% | 4.81% (at 1.25 ns) | 4.62% | 4.58% (at 1.25 ns) | release-1.2, raise-w6-1 |
+| power on the workload at TT | reported | 119.5 mW | 122.0 mW | 145.2 mW | 148.1 mW | release-1.1, raise-w6-1 |
+| static IR drop | 3% per rail | 2.05% (14.4 mV) | 2.08% (14.6 mV) | 2.80% (19.6 mV) | 2.91% (20.4 mV) | signoff-7, signoff-w6-1, raise-w6-1 |
+| clock skew, insertion delay at SS | sign-off clocks check | 62.3 ps, 335 ps | 62.3 ps, 335 ps | 50.8 ps, 338 ps | 50.8 ps, 338 ps | signoff-7, signoff-w6-1, raise-w6-1 |
+| routing and DRC markers | none beyond a stock block's | 0, 0 | 0, 0 | 0, 0 | 0, 0 | signoff-7, signoff-w6-1, raise-w6-1 |
+| relaxed ops per 1000 cycles, latency, strict walk | at least 500, at most 7 cycles, at most 2 cycles per entry | 500.0, 6, 2.00 | 500.0, 6, 2.00 | 500, 6, 2 | 500, 6, 2 | signoff-7, bench-w6-1, bench-w6-2, raise-w6-1 |
+| coverage of lines, branches | 90% | 98.8%, 98.1% | 98.8%, 98.1% | 98.76%, 98.06% | 98.8%, 98.1% | signoff-7, signoff-w6-1, raise-w6-1 |
+| mutants caught, control | 85% of 30, 70% of 20 | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | release-1.1, raise-w6-1 |
 
-¹ The clock raise of `tme_w6` to 1.25 ns (release 1.3) is in progress. Its limits are the derivative's with core_clk
-at 1.25 ns (`signoff/tme_w6_raise.limits.toml`), and this column is filled from its runs.
+¹ Its limits are the derivative's with core_clk at 1.25 ns (`signoff/tme_w6_raise.limits.toml`). One ECO round
+(`eco/w6_raise_round1.tcl`) reached them, and `build/tme_w6/raise/round1` is the raised database. Release 1.3 is to
+sign it off with the other three from one clean clone.
 
 ## Closed and open
 
@@ -52,7 +54,8 @@ supplies and on-chip variation), the top read of every database's views, and the
 20 minutes. The open list `tb/pending` is empty.
 
 Open:
-- The clock raise of `tme_w6` to 1.25 ns (release 1.3) is in progress, configured in `signoff/tme_w6_raise.toml`.
+- The clock raise of `tme_w6` to 1.25 ns is signed off on its round's own database (run raise-w6-1) but not yet in a
+  release run (release 1.3), and its static drop of 2.91% leaves 0.09 points of the 3% limit.
 - Round 1 of the raise is equivalent and frozen but misses 1.25 ns by 4.5 ps when signed off alone (run
   signoff-round1), so only round 2 is handed off. Its "0 wires removed" is explained in `runs/raise.rst`.
 - Four mutants of the released slice's draw survive, all in clock gating. The gating check catches three (run
@@ -84,7 +87,8 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and rumur for the protocol mo
 | `make raise raise_views`, `make signoff_raise` | ECO rounds 1 and 2 on the base's final database and the views of round 2 in `build/tme/raise/round2`, then its sign-off alone |
 | `make handoff`, `make handoff_w6` | every hand-off view, listed with sizes and SHA-256 digests in `build/handoff/manifest.txt` and `build/tme_w6/handoff/manifest.txt` |
 | `make signoff` | everything for `tme` and `tme_raise` from a clean checkout, both sign-offs and the own checks (about 3.4 to 4.2 hours) |
-| `make signoff_w6` | the same for `tme_w6` with `signoff/tme_w6.toml` and `own_checks_w6` (every target ending in `_w6` runs `flow/w6/tme_w6.mk`) |
+| `make raise_w6 raise_views_w6`, `make signoff_raise_w6` | the derivative's ECO round on its final database and the round's views in `build/tme_w6/raise/round1`, then its sign-off and own checks alone |
+| `make signoff_w6` | the same as `make signoff` for `tme_w6` and `tme_w6_raise`, with `signoff/tme_w6.toml`, `signoff/tme_w6_raise.toml`, `own_checks_w6` and `raise_checks_w6` (every target ending in `_w6` runs `flow/w6/tme_w6.mk`) |
 | `make own_checks`, `raise_checks`, `gating`, `proof`, `walker_proof_w6`, `idle_power DB=...`, `check_supply` | the own checks, or one of them (the proofs take about 2 and 6 minutes), and every `-bad` target in `scripts/checks.mk` and `scripts/checks_w6.mk` shows a check failing on a bad input |
 | `make -f scripts/checks.mk top_read VIEWS=... TOP=... PERIOD=... DATABASE=...` | the top-level read of a database's views, which fails on more than 5 ps of optimism (about 4 minutes) |
 | `make model` | the Murphi models, outside CI (about 5 minutes) |
