@@ -250,3 +250,18 @@ top_read-bad-supply:
 top_read-bad-unsupplied:
 	@bash tests/cases/top_read_bad_supply.sh given $(VIEWS) $(TOP) $(DATABASE) \
 	  $(CHECKS_DIR)/top_read_bad_supply/given_$(TOP)_$(PERIOD)
+
+# Hand-off views of the three released databases against a reference build, such as a release's
+.PHONY: compare_views compare_views-bad
+COMPARE_BUILD ?= build
+
+compare_views:
+	@[ -n "$(REFERENCE)" ] || { echo "compare_views: FAILED, set REFERENCE to the reference build folder"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	@bash scripts/compare_views.sh $(REFERENCE) $(COMPARE_BUILD) > $(CHECKS_DIR)/compare_views.log 2>&1; status=$$?; \
+	  cat $(CHECKS_DIR)/compare_views.log; exit $$status
+
+# Show that the comparison fails on a changed and on a missing Liberty view
+compare_views-bad:
+	@[ -n "$(REFERENCE)" ] || { echo "compare_views-bad: FAILED, set REFERENCE to the reference build folder"; exit 1; }
+	@bash tests/cases/compare_views_bad.sh $(REFERENCE) $(CHECKS_DIR)/compare_views_bad
