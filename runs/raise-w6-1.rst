@@ -136,6 +136,16 @@ the round's database, ``W6_PERIOD_PS=1250``), each passing::
 The clock report gives 55.8 ps of skew over the 14,864 core_clk registers at SS and insertion delays of 341.1 to
 397.0 ps, as on the derivative at 1.30 ns, since the tree is frozen. The idle ratio is 4.58% (1.4605 mW idle against
 31.8818 mW under the workload, standard cells only), against 4.62% at 1.30 ns, because the workload's power rises with
-the clock while the idle power barely does. The clock slew check at every clock-tree pin in both modes and the make
-targets that run all of these were added after this run, and ran first in the schedule run.
+the clock while the idle power barely does. The clock slew check (``make -f scripts/checks_w6.mk clock_slew_w6``, at 398d26f with the Liberty
+limit judgment of the next commit) read the slew at all 18,554 clock-tree pins in func and shift at SS and FF, one
+session each, and passed every time::
+
+   CLOCK SLEW PASS: func slow, 15033 register clock pins within 60 ps, worst 55.4 ps at u_slice.match_out_active$_DFF_P_/CLK, 18554 clock tree pins within their Liberty limits
+   CLOCK SLEW PASS: func fast, 15033 register clock pins within 60 ps, worst 39.8 ps at u_slice.match_out_active$_DFF_P_/CLK, 18554 clock tree pins within their Liberty limits
+
+The register clock pins are held to the sign-off's clock slew bar of 60 ps at every corner, where the sign-off holds
+them to it at the typical corner (44.6 ps there). Every other clock-tree pin is held to its Liberty slew limit. The
+highest of those are the SRAM clock pins (206.2 ps at SS, ``u_relaxed.g_way[3].u_post``) and the leaf buffer inputs
+(157.8 ps), both within their Liberty limits. ``make -f scripts/checks_w6.mk clock_slew_w6-bad-limit`` shows the check
+failing on 51 clock-tree pins once a limit of 100 ps is set on every pin.
 

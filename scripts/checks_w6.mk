@@ -141,6 +141,24 @@ clock_slew_w6-bad:
 	  || (echo "clock_slew_w6-bad: FAILED, the check did not name the weak buffer's register clock pins alone"; exit 1)
 	@echo "clock_slew_w6-bad: passed, the check failed on the register clock pins behind the weak buffer"
 
+# Show that it fails where a tighter slew limit of 100 ps puts the leaf buffer inputs and SRAM clock pins over their
+# Liberty limit, and that it names them
+.PHONY: clock_slew_w6-bad-limit
+clock_slew_w6-bad-limit:
+	@rm -rf $(W6_CHECKS_DIR)/clock_slew_bad_limit
+	@mkdir -p $(W6_CHECKS_DIR)/clock_slew_bad_limit
+	@echo "clock_slew_w6-bad-limit: func at the slow corner with tests/cases/clock_slew_tight_limit.sdc, which must fail"
+	@limit=$$($(CLOCK_SLEW_LIMIT) $(W6_LIMITS)); \
+	if CLOCK_SLEW_EXTRA_SDC=tests/cases/clock_slew_tight_limit.sdc \
+	  $(call clock_slew_w6,$(W6_DB),func,slow,$$limit,$(W6_CHECKS_DIR)/clock_slew_bad_limit); \
+	then echo "clock_slew_w6-bad-limit: FAILED, the check passed clock pins over their Liberty limit"; exit 1; fi
+	@grep -E "^CLOCK SLEW" $(W6_CHECKS_DIR)/clock_slew_bad_limit/func_slow.log
+	@grep -q "^FAIL clock slew func slow: buffer or inverter .* over its Liberty limit of 100.00 ps" \
+	  $(W6_CHECKS_DIR)/clock_slew_bad_limit/func_slow.log \
+	  && grep -q "^CLOCK SLEW FAIL: func slow, 0 of [0-9]* register clock pins over" $(W6_CHECKS_DIR)/clock_slew_bad_limit/func_slow.log \
+	  || (echo "clock_slew_w6-bad-limit: FAILED, the check failed for another reason"; exit 1)
+	@echo "clock_slew_w6-bad-limit: passed, the check named the clock tree pins over the tighter limit"
+
 # Every check above in series, each run even when another fails
 # The database checks take W6_DB, the final database unless it is set, and the settings above pass to each run.
 W6_CHECKS = xcheck_w6 gating_w6 proof_w6 walker_proof_w6 scan_shift_w6 slvt_w6 idle_power_w6 clock_report_w6

@@ -43,6 +43,10 @@ read_db $database
 read_spef $spef
 set ::clock_tree_built 1
 read_sdc constraints/tme_$mode.sdc
+if {[info exists ::env(CLOCK_SLEW_EXTRA_SDC)] && $::env(CLOCK_SLEW_EXTRA_SDC) ne ""} {
+  puts "clock_slew: reading $::env(CLOCK_SLEW_EXTRA_SDC) after the mode's constraints"
+  read_sdc $::env(CLOCK_SLEW_EXTRA_SDC)
+}
 if {abs([sta::unit_scale time] - 1e-12) > 1e-15} {
   error "clock_slew: the time unit is [sta::unit_scale time] s, not 1 ps"
 }
@@ -83,8 +87,8 @@ foreach pin [get_pins -hierarchical *] {
 puts "clock_slew: [dict size $tree] clock tree pins in mode $mode"
 
 # Read the worst late slew of each pin, rising or falling
-# The limit holds at the register clock pins, as sign-off's clock_slew_ps does at the typical corner. The other
-# pins are listed by kind, and sign-off holds them to the Liberty slew limit in its electrical check.
+# The limit holds at the register clock pins, as sign-off's clock_slew_ps does at the typical corner. Every pin is
+# also held to its Liberty slew limit below.
 set count [dict create]
 set worst [dict create]
 set worst_pin [dict create]
@@ -123,6 +127,26 @@ foreach kind {port "buffer or inverter" "clock gate" "other cell" "register cloc
     puts [format "%-20s %6d %8.1f  %s" $kind [dict get $count $kind] [dict get $worst $kind] [dict get $worst_pin $kind]]
   }
 }
+
+# Judge every clock tree pin against its Liberty slew limit, as the timer reports the violators
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set report [sta::redirect_string_end]
+set over_liberty {}
+set violators 0
+foreach line [split $report "\n"] {
+  if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> name limit_value slew_value]} {
+    incr violators
+    if {[dict exists $tree $name]} {
+      lappend over_liberty [list $name $slew_value $limit_value [lindex [dict get $tree $name] 0]]
+    }
+  }
+}
+if {$violators == 0 && [string match *VIOLATED* $report]} {
+  error "clock_slew: could not read the slew violators of report_check_types"
+}
+puts ""
+puts "clock_slew: $violators pins over their Liberty slew limit in the design, [llength $over_liberty] of them on the clock tree"
 
 # Report the insertion delay and skew of each clock at its registers, latest rising arrival at the clock pin
 set latencies [dict create]
@@ -165,6 +189,11 @@ report_clock_skew -hold -digits 1
 foreach entry [lrange [lsort -real -decreasing -index 1 $over] 0 19] {
   puts [format "FAIL clock slew %s %s: %.1f ps at %s" $mode $corner {*}[lreverse $entry]]
 }
+foreach entry [lrange [lsort -real -decreasing -index 1 $over_liberty] 0 19] {
+  lassign $entry name slew_value limit_value kind
+  puts [format "FAIL clock slew %s %s: %s %s at %s ps, over its Liberty limit of %s ps" $mode $corner $kind $name \
+    $slew_value $limit_value]
+}
 foreach name [lrange $unread 0 9] {
   puts "FAIL clock slew $mode $corner: no slew at $name"
 }
@@ -172,10 +201,11 @@ foreach name [lrange $missing 0 9] {
   puts "FAIL clock slew $mode $corner: no rising clock arrival at $name"
 }
 set registers [expr {[dict exists $count "register clock pin"] ? [dict get $count "register clock pin"] : 0}]
-if {[llength $over] || [llength $unread] || [llength $missing] || !$registers} {
+if {[llength $over] || [llength $over_liberty] || [llength $unread] || [llength $missing] || !$registers} {
   puts "CLOCK SLEW FAIL: $mode $corner, [llength $over] of $registers register clock pins over $limit ps,\
-    [llength $unread] pins without a slew, [llength $missing] register clock pins without a rising arrival"
+    [llength $over_liberty] clock tree pins over their Liberty limit, [llength $unread] pins without a slew,\
+    [llength $missing] register clock pins without a rising arrival"
   exit 1
 }
-puts [format "CLOCK SLEW PASS: %s %s, %d register clock pins within %s ps, worst %.1f ps at %s" $mode $corner \
-  $registers $limit [dict get $worst "register clock pin"] [dict get $worst_pin "register clock pin"]]
+puts [format "CLOCK SLEW PASS: %s %s, %d register clock pins within %s ps, worst %.1f ps at %s, %d clock tree pins within their Liberty limits" \
+  $mode $corner $registers $limit [dict get $worst "register clock pin"] [dict get $worst_pin "register clock pin"] [dict size $tree]]
