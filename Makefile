@@ -15,8 +15,8 @@ export TMPDIR = /tmp
 OPENROAD = openroad -no_init -exit
 
 # Memory slots of the build folder, shared by make signoff and make signoff_w6 when they run side by side
-# An ECO round (about 22 GB) takes two of the three slots and a sign-off (about 13.5 GB) one, so that no round runs
-# beside another round or beside two sign-offs on the 47 GB machine.
+# An ECO round (about 22 GB) takes three of the five slots and a sign-off (up to 15 GB) two, so that no round runs
+# beside another round or beside two sign-offs, and at most two sign-offs run together on the 47 GB machine.
 MEMORY_SLOTS = python3 scripts/memory_slots.py
 
 # Supply checks in the power grid and placement stages, or apart on the placed design (placed), as make check does
@@ -168,7 +168,7 @@ $(SIGNOFF_STATUS)/flow: place check_floorplan handoff
 	@echo 0 > $@
 
 part_signoff_tme: place check_floorplan gds views
-	@$(MEMORY_SLOTS) 1 -- signoff run signoff/tme.toml --out build/signoff/tme -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
+	@$(MEMORY_SLOTS) 2 -- signoff run signoff/tme.toml --out build/signoff/tme -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
 	echo $$? > $(SIGNOFF_STATUS)/signoff_tme
 
 part_own_checks: part_signoff_tme
@@ -178,7 +178,7 @@ part_raise_checks: raise
 	@$(MAKE) --no-print-directory raise_checks; echo $$? > $(SIGNOFF_STATUS)/raise_checks
 
 part_signoff_tme_raise: $(SIGNOFF_STATUS)/flow
-	@$(MEMORY_SLOTS) 1 -- signoff run signoff/tme_raise.toml --out build/signoff/tme_raise -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
+	@$(MEMORY_SLOTS) 2 -- signoff run signoff/tme_raise.toml --out build/signoff/tme_raise -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
 	echo $$? > $(SIGNOFF_STATUS)/signoff_tme_raise
 
 # Show the memory slots at work with stand-in commands, and refusing a wrong use

@@ -13,7 +13,7 @@ $(BUILD_DIR)/raise.inputs: $(BUILD_DIR)/final.odb FORCE
 	  $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef,)
 
 $(RAISE_DIR)/final.odb: $(BUILD_DIR)/raise.inputs
-	$(call run,raise,$(MEMORY_SLOTS) 2 -- $(OPENROAD) eco/raise_round1.tcl)
+	$(call run,raise,$(MEMORY_SLOTS) 3 -- $(OPENROAD) eco/raise_round1.tcl)
 
 # Round 2: the same repair with a wider setup margin, on the database of round 1
 $(BUILD_DIR)/raise2.inputs: $(RAISE_DIR)/final.odb FORCE
@@ -21,7 +21,7 @@ $(BUILD_DIR)/raise2.inputs: $(RAISE_DIR)/final.odb FORCE
 	  $(RAISE_DIR)/final_slow.spef $(RAISE_DIR)/final_fast.spef,)
 
 $(RAISE_DIR)/round2/final.odb: $(BUILD_DIR)/raise2.inputs
-	$(call run,raise2,$(MEMORY_SLOTS) 2 -- $(OPENROAD) eco/raise_round2.tcl)
+	$(call run,raise2,$(MEMORY_SLOTS) 3 -- $(OPENROAD) eco/raise_round2.tcl)
 
 $(RAISE_DIR)/round2/final.gds: $(RAISE_DIR)/round2/final.odb
 	$(call stream,raise_gds,$(RAISE_DIR)/round2)

@@ -12,14 +12,14 @@ W6_RAISE_ROUND = $(W6_RAISE_DIR)/$(W6_RAISE_HANDOFF)
 
 .PHONY: raise_w6 raise_views_w6 raise_checks_w6 handoff_w6
 
-# $(call w6_raise_round,STAGE,SCRIPT,FOLDER) runs one round in two memory slots and checks its outputs
+# $(call w6_raise_round,STAGE,SCRIPT,FOLDER) runs one round in three memory slots and checks its outputs
 # A round that fails leaves no database, so that one written before a later error is never taken for a finished
 # round by the next make.
 W6_RAISE_OUTPUTS = final.odb final.def final.v final_slow.spef final_fast.spef
 
 define w6_raise_round
 	@rm -f $(addprefix $(3)/,$(W6_RAISE_OUTPUTS) final.gds)
-	$(call run,$(1),sh -c '$(MEMORY_SLOTS) 2 -- env CORE_PERIOD_PS=$(W6_RAISE_PERIOD_PS) $(OPENROAD) $(2) \
+	$(call run,$(1),sh -c '$(MEMORY_SLOTS) 3 -- env CORE_PERIOD_PS=$(W6_RAISE_PERIOD_PS) $(OPENROAD) $(2) \
 	  || { rm -f $(3)/final.odb; exit 1; }')
 	@for file in $(W6_RAISE_OUTPUTS); do \
 	  [ -s $(3)/$$file ] || { echo "$(1): FAILED, $(3)/$$file is missing"; rm -f $(3)/final.odb; exit 1; }; \
@@ -43,7 +43,7 @@ raise_w6: $(W6_RAISE_ROUND)/final.gds
 
 # Sign-off of one round at 1.25 ns against the routed derivative, such as signoff_w6_raise_round1
 signoff_w6_raise_%: $(W6_RAISE_DIR)/%/final.gds
-	$(MEMORY_SLOTS) 1 -- signoff run signoff/tme_w6_raise.toml -D round=raise/$* --out build/signoff/tme_w6_raise_$* \
+	$(MEMORY_SLOTS) 2 -- signoff run signoff/tme_w6_raise.toml -D round=raise/$* --out build/signoff/tme_w6_raise_$* \
 	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Liberty views of the handed-off round at 1250 ps, each corner in a session of its own, and its LEF, netlist and SDC

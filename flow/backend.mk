@@ -35,9 +35,9 @@ $(BUILD_DIR)/route.spef: $(BUILD_DIR)/route.odb
 $(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/route.spef FORCE
 	$(call inputs,eco,flow/setup.tcl flow/extract.tcl flow/eco.tcl constraints/tme_func.sdc $(BUILD_DIR)/route.odb,CORE_PERIOD_PS=$(CORE_PERIOD_PS))
 
-# The stage takes two memory slots, as a raise round does, since it needs about as much memory.
+# The stage takes three memory slots, as a raise round does, since it needs about as much memory.
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.inputs
-	$(call run,eco,$(MEMORY_SLOTS) 2 -- $(OPENROAD) flow/eco.tcl)
+	$(call run,eco,$(MEMORY_SLOTS) 3 -- $(OPENROAD) flow/eco.tcl)
 
 eco: $(BUILD_DIR)/eco.odb
 

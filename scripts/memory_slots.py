@@ -11,7 +11,7 @@ import subprocess
 import sys
 import time
 
-TOTAL = 3
+TOTAL = 5
 
 
 def say(message):

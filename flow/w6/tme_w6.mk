@@ -115,14 +115,14 @@ $(W6_STATUS)/raise: raise_w6 raise_views_w6
 	@echo 0 > $@
 
 part_signoff_w6: place check_floorplan column_demand_w6 gds views
-	@$(MEMORY_SLOTS) 1 -- signoff run $(SIGNOFF_TOML) --out build/signoff/tme_w6 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
+	@$(MEMORY_SLOTS) 2 -- signoff run $(SIGNOFF_TOML) --out build/signoff/tme_w6 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
 	echo $$? > $(W6_STATUS)/signoff
 
 part_own_checks_w6: place check_floorplan column_demand_w6 gds views
 	@$(MAKE) --no-print-directory -f flow/w6/tme_w6.mk own_checks_w6; echo $$? > $(W6_STATUS)/own_checks
 
 part_signoff_raise_w6: raise_w6
-	@$(MEMORY_SLOTS) 1 -- signoff run signoff/tme_w6_raise.toml -D round=raise/$(W6_RAISE_HANDOFF) \
+	@$(MEMORY_SLOTS) 2 -- signoff run signoff/tme_w6_raise.toml -D round=raise/$(W6_RAISE_HANDOFF) \
 	  --out build/signoff/tme_w6_raise -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
 	echo $$? > $(W6_STATUS)/signoff_raise
 
