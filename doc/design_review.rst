@@ -360,11 +360,11 @@ medium when it costs throughput or leaves a step of the plan undefined, and low 
        22 GB) beside the released round 1 and the base's sign-off would need about 67 GB, and in series the two
        branches take about 8 hours.
      - medium
-     - Every raise round takes two of three memory slots and every sign-off one (``scripts/memory_slots.py``), so that
-       no round runs beside another round or beside two sign-offs when ``make signoff`` and ``make signoff_w6`` share
-       a build folder. The schedule's time and memory peak are written in Implementation plan of the tag-matching
+     - Every raise round and the flow's ECO stage take three of five memory slots and every sign-off two
+       (``scripts/memory_slots.py``), so that no round runs beside another round or beside two sign-offs, and at most
+       two sign-offs run together, when ``make signoff`` and ``make signoff_w6`` share a build folder. The schedule's time and memory peak are written in Implementation plan of the tag-matching
        slice, section Clock raise of the derivative.
-     - ``make test_memory_slots``; schedule run; run release-1.3
+     - ``make test_memory_slots``; run schedule-1 (46.8 GB peak with three slots, which led to five); run release-1.3
    * - 7.2 (27)
      - Only the handed-off round was to be signed off, and the round checks prove no equivalence. The derivative's
        round 1 may miss, as the released round 1 did by 4.5 ps.

@@ -2018,3 +2018,15 @@ input row at +24.5 ps at the top against +25.9 ps in the block.
      - 42 resized (37 in threshold only), 4 added, 1 moved
      - raise-w6-1
 
+The release run builds both branches side by side in one build folder (``make signoff`` and ``make signoff_w6``).
+Memory decides its order. A raise round or the flow's ECO stage needs about 22 GB and a sign-off up to 15 GB, on a
+machine of 47 GB. Five memory slots of the build folder (``scripts/memory_slots.py``) set the order: a round or an
+ECO stage takes three and a sign-off two, so a round never runs beside another round or beside two sign-offs, and at
+most two sign-offs run together. Views, Liberty steps and own checks take no slot (about 3 GB each).
+
+The schedule's second half, from the two final databases of release-1.2 to the last sign-off, was measured with three
+slots (a round two, a sign-off one) in run schedule-1. It ended 2 hours 7 minutes after the base's final database,
+so the whole run took about 3 hours 49 minutes, with every sign-off passed. Memory peaked at 46.8 GB, and swap rose
+to 15.3 GB while three sign-offs ran together, which led to the five slots. With the stage times of schedule-1, the
+five slots give a release run of about 4 hours 15 minutes, within the six-hour window. The release run measures them.
+

@@ -241,6 +241,17 @@ global route and detailed route.
      - 0
      - 0
      - 34,877 um2, 47.3%
+   * - schedule-1
+     - 2f00a89, clean clone on release-1.2's final databases
+     - 1.30 and 1.25 ns
+     - rounds, views and all four sign-offs of the release run's second half; SIGNOFF PASS at every level, 46.8 GB
+       peak with three sign-offs together
+     - +25.3 ps (tme_w6_raise)
+     - 0
+     - +7.5 ps
+     - 0
+     - 0
+     - 34,877 um2, 47.3%
 
 The records below give the cause and the fix of each run that changed the design.
 
@@ -281,3 +292,4 @@ The records below give the cause and the fix of each run that changed the design
    release-1.2
    raise-w6-0
    raise-w6-1
+   schedule-1

@@ -54,8 +54,10 @@ supplies and on-chip variation), the top read of every database's views, and the
 20 minutes. The open list `tb/pending` is empty.
 
 Open:
-- The clock raise of `tme_w6` to 1.25 ns is signed off on its round's own database (run raise-w6-1) but not yet in a
-  release run (release 1.3), and its static drop of 2.91% leaves 0.09 points of the 3% limit.
+- The clock raise of `tme_w6` to 1.25 ns is signed off on its round's own database (run raise-w6-1) and again in the
+  second half of a release run (run schedule-1), but not yet in a release run from the RTL (release 1.3). Its static
+  drop of 2.91% leaves 0.09 points of the 3% limit. The five memory slots that order a release run are projected, from
+  schedule-1's stage times, to take about 4 hours 15 minutes, and have not run one yet.
 - Round 1 of the raise is equivalent and frozen but misses 1.25 ns by 4.5 ps when signed off alone (run
   signoff-round1), so only round 2 is handed off. Its "0 wires removed" is explained in `runs/raise.rst`.
 - Four mutants of the released slice's draw survive, all in clock gating. The gating check catches three (run
@@ -94,8 +96,9 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and rumur for the protocol mo
 | `make model` | the Murphi models, outside CI (about 5 minutes) |
 | `make CORE_PERIOD_PS=1250 BUILD_DIR=build/p1250 place` | the same flow at 1.25 ns, which is a new database and not the raise |
 
-Side by side, `make signoff` and `make signoff_w6` reached the build machine's 47 GB of memory (run release-1.1), so run
-them one after the other where there is no swap. `build/` holds every result (make it a link to a cache folder to keep
+`make signoff` and `make signoff_w6` can run side by side in one build folder: memory slots (`scripts/memory_slots.py`)
+keep each raise round and ECO stage beside at most one sign-off, and at most two sign-offs together, on a machine of
+47 GB (run schedule-1). Give the machine some swap all the same. `build/` holds every result (make it a link to a cache folder to keep
 them between checkouts), and a stage reruns only when the content of its inputs changes.
 
 The RTL is in `rtl/`, the testbench in `tb/`, the reference, Murphi and SRAM models in `model/` and `macros/`, the SDC
