@@ -103,3 +103,11 @@ Not checked
 Only one run was made at each commit, so the spread of CI's time on an idle machine is not known. ci-time-3 was
 3 minutes 44 s within the aim and ci-time-4 5 minutes 6 s. The one CI run seen elsewhere, at 9964492, took 25 minutes
 35 s, which is over the aim.
+
+ci-time-5
+---------
+
+At 00ed95e, which adds the raise configuration's lock check to CI, ``.ci/run`` ran in a fresh clone with an empty HOME
+as the only job on the machine and ended ``ci: 19 passed, 0 failed`` after 672 s (11 minutes 12 s). The new step,
+``signoff run signoff/tme_w6_raise.toml --only lock``, passed its 3 lock items in under a second.
+

@@ -71,7 +71,9 @@ comparison below shows that the copies equal release-1.2's.
    SIGNOFF PASS tme_w6_raise: 30 passed; not applicable: antenna, rebuilt, levels, faults
    signoff_w6: every part passed
 
-``tme_w6_raise`` now passes ``record`` against the row that run raise-w6-1 wrote, with the same figures (setup +25.3 ps,
+``make handoff_w6`` listed the 20 views of both derivative databases, and the raised LEF has the derivative's digest
+(daa6ad43...), as the frozen outline and pins require. ``tme_w6_raise`` now passes ``record`` against the row that run
+raise-w6-1 wrote, with the same figures (setup +25.3 ps,
 hold +7.5 ps, 148.11 mW). The derivative's round, built by ``make`` here, gave a DEF, a netlist and six views equal
 byte for byte to those of run raise-w6-1. ``scripts/compare_views.sh`` of 398d26f, run on this build against
 release-1.2's, passed on all 33 views of the three released databases::

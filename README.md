@@ -50,8 +50,8 @@ sign it off with the other three from one clean clone.
 Closed: the specification, plan, review and protocol models, the RTL (frozen at 9b80a46) with its reference model and
 testbench, the constraints of both modes, the flow to GDS with 16 stitched scan chains, the hand-off views (Liberty with
 supplies and on-chip variation), the top read of every database's views, and the sign-off of `tme`, `tme_raise` and
-`tme_w6` from one clean clone. CI took 14 minutes 54 s as the only job on the machine (run ci-time-4), within its aim of
-20 minutes. The open list `tb/pending` is empty.
+`tme_w6` from one clean clone. CI took 11 minutes 12 s as the only job on the machine (run ci-time-5, at 00ed95e), within its
+aim of 20 minutes. The open list `tb/pending` is empty.
 
 Open:
 - The clock raise of `tme_w6` to 1.25 ns is signed off on its round's own database (run raise-w6-1) and again in the
