@@ -365,6 +365,7 @@ medium when it costs throughput or leaves a step of the plan undefined, and low 
        two sign-offs run together, when ``make signoff`` and ``make signoff_w6`` share a build folder. The schedule's time and memory peak are written in Implementation plan of the tag-matching
        slice, section Clock raise of the derivative.
      - ``make test_memory_slots``; run schedule-1 (46.8 GB peak with three slots, which led to five); run release-1.3
+       (five slots: 4 hours 43 minutes, every part passed, 46.7 GB peak with 11.3 GB in swap from stages without a slot)
    * - 7.2 (27)
      - Only the handed-off round was to be signed off, and the round checks prove no equivalence. The derivative's
        round 1 may miss, as the released round 1 did by 4.5 ps.

@@ -687,8 +687,8 @@ Six-way derivative
 ``tme_w6`` is the slice with six ways per bin instead of four, so that fewer bins overflow to firmware. It serves the
 400 Gb/s part at core_clk 1.30 ns. It holds 21 SRAM macros, twelve of them way RAMs, in a larger outline. Its top
 (``rtl/tme_w6.sv``) wraps the released RTL with WAYS = 6 as instance ``u_slice`` and has the same ports, clocks, modes
-and port budgets. The derivative is signed off at core_clk 1.30 ns only. No clock raise has been made for it, so it
-comes as one routed database. Its floorplan and sizes are derived in Implementation plan of the tag-matching slice,
+and port budgets. It is signed off at core_clk 1.30 ns and, after a clock raise by timing ECO (``tme_w6_raise``,
+section Clock raise of the derivative below), at 1.25 ns, both in release 1.3 (run release-1.3). Its floorplan and sizes are derived in Implementation plan of the tag-matching slice,
 section Six-way derivative.
 
 Each figure in this section names its run. Run signoff-w6-1 is ``make signoff_w6`` in a fresh clone with an empty
@@ -1220,7 +1220,8 @@ macros and clock tree frozen. Its database is ``build/tme_w6/raise/round1`` and 
 ``signoff/tme_w6_raise.toml``, with the limits in ``signoff/tme_w6_raise.limits.toml``. The round resized 42 cells
 (37 of them by threshold only), added 4 buffers and moved 1 cell, so the LEF, the pins, the clock arrivals and the
 tree are those of ``tme_w6`` at 1.30 ns, and everything in this section so far holds for it except the figures below
-(run raise-w6-1).
+(run raise-w6-1). Run release-1.3 rebuilt the round from the RTL with every view equal to raise-w6-1's and signed it
+off with the same figures.
 
 .. list-table:: Sign-off of the raised derivative at 1.25 ns (run raise-w6-1)
    :header-rows: 1

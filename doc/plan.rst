@@ -2028,5 +2028,14 @@ The schedule's second half, from the two final databases of release-1.2 to the l
 slots (a round two, a sign-off one) in run schedule-1. It ended 2 hours 7 minutes after the base's final database,
 so the whole run took about 3 hours 49 minutes, with every sign-off passed. Memory peaked at 46.8 GB, and swap rose
 to 15.3 GB while three sign-offs ran together, which led to the five slots. With the stage times of schedule-1, the
-five slots give a release run of about 4 hours 15 minutes, within the six-hour window. The release run measures them.
+five slots gave a projection of about 4 hours 15 minutes for the release run.
+
+Run release-1.3 measured the five slots on the whole release run, from a fresh clone and an empty build folder. It
+took 4 hours 43 minutes (``make signoff`` 3 hours 39 minutes, ``make signoff_w6`` 4 hours 43 minutes), inside the
+six-hour window, with every part passed. The first half was 30 minutes faster than in release-1.2, but the stages
+waited up to 39 minutes for slots, and the raise rounds ran 1.2 to 1.8 times as long beside the sign-offs as alone (schedule-1, raise-w6-1).
+No round ran beside another round or two sign-offs, yet memory in use peaked at 46.7 GB with 11.3 GB in swap, from
+the stages that take no slot (two Verilator builds of the idle power check, three Liberty steps) and a sign-off's
+routing subprocess of 8.7 GB beside a round. The run stayed in swap (7 to 11 GB) for about an hour and no process was
+killed. Counting those stages in the slots is left open: it would trade the swap for a longer run.
 

@@ -27,6 +27,10 @@ every figure given here.
      - d0aa357
      - release-1.2
      - the same three databases, with Liberty views that declare their supplies and carry on-chip variation
+   * - 1.3
+     - a34c766
+     - release-1.3
+     - release 1.2 unchanged, and the six-way derivative's clock raise ``tme_w6_raise`` at 1.25 ns (800 Gb/s part)
 
 Release 1.0
 -----------
@@ -275,4 +279,37 @@ checks at nominal delay, on all three databases.
 Release 1.3
 -----------
 
-Release 1.3 is in preparation and adds the six-way derivative raised to core_clk 1.25 ns.
+Release 1.3 is commit a34c766, signed off by run release-1.3 (``runs/release-1.3.rst``). It adds the six-way
+derivative raised to core_clk 1.25 ns (``tme_w6_raise``, 800 Gb/s part) and keeps the three databases of release 1.2
+as they were. One fresh clone of a34c766 with an empty build folder ran ``make signoff`` and ``make signoff_w6`` side
+by side under the five memory slots, and both ended with every part passed after 3 hours 39 minutes and 4 hours 43
+minutes. ``signoff run`` gave SIGNOFF PASS for ``tme`` (29 checks), ``tme_raise`` (30), ``tme_w6`` (29) and
+``tme_w6_raise`` (30, equivalence and the frozen check among them), and every own check passed. Every view of the
+base, the raise and ``tme_w6`` equals release 1.2's (``scripts/compare_views.sh``: 33 views, DEF, netlists, LEF,
+Liberty and SDC byte for byte, SPEF but for the date line, GDS by ``scripts/gds_digest.py``), and the top read passed
+on all four databases. Memory in use peaked at 46.7 GB with 11.3 GB in swap, and the largest process was the
+derivative's ECO stage at 22.2 GB.
+
+.. list-table:: The raised derivative in release 1.3
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - release 1.3
+   * - limits and configuration
+     - ``signoff/tme_w6_raise.limits.toml`` (the derivative's limits with core_clk at 1.25 ns) and
+       ``signoff/tme_w6_raise.toml`` with ``[frozen]`` against ``build/tme_w6/final.odb``
+   * - ECO
+     - one round (``eco/w6_raise_round1.tcl``): 5 resized, 37 swapped in threshold, 4 added, 1 moved, no register
+       added, clock nets unchanged (run raise-w6-1; rebuilt equal in release-1.3)
+   * - setup and hold slack
+     - +25.3 ps at SS, +7.5 ps at TT
+   * - power, static drop, idle ratio, SLVT share
+     - 148.1 mW at TT at 1.25 ns, 2.91% (20.4 mV), 4.58%, 0.59%
+   * - views
+     - DEF, LEF, netlist, SDC, SPEF, GDS (digest f6eb73fb...) and Liberty at SS, TT and FF through the liberty step at
+       1,250 ps; TOP READ PASS (exc input +24.5 ps at the top, +25.9 ps in the block)
+
+Release 1.3 closes the clock raise of the six-way derivative. It measured the five memory slots for the first time,
+and leaves open that stages without a slot take the machine into swap for about an hour (section Clock raise of the
+derivative in Implementation plan of the tag-matching slice).

@@ -252,6 +252,39 @@ global route and detailed route.
      - 0
      - 0
      - 34,877 um2, 47.3%
+   * - release-1.3, base and raise
+     - a34c766, clean clone
+     - 1.30 and 1.25 ns
+     - routed, extracted, ECO rounds 1 and 2, GDS and views; SIGNOFF PASS for both, every view equal release 1.2's,
+       TOP READ PASS
+     - +30.5 ps, +29.4 ps
+     - 0
+     - +6.9 ps
+     - 0
+     - 0
+     - 28,888 um2, 47%
+   * - release-1.3, tme_w6
+     - a34c766, clean clone
+     - 1.30 ns
+     - routed, extracted, GDS and views; SIGNOFF PASS with the die-area goal, every view equal release 1.2's, TOP READ
+       PASS
+     - +13.1 ps
+     - 0
+     - +4.5 ps
+     - 0
+     - 0
+     - 34,876 um2, 47.3%
+   * - release-1.3, tme_w6_raise
+     - a34c766, clean clone
+     - 1.25 ns
+     - ECO round 1, GDS and views, all equal raise-w6-1's; SIGNOFF PASS (30 checks), TOP READ PASS; 4 h 43 min, 46.7
+       GB peak with 11.3 GB in swap
+     - +25.3 ps
+     - 0
+     - +7.5 ps
+     - 0
+     - 0
+     - 34,877 um2, 47.3%
 
 The records below give the cause and the fix of each run that changed the design.
 
@@ -293,3 +326,4 @@ The records below give the cause and the fix of each run that changed the design
    raise-w6-0
    raise-w6-1
    schedule-1
+   release-1.3

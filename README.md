@@ -14,22 +14,22 @@ west zone and the FIFO RAMs in the north-west corner, under the M8 (blue) and M9
 
 ## Targets and results
 
-The base, its clock raise and the derivative are **signed off** in release 1.2. Every figure of their columns was made
-again by run release-1.2 from a fresh clone of release 1.2 (commit d0aa357), and equals the figure of the run named in
-the last column (`runs/README.rst`). The derivative's clock raise to 1.25 ns is signed off on its own database (run
-raise-w6-1, commit 34abb1e) but not yet in a release run ¹. Slack is the worst of the func and shift modes, with 5% OCV and a core_clk uncertainty of 39 ps for
-setup and 8 ps for hold.
+The base, its clock raise, the derivative and the derivative's clock raise are **signed off** in release 1.3 (commit
+a34c766). Every figure of the table was made again by run release-1.3 from a fresh clone of that commit with an empty
+build folder (`runs/release-1.3.rst`), and equals the figure of the run named in the last column, which first made it
+(`runs/README.rst`). Slack is the worst of the func and shift modes, with 5% OCV and a core_clk uncertainty of 39 ps
+for setup and 8 ps for hold.
 
-| | target | tme | tme_raise | tme_w6 | tme_w6_raise | source |
+| | target | tme | tme_raise | tme_w6 | tme_w6_raise | first made by |
 |---|---|---|---|---|---|---|
-| core_clk period | 1.30 ns, raised to 1.25 ns | 1.30 ns | 1.25 ns | 1.30 ns | 1.25 ns | release-1.2, raise-w6-1 |
-| sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 29 checks | PASS, 29 checks | release-1.2, raise-w6-1 |
+| core_clk period | 1.30 ns, raised to 1.25 ns | 1.30 ns | 1.25 ns | 1.30 ns | 1.25 ns | release-1.3 |
+| sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 29 checks | PASS, 30 checks | release-1.3 |
 | setup slack at SS, TT, FF | at least 0 | +30.5, +198.2, +256.2 ps | +29.4, +175.0, +234.0 ps | +13.1, +150.5, +222.7 ps | +25.3, +159.9, +218.6 ps | release-1.1, raise-w6-1 |
 | hold slack at SS, TT, FF | at least 0 | +7.3, +11.4, +6.9 ps | +7.3, +11.4, +6.9 ps | +9.7, +7.5, +4.5 ps | +9.6, +7.5, +7.9 ps | release-1.1, raise-w6-1 |
 | die area | goal 63,500 um2 (four ways), 76,800 um2 (six ways) | 63,422 um2 | 63,422 um2 | 76,716 um2 | 76,716 um2 | release-1.1, raise-w6-1 |
 | core, aspect, utilization | about 1.5:1 at 48% | 301.54 x 203.04 um, 1.485:1, 47.2% | the same as `tme` | 333.936 x 222.48 um, 1.501:1, 47.3% | the same as `tme_w6` | signoff-7, signoff-w6-1 |
 | SRAM macros | 15 to 21 | 17 | 17 | 21 | 21 | plan |
-| cells, synthesized and placed | ceiling 100,000 (four ways), 114,000 (six ways) | 84,970, 88,541 | 84,970, 88,542 | 89,926, 93,968 | 89,926, 93,972 | signoff-7, raise-2, signoff-w6-1, raise-w6-1 |
+| cells, synthesized and placed (sign-off's count) | ceiling 100,000 (four ways), 114,000 (six ways) | 84,970, 88,541 | 84,970, 88,542 | 89,905, 93,968 | 89,905, 93,972 | signoff-7, raise-2, signoff-w6-1, raise-w6-1 |
 | ECO instances touched | resize, swap, buffer, at most 3% moved, no flop added | | 21 resized, 1 buffer added, none moved | | 42 resized (37 in threshold only), 4 added, 1 moved | raise-2, raise-w6-1 |
 | SLVT share | at most 32% | 0.59% | 0.61% | 0.55% | 0.59% | release-1.2, raise-w6-1 |
 | idle power ratio | at most 15% | 4.85% | 4.81% (at 1.25 ns) | 4.62% | 4.58% (at 1.25 ns) | release-1.2, raise-w6-1 |
@@ -40,24 +40,25 @@ setup and 8 ps for hold.
 | relaxed ops per 1000 cycles, latency, strict walk | at least 500, at most 7 cycles, at most 2 cycles per entry | 500.0, 6, 2.00 | 500.0, 6, 2.00 | 500, 6, 2 | 500, 6, 2 | signoff-7, bench-w6-1, bench-w6-2, raise-w6-1 |
 | coverage of lines, branches | 90% | 98.8%, 98.1% | 98.8%, 98.1% | 98.76%, 98.06% | 98.8%, 98.1% | signoff-7, signoff-w6-1, raise-w6-1 |
 | mutants caught, control | 85% of 30, 70% of 20 | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | release-1.1, raise-w6-1 |
+| top read of the views | TOP READ PASS, at most 5 ps optimistic | PASS | PASS | PASS | PASS | release-1.3 |
 
-¹ Its limits are the derivative's with core_clk at 1.25 ns (`signoff/tme_w6_raise.limits.toml`). One ECO round
-(`eco/w6_raise_round1.tcl`) reached them, and `build/tme_w6/raise/round1` is the raised database. Release 1.3 is to
-sign it off with the other three from one clean clone.
+The three databases of release 1.2 are unchanged in release 1.3: all 33 of their views equal release 1.2's
+(`scripts/compare_views.sh`). The derivative's raise is one ECO round (`eco/w6_raise_round1.tcl`) on its final
+database, in `build/tme_w6/raise/round1`, under the limits `signoff/tme_w6_raise.limits.toml`.
 
 ## Closed and open
 
 Closed: the specification, plan, review and protocol models, the RTL (frozen at 9b80a46) with its reference model and
 testbench, the constraints of both modes, the flow to GDS with 16 stitched scan chains, the hand-off views (Liberty with
-supplies and on-chip variation), the top read of every database's views, and the sign-off of `tme`, `tme_raise` and
-`tme_w6` from one clean clone. CI took 11 minutes 12 s as the only job on the machine (run ci-time-5, at 00ed95e), within its
-aim of 20 minutes. The open list `tb/pending` is empty.
+supplies and on-chip variation, one session a corner), the top read of every database's views, and the sign-off of
+`tme`, `tme_raise`, `tme_w6` and `tme_w6_raise` from one clean clone (release 1.3). CI took 11 minutes 12 s as the only
+job on the machine (run ci-time-5, at 00ed95e), within its aim of 20 minutes. The open list `tb/pending` is empty.
 
 Open:
-- The clock raise of `tme_w6` to 1.25 ns is signed off on its round's own database (run raise-w6-1) and again in the
-  second half of a release run (run schedule-1), but not yet in a release run from the RTL (release 1.3). Its static
-  drop of 2.91% leaves 0.09 points of the 3% limit. The five memory slots that order a release run are projected, from
-  schedule-1's stage times, to take about 4 hours 15 minutes, and have not run one yet.
+- The release run takes 4 hours 43 minutes (run release-1.3). The five memory slots keep rounds apart, but the own
+  checks, Liberty steps and a sign-off's routing subprocesses take no slot, so memory reached 46.7 GB of 47 GB with
+  11.3 GB in swap for about an hour. Give the machine at least 20 GB of swap.
+- The static drop of `tme_w6_raise` (2.91%) leaves 0.09 points of the 3% limit, and that of `tme_w6` 0.2 points.
 - Round 1 of the raise is equivalent and frozen but misses 1.25 ns by 4.5 ps when signed off alone (run
   signoff-round1), so only round 2 is handed off. Its "0 wires removed" is explained in `runs/raise.rst`.
 - Four mutants of the released slice's draw survive, all in clock gating. The gating check catches three (run
@@ -65,8 +66,7 @@ Open:
   depend on the machine's load through the time limit of the sign-off's proofs, and the bars passed every time.
 - On `tme_w6` the sign-off still counts mutant 95, which is proved harmless (run walker-proof-1), and the bench's check
   at the reset synchronizer wrappers cannot count for mutants, because the sign-off simulates them on a flat netlist.
-- `tme_w6` has +4.5 ps of hold at FF and +13.1 ps of setup at SS with no ECO round after the flow's own stage, and
-  its IR drop of 2.80% leaves 0.2 points.
+- `tme_w6` has +4.5 ps of hold at FF and +13.1 ps of setup at SS with no ECO round after the flow's own stage.
 - The SRAM timing and power rest on typical-only models with a 10% derate and are estimates.
 - The views do not model the shift mode, carry no power data, and have one clock-to-output arc per output (its
   slowest path). The top read is 5 to 17.3 ps pessimistic on some rows, from the guard band's single figure per
@@ -98,7 +98,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and rumur for the protocol mo
 
 `make signoff` and `make signoff_w6` can run side by side in one build folder: memory slots (`scripts/memory_slots.py`)
 keep each raise round and ECO stage beside at most one sign-off, and at most two sign-offs together, on a machine of
-47 GB (run schedule-1). Give the machine some swap all the same. `build/` holds every result (make it a link to a cache folder to keep
+47 GB. Together they took 4 hours 43 minutes and up to 11.3 GB of swap (run release-1.3). `build/` holds every result (make it a link to a cache folder to keep
 them between checkouts), and a stage reruns only when the content of its inputs changes.
 
 The RTL is in `rtl/`, the testbench in `tb/`, the reference, Murphi and SRAM models in `model/` and `macros/`, the SDC
