@@ -111,3 +111,19 @@ At 00ed95e, which adds the raise configuration's lock check to CI, ``.ci/run`` r
 as the only job on the machine and ended ``ci: 19 passed, 0 failed`` after 672 s (11 minutes 12 s). The new step,
 ``signoff run signoff/tme_w6_raise.toml --only lock``, passed its 3 lock items in under a second.
 
+
+ci-time-6
+---------
+
+At a4c3b15, ``.ci/run`` ran in a fresh clone under ``/tmp``, a folder without an installed lock, with an empty HOME
+and no other job on the machine. Every test step passed, but the raise configuration's lock step failed after 13
+minutes 10 s, because with no lock to compare its only check did not apply and the sign-off fails a run that judges
+nothing::
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   SIGNOFF FAIL tme_w6_raise (not signed off): 0 passed, and a run that judges nothing fails; not applicable: lock; ...
+
+From e2568ce the step runs ``--only lock,design``: where a lock is installed it compares the lock (3 items) and the
+derivative's RTL design check (14 items), and where none is, the design check alone, in 8 to 44 s. At e2568ce, in a
+fresh clone under ``/tmp`` with an empty HOME as the only job, ``.ci/run`` ended ``ci: 19 passed, 0 failed`` after
+12 minutes 36 s, within the aim of 20 minutes. The lock was not compared in that run, since none is installed there.
