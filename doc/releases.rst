@@ -310,6 +310,9 @@ derivative's ECO stage at 22.2 GB.
      - DEF, LEF, netlist, SDC, SPEF, GDS (digest f6eb73fb...) and Liberty at SS, TT and FF through the liberty step at
        1,250 ps; TOP READ PASS (exc input +24.5 ps at the top, +25.9 ps in the block)
 
+After a34c766, e2568ce changes only ``.ci/run``, whose lock step for the raise failed in a checkout without an
+installed lock (run ci-time-6); no file that the release run reads changed.
+
 Release 1.3 closes the clock raise of the six-way derivative. It measured the five memory slots for the first time,
 and leaves open that stages without a slot take the machine into swap for about an hour (section Clock raise of the
 derivative in Implementation plan of the tag-matching slice).

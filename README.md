@@ -51,8 +51,8 @@ database, in `build/tme_w6/raise/round1`, under the limits `signoff/tme_w6_raise
 Closed: the specification, plan, review and protocol models, the RTL (frozen at 9b80a46) with its reference model and
 testbench, the constraints of both modes, the flow to GDS with 16 stitched scan chains, the hand-off views (Liberty with
 supplies and on-chip variation, one session a corner), the top read of every database's views, and the sign-off of
-`tme`, `tme_raise`, `tme_w6` and `tme_w6_raise` from one clean clone (release 1.3). CI took 11 minutes 12 s as the only
-job on the machine (run ci-time-5, at 00ed95e), within its aim of 20 minutes. The open list `tb/pending` is empty.
+`tme`, `tme_raise`, `tme_w6` and `tme_w6_raise` from one clean clone (release 1.3). CI took 12 minutes 36 s as the only
+job on the machine (run ci-time-6, at e2568ce), within its aim of 20 minutes. The open list `tb/pending` is empty.
 
 Open:
 - The release run takes 4 hours 43 minutes (run release-1.3). The five memory slots keep rounds apart, but the own
