@@ -118,9 +118,8 @@ ci-time-6
 At a4c3b15, ``.ci/run`` ran in a fresh clone under ``/tmp``, a folder without an installed lock, with an empty HOME
 and no other job on the machine. Every test step passed, but the raise configuration's lock step failed after 13
 minutes 10 s, because with no lock to compare its only check did not apply and the sign-off fails a run that judges
-nothing::
+nothing. The lock line was N/A (no installed lock, so nothing was compared), and the verdict::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    SIGNOFF FAIL tme_w6_raise (not signed off): 0 passed, and a run that judges nothing fails; not applicable: lock; ...
 
 From e2568ce the step runs ``--only lock,design``: where a lock is installed it compares the lock (3 items) and the
