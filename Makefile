@@ -30,7 +30,7 @@ TIME = /usr/bin/time -f "%e s, %M kB peak"
 
 all: place check_floorplan
 
-include scripts/scan.mk scripts/checks.mk flow/backend.mk scripts/idle_power.mk eco/raise.mk
+include scripts/scan.mk scripts/checks.mk flow/backend.mk scripts/idle_power.mk eco/raise.mk eco/eco1/eco1.mk
 
 # Protocol models, outside CI
 model:

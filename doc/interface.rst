@@ -168,7 +168,7 @@ Bits 127:124 of a record give its type.
      - slot 7:0, engine 8 (0 relaxed, 1 strict)
    * - 6
      - configuration read data
-     - slot 7:0, slot word 71:8
+     - slot 7:0, slot word 71:8, arrival counter 119:104 (revision 2 only, below)
    * - 7
      - configuration write result
      - slot 7:0, slot word after the write 71:8, refused 72
@@ -190,6 +190,15 @@ The slice counts every header and every posted receive that it accepts in one 16
 0 after core reset and wraps. Configuration words and invalid host words take no number. Each operation keeps its number in the tables, and every
 record of it carries the number.
 Two numbers are compared modulo 2^16, so firmware must never let 32,768 operations of one communicator be outstanding.
+
+Revision 2 (the databases ``tme_eco1`` and ``tme_raise_eco1``) lets firmware read the counter. Record 6 carries it in
+bits 119:104, the field that holds the sequence number in records 1 to 4. The value is the number that the next header
+or posted receive accepted after the read will take, that is, the count modulo 2^16 of the headers and posted receives
+accepted before the read. A configuration read takes no number, so two reads with no header or posted receive between
+them return the same counter, and a read right after core reset returns 0. Because a read sees every operation that
+entered before it, its slot word and its counter describe the same point in the arrival order. Every other record,
+match result and port behaves as in revision 1. In revision 1 (``tme``, ``tme_raise``, ``tme_w6`` and
+``tme_w6_raise``) bits 119:104 of record 6 are 0.
 
 Communicator slots
 ------------------
