@@ -30,7 +30,7 @@ TIME = /usr/bin/time -f "%e s, %M kB peak"
 
 all: place check_floorplan
 
-include scripts/scan.mk scripts/checks.mk flow/backend.mk scripts/idle_power.mk eco/raise.mk eco/eco1/eco1.mk
+include scripts/scan.mk scripts/checks.mk flow/backend.mk scripts/idle_power.mk eco/raise.mk eco/eco1/eco1.mk eco/eco1/diff.mk
 
 # Protocol models, outside CI
 model:
@@ -148,7 +148,8 @@ check_supply_%: $(BUILD_DIR)/place.odb
 # writes its exit status, and the target fails if any part failed or left no status.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_STATUS = build/signoff_status
-SIGNOFF_PARTS = signoff_tme own_checks raise_checks signoff_tme_raise
+SIGNOFF_PARTS = signoff_tme own_checks raise_checks signoff_tme_raise signoff_tme_eco1 tme_eco1_checks \
+  signoff_tme_raise_eco1 tme_raise_eco1_checks
 
 .PHONY: signoff_parts $(addprefix part_,$(SIGNOFF_PARTS)) test_memory_slots
 
@@ -181,14 +182,29 @@ part_signoff_tme_raise: $(SIGNOFF_STATUS)/flow
 	@$(MEMORY_SLOTS) 2 -- signoff run signoff/tme_raise.toml --out build/signoff/tme_raise -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
 	echo $$? > $(SIGNOFF_STATUS)/signoff_tme_raise
 
+# The functional ECO on both databases: its sign-offs, each beside its own checks
+part_signoff_tme_eco1: tme_eco1 eco1_src eco1_synth
+	@$(MEMORY_SLOTS) 2 -- signoff run signoff/tme_eco1.toml --out build/signoff/tme_eco1 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
+	echo $$? > $(SIGNOFF_STATUS)/signoff_tme_eco1
+
+part_tme_eco1_checks: tme_eco1 eco1_src
+	@$(MAKE) --no-print-directory tme_eco1_checks; echo $$? > $(SIGNOFF_STATUS)/tme_eco1_checks
+
+part_signoff_tme_raise_eco1: tme_raise_eco1 eco1_src eco1_synth
+	@$(MEMORY_SLOTS) 2 -- signoff run signoff/tme_raise_eco1.toml --out build/signoff/tme_raise_eco1 -j $(SIGNOFF_JOBS) \
+	  $(SIGNOFF_ARGS); echo $$? > $(SIGNOFF_STATUS)/signoff_tme_raise_eco1
+
+part_tme_raise_eco1_checks: tme_raise_eco1 eco1_src
+	@$(MAKE) --no-print-directory tme_raise_eco1_checks; echo $$? > $(SIGNOFF_STATUS)/tme_raise_eco1_checks
+
 # Show the memory slots at work with stand-in commands, and refusing a wrong use
 test_memory_slots:
 	@bash tests/memory_slots.sh build/slots_test
 
-# Every hand-off view of both databases (GDS, DEF, LEF, Liberty at the slow, typical and fast corners, netlist, SDC and
-# SPEF), listed with sizes and digests
-handoff: gds views raise raise_views
-	@bash scripts/handoff_manifest.sh $(BUILD_DIR) build/handoff/manifest.txt
+# Every hand-off view of the base, the raised database and both ECO databases (GDS, DEF, LEF, Liberty at the slow,
+# typical and fast corners, netlist, SDC and SPEF, and the ECO databases' spare groups), listed with sizes and digests
+handoff: gds views raise raise_views tme_eco1 tme_eco1_views tme_raise_eco1 tme_raise_eco1_views
+	@HANDOFF_DATABASES="base raise eco1 raise_eco1" bash scripts/handoff_manifest.sh $(BUILD_DIR) build/handoff/manifest.txt
 
 own_checks: $(BUILD_DIR)/final.odb
 	@failed=""; \
