@@ -97,7 +97,8 @@ $(1)_checks: $(1)_views
 	$$(MAKE) --no-print-directory scan_shift SCAN_DB=$(3)/final.odb SCAN_WORK=$$$$checks/scan_shift \
 	  || failed="$$$$failed scan_shift"; \
 	echo "$(1)_checks: make spares_check"; \
-	$$(MAKE) --no-print-directory spares_check DB=$(3)/final.odb SPARES_WORK=$$$$checks/spares || failed="$$$$failed spares"; \
+	$$(MAKE) --no-print-directory -f scripts/spares.mk spares_check DB=$(3)/final.odb SPARES_DIR=$$$$checks/spares \
+	  SPARES_PERIOD_PS=$(4) || failed="$$$$failed spares"; \
 	echo "$(1)_checks: clock report"; \
 	CLOCK_REPORT_ODB=$(3)/final.odb CORE_PERIOD_PS=$(4) timeout 1800 $$(OPENROAD) scripts/clock_tree_report.tcl \
 	  > $$$$checks/clock_report.log 2>&1 || failed="$$$$failed clock_report"; \
@@ -126,13 +127,12 @@ eco1_clock_slew:
 	@mkdir -p $(ECO1_SLEW_DIR)
 	@limit=$$($(ECO1_CLOCK_SLEW_LIMIT) $(ECO1_SLEW_LIMITS)); \
 	[ -n "$$limit" ] || { echo "eco1_clock_slew: FAILED, no clock slew limit in $(ECO1_SLEW_LIMITS)"; exit 1; }; \
-	grep -o "spare_[A-Za-z0-9_]*" $(dir $(ECO1_SLEW_DB))spares.txt | sort -u > $(ECO1_SLEW_DIR)/skip.txt; \
 	failed=""; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    echo "eco1_clock_slew: $(ECO1_SLEW_DB), $$mode at $$corner, log in $(ECO1_SLEW_DIR)/$${mode}_$$corner.log"; \
 	    CORE_PERIOD_PS=$(ECO1_SLEW_PERIOD_PS) CLOCK_SLEW_ODB=$(ECO1_SLEW_DB) CLOCK_SLEW_MODE=$$mode CLOCK_SLEW_CORNER=$$corner \
-	      CLOCK_SLEW_LIMIT_PS=$$limit CLOCK_SLEW_WORK=$(ECO1_SLEW_DIR) CLOCK_SLEW_SKIP_LIST=$(ECO1_SLEW_DIR)/skip.txt \
+	      CLOCK_SLEW_LIMIT_PS=$$limit CLOCK_SLEW_WORK=$(ECO1_SLEW_DIR) CLOCK_SLEW_SKIP_LIST=$(dir $(ECO1_SLEW_DB))spare_flops.txt \
 	      timeout 1800 $(OPENROAD) -threads 4 scripts/clock_slew.tcl > $(ECO1_SLEW_DIR)/$${mode}_$$corner.log 2>&1 \
 	      || failed="$$failed $$mode/$$corner"; \
 	    sed -n '/^Clock slew in mode/,/^$$/p' $(ECO1_SLEW_DIR)/$${mode}_$$corner.log; \
