@@ -57,7 +57,37 @@ report_worst_slack -min
 # register and SRAM clock pin
 set sinks [dict create]
 foreach pin [sta::all_registers -clock_pins] {
-  dict set sinks [get_full_name $pin] 1
+  dict set sinks [get_full_name $pin] $pin
+}
+
+# Leave out the spare flops named in CLOCK_SLEW_SKIP_LIST, one instance a line
+# A spare flop's clock pin is tied, so it has no clock arrival. A listed flop that is not a register, or whose clock
+# pin carries a clock, fails the check, so that the list never hides a sink of the tree.
+set skipped 0
+set bad_skips {}
+if {[info exists ::env(CLOCK_SLEW_SKIP_LIST)] && $::env(CLOCK_SLEW_SKIP_LIST) ne ""} {
+  set listing [open $::env(CLOCK_SLEW_SKIP_LIST)]
+  set listed [lsearch -all -inline -not -regexp [lmap line [split [read $listing] \n] {string trim $line}] {^(#|$)}]
+  close $listing
+  set pins_of [dict create]
+  dict for {name pin} $sinks {
+    dict lappend pins_of [string range $name 0 [string last / $name]-1] $name
+  }
+  foreach instance $listed {
+    if {![dict exists $pins_of $instance]} {
+      lappend bad_skips "$instance is not a register"
+      continue
+    }
+    foreach name [dict get $pins_of $instance] {
+      if {[sta::is_clock [dict get $sinks $name]]} {
+        lappend bad_skips "$name carries a clock"
+      } else {
+        dict unset sinks $name
+        incr skipped
+      }
+    }
+  }
+  puts "clock_slew: $skipped register clock pins of [llength $listed] listed flops left out"
 }
 set tree [dict create]
 foreach clock [all_clocks] {
@@ -200,12 +230,18 @@ foreach name [lrange $unread 0 9] {
 foreach name [lrange $missing 0 9] {
   puts "FAIL clock slew $mode $corner: no rising clock arrival at $name"
 }
+foreach problem $bad_skips {
+  puts "FAIL clock slew $mode $corner: skip list: $problem"
+}
 set registers [expr {[dict exists $count "register clock pin"] ? [dict get $count "register clock pin"] : 0}]
-if {[llength $over] || [llength $over_liberty] || [llength $unread] || [llength $missing] || !$registers} {
+if {[llength $over] || [llength $over_liberty] || [llength $unread] || [llength $missing] || [llength $bad_skips]
+    || !$registers} {
   puts "CLOCK SLEW FAIL: $mode $corner, [llength $over] of $registers register clock pins over $limit ps,\
     [llength $over_liberty] clock tree pins over their Liberty limit, [llength $unread] pins without a slew,\
-    [llength $missing] register clock pins without a rising arrival"
+    [llength $missing] register clock pins without a rising arrival[expr {[llength $bad_skips] ?
+    ", [llength $bad_skips] bad entries on the skip list" : ""}]"
   exit 1
 }
-puts [format "CLOCK SLEW PASS: %s %s, %d register clock pins within %s ps, worst %.1f ps at %s, %d clock tree pins within their Liberty limits" \
-  $mode $corner $registers $limit [dict get $worst "register clock pin"] [dict get $worst_pin "register clock pin"] [dict size $tree]]
+puts [format "CLOCK SLEW PASS: %s %s, %d register clock pins within %s ps, worst %.1f ps at %s, %d clock tree pins within their Liberty limits%s" \
+  $mode $corner $registers $limit [dict get $worst "register clock pin"] [dict get $worst_pin "register clock pin"] [dict size $tree] \
+  [expr {$skipped ? ", $skipped spare flop clock pins left out" : ""}]]

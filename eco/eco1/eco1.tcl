@@ -151,8 +151,9 @@ foreach inst $patch_cells {
   $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
   $inst setPlacementStatus PLACED
 }
+# New cells keep one site from their neighbours, as in the flow's placement, so that routed pins keep their access.
 lock_start_cells
-set_placement_padding -global -left 0 -right 0
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 unlock_start_cells
 global_connect
@@ -171,15 +172,20 @@ repair_timing -hold -hold_margin 5 -skip_gate_cloning -skip_pin_swap -skip_buffe
 unset_dont_touch [get_cells *]
 
 # Place the spare groups in the white space that is left
+# The spare cells are dont_touch, which global_connect reports once for each of them.
 set spares_list $out/spares.txt
+set spare_flops_list $out/spare_flops.txt
+suppress_message ODB 383
 source eco/eco1/spares.tcl
 
 # Legalize the new cells around the locked start cells
 lock_start_cells
 detailed_placement
 unlock_start_cells
+set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 global_connect
+unsuppress_message ODB 383
 
 # Count what the stage changed, and stop on a moved start cell, a new register or a changed clock net
 set added 0
@@ -250,6 +256,53 @@ if {$added > 200} {
   error "eco1: $added cells added besides the spares, more than 200"
 }
 
+# Add the signal nets of the start cells within two sites of a new cell in the same row
+# A routed pin next to a new cell can be left without an access point (DRT-1231) unless its net is routed again.
+set site [[lindex [$block getRows] 0] getSite]
+set reach [expr {2 * [$site getWidth]}]
+set bucket_size 5000
+set buckets [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $instances_before [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    for {set bucket [expr {[$box xMin] / $bucket_size}]} {$bucket <= [$box xMax] / $bucket_size} {incr bucket} {
+      dict lappend buckets [list [$box yMin] $bucket] $inst
+    }
+  }
+}
+set neighbours [dict create]
+set clock_names [dict keys $clock_after]
+foreach inst [$block getInsts] {
+  if {[dict exists $instances_before [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set low [expr {[$box xMin] - $reach}]
+  set high [expr {[$box xMax] + $reach}]
+  for {set bucket [expr {$low / $bucket_size}]} {$bucket <= $high / $bucket_size} {incr bucket} {
+    if {![dict exists $buckets [list [$box yMin] $bucket]]} {
+      continue
+    }
+    foreach other [dict get $buckets [list [$box yMin] $bucket]] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] >= $low && [$other_box xMin] <= $high} {
+        dict set neighbours [$other getName] 1
+      }
+    }
+  }
+}
+set neighbour_nets 0
+foreach name [dict keys $neighbours] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $clock_names && [$net getName] ni $changed_nets} {
+      lappend changed_nets [$net getName]
+      incr neighbour_nets
+    }
+  }
+}
+puts "eco1: [dict size $neighbours] start cells next to new cells, $neighbour_nets of their nets added"
+
 # Remove the wires of every changed net, and route them again
 set destroyed 0
 foreach name $changed_nets {
@@ -269,7 +322,9 @@ foreach flavour {L R SL} {
   lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
 filler_placement $fillers
+suppress_message ODB 383
 global_connect
+unsuppress_message ODB 383
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
