@@ -7,8 +7,9 @@ severity, how the design as built answers it, and the bench run, assertion or fl
 come from the first review and rows 2.1 to 2.6 from the second. Row 3.1 comes from the protocol models run on the design
 as built, and rows 4.1 to 4.8 from a review of the changes that the design as built made to the plan. Rows 5.1 to 5.7
 come from the review of the six-way derivative's plan, whose findings 14 to 20 they are, in that order. Rows 6.1 to
-6.5 come from the review of the plan for derated Liberty views, whose findings 21 to 25 they are, and rows 7.1
-to 7.4 from the review of the plan for the clock raise of the six-way derivative, whose findings 26 to 29 they are. Where the design answers a finding differently from the plan that was reviewed, the fix column gives the
+6.5 come from the review of the plan for derated Liberty views, whose findings 21 to 25 they are, rows 7.1
+to 7.4 from the review of the plan for the clock raise of the six-way derivative, whose findings 26 to 29 they are,
+and rows 8.1 to 8.4 from the review of the plan for functional ECO 1, whose findings 30 to 33 they are. Where the design answers a finding differently from the plan that was reviewed, the fix column gives the
 answer as built. Sections named here are those of Implementation plan of the tag-matching slice, and bench runs are
 those of its section Verification plan.
 
@@ -388,4 +389,40 @@ medium when it costs throughput or leaves a step of the plan undefined, and low 
      - The first raised database to be handed off was signed off once with ``--record``, and its row was committed
        before the release run.
      - run raise-w6-1, sign-off of round 1 with ``--record``
-
+   * - 8.1 (30)
+     - The counter in bits 87:72 of record 6 would add a new select into the exception push register, which holds
+       the raised database's worst group, and into the issue register behind the base's worst path. Cones copied
+       from a second synthesis reach back to registers and drop the flow's and rounds' buffers, and a patch that only
+       resizes its own cells repairs no hold at FF, where the base keeps +6.9 ps.
+     - high
+     - The counter goes to bits 119:104, where records 1, 2 and 8 take the sequence field, and the edits sit at the
+       selects that exist: an OA21 on the issue register's counter select and an OR2 on the sequence bits' own copy of
+       the operation select (Implementation plan of the tag-matching slice, section Functional ECO 1). Setup is then
+       repaired and hold at FF with the 8 ps uncertainty, with every start cell dont_touch and locked.
+     - runs eco1-diff and eco1-neg; the ECO stage's report and the sign-offs of both ECO databases (runs eco1-base and
+       eco1-raise)
+   * - 8.2 (31)
+     - Spare flops with tied clocks fail the frozen clock tree check, which counts an added flop, and the project's
+       clock slew check, which fails a register clock pin with no rising arrival.
+     - medium
+     - The spares are named ``spare_*`` and listed under the [frozen] table's ``except`` with the reason. The clock
+       slew check leaves out the flops of ``spare_flops.txt`` beside each ECO database and still fails on a tied flop
+       that is not listed, or on a listed name that is clocked or no register.
+     - sign-offs of both ECO databases (frozen); ``make -f scripts/spares.mk spares_clock_slew-bad``
+   * - 8.3 (32)
+     - A configuration that includes ``tme.limits.toml`` instead of the locked limits file of its own name fails the
+       lock check on every run.
+     - low
+     - ``signoff/tme_eco1.toml`` and ``signoff/tme_raise_eco1.toml`` each include their own locked limits file and set
+       no clock or goal of their own.
+     - ``signoff lock``; CI's ``--only lock,design`` of both configurations
+   * - 8.4 (33)
+     - Two ECO stages and two sign-offs lengthen the chain of three-slot stages. Projected from release 1.3's stage
+       times, the side-by-side release run ends about 5 hours 50 minutes after its start, and release 1.3 ran 28
+       minutes over its projection.
+     - medium
+     - The negative equivalence runs once, outside ``make signoff``. The ECO stages take three slots, their sign-offs
+       two, and their views, Liberty steps and idle power check one. The whole run is projected and measured before
+       the release run (Implementation plan of the tag-matching slice, section Functional ECO 1), and with under 45
+       minutes of margin ``make signoff_w6`` runs in a window of its own at the same commit.
+     - run eco1-neg; the schedule projection; the measurement before the release, which is still open

@@ -681,6 +681,81 @@ of its inputs changes.
 Do not build the 800 Gb/s views with ``CORE_PERIOD_PS=1250``. That runs the whole flow again at 1.25 ns and gives a
 different database from the frozen base. The raise is the ECO on the base, and ``make raise raise_views`` builds it.
 
+Functional ECO 1: the arrival counter and spare cells
+-----------------------------------------------------
+
+Functional ECO 1, which release 2.0 is to carry, adds one field for firmware. A configuration read (record 6) now returns the arrival counter in bits
+119:104, the number that the next header or posted receive accepted after the read will take (Interface of the
+tag-matching slice, section Sequence numbers, revision 2). Firmware that takes a communicator over can read the slot
+word and the counter in one record and so tell which operations the slice accepted before that point. Every other
+record, match result, port and pin is as in release 1.3.
+
+The change was made by functional ECO on the routed databases, so two new databases carry it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 34 36
+
+   * - database
+     - core_clk
+     - folder
+     - sign-off configuration
+   * - ``tme_eco1``
+     - 1.30 ns
+     - ``build/tme/eco1``
+     - ``signoff/tme_eco1.toml``
+   * - ``tme_raise_eco1``
+     - 1.25 ns
+     - ``build/tme/raise/round2/eco1``
+     - ``signoff/tme_raise_eco1.toml``
+
+Each folder holds the same views as the released databases (section Databases and views) and ``spares.txt``, the
+list of the spare groups. ``make handoff`` builds and lists them with the views of ``tme`` and ``tme_raise``. The ECO
+keeps the outline, the pins, the macros, the clock tree and the place of every cell of its start, so the LEF and the
+pin positions equal release 1.3's, and the top's floorplan needs no change. The Liberty views carry the same arcs, with
+the small timing differences of the six new cells and the rerouted nets (section Port budgets applies unchanged).
+Take the ECO databases for a part whose firmware reads the counter, and the release 1.3 databases for one that
+does not. The six-way derivative ``tme_w6`` does not have the counter yet: its bits 119:104 of record 6 stay 0.
+
+Spare cells
+~~~~~~~~~~~
+
+Both ECO databases hold 70 spare groups on a grid of about 30 um, so that every register lies within 21 um of a
+group. A group holds two inverters, a NAND2, a NOR2, an AOI22, an OAI22, an XOR2, a BUFx12f able to drive a long
+wire, two SDFHx1 flops (the registers' own master) and four TIELOx1 cells. All inputs are tied low, outputs are
+open, and the flops' clock, scan enable and scan input are tied, so they are on no scan chain and no clock tree. A
+later fix can therefore be made in the metal layers alone: disconnect a spare's inputs from its tie cell, connect
+them and its output to the nets of the fix, and route the changed nets. A spare flop needs a clock from the nearest
+leaf net of the tree and its scan pins tied inactive. The groups are named ``spare_<column>_<row>`` (cells
+``spare_<column>_<row>_<cell>``), and ``spares.txt`` gives each group's position and cell count:
+
+the first line of the file names its columns. The map ``doc/spares.png`` (``make spares_picture``) shows the groups
+on the layout of ``tme_eco1``, each with a circle of 25 um.
+
+Rebuilding the ECO databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - command
+     - builds
+   * - ``make eco1_src eco1_synth``
+     - the patched copy of the RTL, model and testbench in ``build/eco1/src``, and its netlist
+       ``build/eco1/synth/synth.v``, which both ECO sign-offs compare against
+   * - ``make tme_eco1 tme_eco1_views``
+     - the ECO database on the base and its views
+   * - ``make tme_raise_eco1 tme_raise_eco1_views``
+     - the ECO database on the raised database and its views
+   * - ``make tme_eco1_checks``, ``make tme_raise_eco1_checks``
+     - the own checks of each ECO database, its spare check and its top read
+   * - ``make eco1_diff``
+     - the register difference of the release and patched netlists (run eco1-diff)
+
+The frozen RTL, testbench and model are never edited: ``eco/eco1/rtl.patch`` and ``eco/eco1/test.patch`` are applied
+to a copy. ``make signoff`` builds and signs off both ECO databases after the released ones.
+
 Six-way derivative
 ------------------
 

@@ -1399,6 +1399,138 @@ was added or more than 3% of the instances moved. Round 2 repeats round 1 with a
 modes, a [frozen] table that keeps logic, ports, pins, outline and clock tree against the base, and the goal
 period_core_clk_ns at most 1.25.
 
+Functional ECO 1
+----------------
+
+Release 2.0 gives firmware the arrival counter in record 6 (Interface of the tag-matching slice, section Sequence
+numbers, revision 2). Firmware that takes a communicator over orders the records that it handles by arrival, and it
+needs the counter to tell which operations the slice accepted before a given point. The change is made as a late
+change is made before tapeout: a functional ECO on the routed, signed-off databases ``tme`` (1.30 ns) and
+``tme_raise`` (1.25 ns), so that their closure stays. The frozen RTL, testbench, model and scripts stay as they are,
+and make still rebuilds the four released databases unchanged. The six-way derivative keeps revision 1 in this
+release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - where
+   * - RTL patch
+     - ``eco/eco1/rtl.patch``: the issue stage gives a configuration read the counter in its sequence field, and the
+       relaxed engine's stage 3 writes that field into bits 119:104 of record 6
+   * - test patch
+     - ``eco/eco1/test.patch``: the reference model and the new testbench checks
+   * - patched copy and netlist
+     - ``make eco1_src`` applies both patches to a copy in ``build/eco1/src`` (named by ``design_eco1.json``), and
+       ``make eco1_synth`` synthesizes the patched RTL with ``flow/synth.tcl`` and its settings at 1.30 ns
+   * - ECO stage
+     - ``eco/eco1/eco1.tcl`` with the gate edits (``patch.tcl``) and the spare groups (``spares.tcl``), on
+       ``build/tme/final.odb`` (``make tme_eco1``) and ``build/tme/raise/round2/final.odb`` (``make tme_raise_eco1``)
+   * - sign-off
+     - ``signoff/tme_eco1.toml`` and ``signoff/tme_raise_eco1.toml``, each including its own locked limits, with the
+       patched design, the patched netlist as the synthesized netlist and a [frozen] table against its start
+
+The counter is stamped in the issue stage, so the RTL change sits there and in the record's write, both on selects
+that exist. Bits 119:104 of record 6 are chosen because records 1, 2 and 8 already take the operation's sequence
+field there. A field elsewhere would add a new select into the exception push register (``pipe_exc_data``), which
+holds the raised database's worst group, and into the issue register behind the base's worst path.
+
+The difference
+~~~~~~~~~~~~~~
+
+``make eco1_diff`` proves the release 1.3 netlist against the patched one register by register (run eco1-diff).
+Exactly 32 registers differ: the issue register's sequence field (``issue_op[183:168]``) and bits 119:104 of
+``pipe_exc_data``. Every other register, macro input and output port is proved equal. The sign-off's own equivalence
+of the release 1.3 base against the patched netlist fails at the same 32 registers (run eco1-neg), which shows that
+the check sees the change.
+
+Gate edits
+~~~~~~~~~~
+
+Gate and net names of two syntheses do not match, so the patch is written on the routed database at the selects that
+the difference names. ``eco/eco1/patch.tcl`` finds each by tracing from the registers, through buffers, and stops with
+an error when the structure is not the expected one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - registers
+     - select in the start database
+     - edit
+   * - ``issue_op[183:168]``
+     - one net, low for a header or a posted receive, feeds an OR2 with the counter bit in front of each bit's
+       AOI21 and OA211
+     - an OA21 keeps it low also for a picked host word of kind 3: kind 3 decoded from ``host_data[127:124]`` by a
+       NAND2 and an OR3, and the host pick taken from the select that loads ``issue_op[0]`` with the host kind
+   * - ``pipe_exc_data[119:104]``
+     - a select, shared with other fields through a tree of buffers, takes the operation's sequence bit into each
+       bit's AO222
+     - an OR2x4 of that select and a valid configuration read in stage 3 (``u_relaxed.valid3`` and op3's kind 4, by
+       a NOR2 and an AND4) drives the 16 select pins alone
+
+The OR2 takes the select from the first buffer net below the select's root, on the branch where 15 of the 16 pins
+were. Taken from the root itself in a first try, the new load slowed every other field of ``pipe_exc_data`` and left
+1.5 ps of setup once routed, against 31.2 ps before. One level down, the OR2 only replaces the loads that it takes
+over, and the 16 bits skip a buffer. Six cells are added on each database and no start cell is left without loads, so none is removed. The edits are
+proved by the sign-off's equivalence against the patched netlist. The new cells are placed at the middle of the cells
+on their nets and legalized with one site of padding around every locked start cell. Setup is then repaired with a
+margin of 10 ps and hold at FF with the 8 ps uncertainty and a margin of 5 ps, by new buffers and the sizes of new
+cells only, because every start cell is dont_touch during repair.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare groups let a later fix be made in the metal layers alone. ``eco/eco1/spares.tcl`` places 70 groups on a grid of
+10 by 7 points (30.2 by 29.0 um) over the core, each in the white space nearest its point, at least one site from any
+other cell. A group holds two INVx2, a NAND2x1, a NOR2x1, an AOI22x1, an OAI22x1, an XOR2x2 and a BUFx12f (regular
+threshold), two flops of the registers' own master (SDFHx1, LVT) and four TIELOx1 that tie its 25 input pins, at
+most eight a tie cell. The flops' D, SE, SI and CLK pins are tied low, so no spare flop is on a scan chain or the clock
+tree. Outputs are open, and every spare cell and tie net is dont_touch. The 980 cells are 1.09% of the standard
+cells, and every register lies within 21 um (straight line, centre to group centre) of a group. The groups are
+listed by name and position in ``spares.txt`` beside each ECO database, which the hand-off lists, and shown in the
+map ``doc/spares.png``.
+
+``scripts/check_spares.tcl`` (``make -f scripts/spares.mk spares_check``) checks each ECO database: the set of cells
+in every group, every register within 25 um of a group, every spare input driven by a tie cell of fanout 8 or less,
+no spare output with loads, the flops' pins tied and every spare cell dont_touch. It fails on a database with one
+group removed and on one with a spare flop's scan enable open (``spares_check-bad``). The clock slew check leaves out
+the spare flops named in ``CLOCK_SLEW_SKIP_LIST`` (``spare_flops.txt`` beside each ECO database, empty for the
+released levels), and it still fails on a tied flop that is not listed (``spares_clock_slew-bad``).
+
+Stage checks
+~~~~~~~~~~~~
+
+The stage stops with an error if a start cell moved, a register was added (spare flops aside), a clock net changed
+(pins of every net of type clock or on a register clock pin) or more than 200 cells were added besides the spares.
+It prints the cells added by the patch and the repair, removed and resized, the spare cells placed, the nets routed
+again, the SLVT share and the worst setup and hold slack. The changed nets, and the signal nets of every start cell
+within two sites of a new cell in its row or the rows above and below, lose their wires and are routed again
+incrementally. A spare group left a routed flop's scan enable pin without an access point (DRT-1231) in two tries,
+first abutting it and then in the row above it, which led to the one-site gap and the rerouted neighbours. The
+router can still stop on a pin that no new cell touches, as the kit's ECO notes say. The stage then reads the pins
+that the router named from its own log, removes the wires of their nets too, and routes again, at most three times.
+
+Schedule of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` now also builds both ECO databases, signs them off and runs their own checks, and ``make signoff_w6``
+is unchanged. Each ECO stage takes three memory slots like a raise round, each ECO sign-off two, and each ECO
+database's views sessions, Liberty steps and idle power check one. The negative equivalence (run eco1-neg) and the
+register difference (run eco1-diff) are not part of ``make signoff``.
+
+The projection counts slot time from release 1.3's stage times (run release-1.3) and the ECO stage's time alone (run
+eco1-base). From the base's first ECO stage on, release 1.3 used about 820 slot-minutes in 3 hours 42 minutes, on
+average 3.7 of the 5 slots. The two ECO stages (about 35 minutes each, three slots) and the two ECO sign-offs (about
+50 minutes each, two slots) add about 410 slot-minutes, and the three-slot stages, which run only one at a time,
+grow from 1 hour 53 minutes to about 3 hours 3 minutes in a chain. At the same use of the slots, the side-by-side run
+ends about 5 hours 50 minutes after its start, which leaves about 10 minutes of the six-hour window, less than the
+45 minutes that release 1.3's overrun of 28 minutes asks for. ``make signoff_w6`` therefore runs in a window of its
+own at the release commit. Alone, ``make signoff`` is projected at about 4 hours 10 minutes (the base's final
+database at 1 hour 12 minutes, then round 1, round 2 and the two ECO stages in a chain of about 2 hours, and the raised
+ECO database's sign-off of about 50 minutes), and ``make signoff_w6`` at about 3 hours 10 minutes. The measurement of
+the whole run before the release run is still open.
+
 Protocol models
 ---------------
 

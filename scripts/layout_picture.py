@@ -8,6 +8,7 @@ import klayout.lay as lay
 
 def_file = sys.argv[1]
 png_file = sys.argv[2]
+spares_file = sys.argv[3] if len(sys.argv) > 3 else None
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 # Read the DEF with the platform's LEFs
@@ -47,6 +48,35 @@ for source, fill, frame, pattern in [("31/0@1", 0xffffff, 0xd8d8d8, 1), ("12/2@1
     props.width = 1
     props.dither_pattern = pattern
     view.insert_layer(view.end_layers(), props)
+
+# Mark each spare group of an ECO database, with a circle of the 25 um reach that the spare check allows
+if spares_file:
+    cellview = view.cellview(0)
+    layout = cellview.layout()
+    marks = layout.layer(250, 0)
+    reach = layout.layer(251, 0)
+    groups = 0
+    for line in open(spares_file):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        x, y = float(fields[1]), float(fields[2])
+        cellview.cell.shapes(marks).insert(db.DBox(x - 2.5, y - 2.5, x + 2.5, y + 2.5))
+        circle = db.DPolygon.ellipse(db.DBox(x - 25.0, y - 25.0, x + 25.0, y + 25.0), 64)
+        cellview.cell.shapes(reach).insert(db.DPath([point for point in circle.each_point_hull()] +
+                                                     [next(circle.each_point_hull())], 0.3))
+        groups += 1
+    if not groups:
+        sys.exit(f"layout_picture: no spare groups in {spares_file}")
+    for source, color, pattern in [("251/0@1", 0x20a040, 0), ("250/0@1", 0x20a040, 0)]:
+        props = lay.LayerPropertiesNode()
+        props.source = source
+        props.fill_color = color
+        props.frame_color = color
+        props.width = 1
+        props.dither_pattern = pattern
+        view.insert_layer(view.end_layers(), props)
+    print(f"layout_picture: marked {groups} spare groups of {spares_file}")
 
 view.zoom_fit()
 print(f"layout_picture: writing {png_file}")

@@ -63,7 +63,8 @@ $(BUILD_DIR)/$(1).inputs: $(2)/final.odb FORCE
 	  $(2)/final.odb $(2)/final_slow.spef $(2)/final_fast.spef,ECO1_PERIOD_PS=$(4))
 
 $(3)/final.odb: $(BUILD_DIR)/$(1).inputs
-	$$(call run,$(1),env ECO1_START=$(2) ECO1_OUT=$(3) ECO1_PERIOD_PS=$(4) $$(MEMORY_SLOTS) 3 -- $$(OPENROAD) eco/eco1/eco1.tcl)
+	$$(call run,$(1),env ECO1_START=$(2) ECO1_OUT=$(3) ECO1_PERIOD_PS=$(4) ECO1_LOG=$$(LOGS)/$(1).log \
+	  $$(MEMORY_SLOTS) 3 -- $$(OPENROAD) eco/eco1/eco1.tcl)
 
 $(3)/final.gds: $(3)/final.odb
 	$$(call stream,$(1)_gds,$(3))
@@ -74,6 +75,8 @@ $(3)/views_nominal/tme_%.lib: $(3)/final.odb eco/eco1/views.tcl
 	  $$(MEMORY_SLOTS) 1 -- $$(OPENROAD) eco/eco1/views.tcl)
 	@mkdir -p $$(@D) && mv $(3)/views/tme_$$*.lib $$@
 
+# The liberty step takes one memory slot, as the views session does.
+$(3)/views/tme_%.lib: OPENROAD = $$(MEMORY_SLOTS) 1 -- openroad -no_init -exit
 $(3)/views/tme_%.lib: $(3)/views_nominal/tme_%.lib $(3)/views_nominal/tme_slow.lib \
   flow/setup.tcl flow/liberty_views.tcl scripts/liberty_views.py constraints/tme_func.sdc
 	$$(call liberty,$(1)_liberty_$$*,$$*,$(3),$(4),tme)
@@ -117,6 +120,13 @@ ECO1_BASE = $(BUILD_DIR)/eco1
 ECO1_RAISE = $(RAISE_DIR)/round2/eco1
 $(eval $(call eco1_level,tme_eco1,$(BUILD_DIR),$(ECO1_BASE),1300))
 $(eval $(call eco1_level,tme_raise_eco1,$(RAISE_DIR)/round2,$(ECO1_RAISE),1250))
+
+# Map of the spare groups on the routed base's ECO database, for the documents
+SPARES_PICTURE ?= doc/spares.png
+
+.PHONY: spares_picture
+spares_picture: $(ECO1_BASE)/final.odb
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(ECO1_BASE)/final.def $(SPARES_PICTURE) $(ECO1_BASE)/spares.txt
 
 # Slew at every pin of the clock tree in each mode at both corners, one session each, with the spare flops left out
 ECO1_CLOCK_SLEW_LIMIT = python3 -c 'import sys, tomllib; limits = tomllib.load(open(sys.argv[1], "rb")); \

@@ -211,6 +211,7 @@ if {$select_leaves eq [lsort [lmap pin $select_pins {$pin getId}]]} {
 # (op3 kind 4) in a valid stage 3.
 set select_pins {}
 set select_nets {}
+set pin_count [dict create]
 for {set bit 0} {$bit < 16} {incr bit} {
   set register [eco1_register "pipe_exc_data\[[expr {104 + $bit}]\]"]
   set sequence [eco1_register "u_relaxed.d_strict_op\[[expr {142 + $bit}]\]"]
@@ -233,16 +234,38 @@ for {set bit 0} {$bit < 16} {incr bit} {
   lappend select_pins [lindex $found 0]
   dict set select_nets [[[lindex $found 0] getNet] getName] 1
 }
-if {[dict size $select_nets] == 1} {
-  set operation_select [$block findNet [dict keys $select_nets]]
-} else {
-  set roots [lsort -unique [lmap name [dict keys $select_nets] {[eco1_root [$block findNet $name]] getName}]]
-  if {[llength $roots] != 1} {
-    error "eco1: the operation selects have roots $roots"
-  }
-  set operation_select [$block findNet $roots]
+set roots [lsort -unique [lmap name [dict keys $select_nets] {[eco1_root [$block findNet $name]] getName}]]
+if {[llength $roots] != 1} {
+  error "eco1: the operation selects have roots $roots"
 }
-puts "eco1: operation select [$operation_select getName] feeds bits 119:104 among others"
+
+# Take the select from the first buffer net below its root, on the branch that most of the 16 pins share
+# A new load on the root slows every field of the record: taken there in the first try, it cost the other fields
+# of pipe_exc_data 30 ps of setup once routed. One level below, the OR2 replaces the loads that it takes over and
+# skips the buffers further down.
+set shared ""
+set most 0
+foreach pin $select_pins {
+  set name [[$pin getNet] getName]
+  dict incr pin_count $name
+  if {[dict get $pin_count $name] > $most} {
+    set most [dict get $pin_count $name]
+    set shared $name
+  }
+}
+set operation_select [$block findNet $shared]
+while 1 {
+  set driver [eco1_driver $operation_select]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    break
+  }
+  set above [[[$driver getInst] findITerm A] getNet]
+  if {[$above getName] eq $roots} {
+    break
+  }
+  set operation_select $above
+}
+puts "eco1: operation select [$operation_select getName] (root $roots, $most of bits 119:104 on $shared)"
 
 # Decode a valid configuration read in stage 3 from the QN outputs of valid3 and op3's kind (bits 197:194)
 set valid_qn [[[eco1_register "u_relaxed.valid3"] findITerm QN] getNet]
@@ -255,7 +278,7 @@ eco1_new_cell NOR2x1_ASAP7_75t_L eco1_stage3_valid_kind2_nor [dict create A $val
 set read3 [eco1_new_net eco1_stage3_read]
 eco1_new_cell AND4x1_ASAP7_75t_L eco1_stage3_read_and [dict create A $valid_kind4 B [lindex $op_kind_qn 0] C [lindex $op_kind_qn 1] D [lindex $op_kind_qn 3] Y $read3]
 set sequence_select [eco1_new_net eco1_exc_sequence_select]
-eco1_new_cell OR2x2_ASAP7_75t_L eco1_exc_sequence_select_or [dict create A $operation_select B $read3 Y $sequence_select]
+eco1_new_cell OR2x4_ASAP7_75t_L eco1_exc_sequence_select_or [dict create A $operation_select B $read3 Y $sequence_select]
 foreach pin $select_pins {
   eco1_move_pin $pin $sequence_select
 }

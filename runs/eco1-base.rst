@@ -1,0 +1,65 @@
+eco1-base: the ECO stage on the routed base
+===========================================
+
+``eco/eco1/eco1.tcl`` makes the gate edits of ECO 1 (``eco/eco1/patch.tcl``) on the base's final database of release
+1.3 (``build/tme/final.odb``, rebuilt by the frozen flow equal to release 1.3), repairs timing with every start cell
+dont_touch, places the spare groups (``eco/eco1/spares.tcl``), routes the changed nets incrementally, fills, extracts
+and times the result at 1.30 ns. The same script runs on the raised database at 1.25 ns (run eco1-raise). The edits
+themselves were proved before routing: a database with only the six patch cells passed the sign-off's equivalence
+against the patched netlist (``--only equiv``, 63 s, 6 of 6 items), on both start databases.
+
+Every try found the same selects and made the same edits::
+
+   eco1: issue counter select _045662_ feeds 16 sequence bits
+   eco1: host pick (low when picked) _045026_
+   eco1: operation select net14461 (root _057080_, 15 of bits 119:104 on net14460)
+   eco1: removed 0 start cells:
+   spares: 70 groups, 980 cells (1.09% of 89527 standard cells), 140 flops, in 20.0 s
+   spares: worst register 20.92 um from a group (u_strict.u_queue.queue_body\[3\]\[66\]$_DFFE_PP_), limit 25.0 um
+   eco1: 6 cells added (6 patch, 0 repair), 0 removed, 0 resized, 980 spare cells placed
+
+The repair found no setup path under its margin of 10 ps and no hold path under 5 ps at FF, so it added no cell.
+
+Tries of the stage
+------------------
+
+The stage was run on the base's final database (``make tme_eco1``, 6 threads, three memory slots) until its route
+completed. Each try that stopped changed the script:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - try
+     - stopped at
+     - cause and change
+   * - 1
+     - detailed route, second iteration: ``[ERROR DRT-1231] Pin u_strict.u_queue.queue_body\[5\]\[23\]$_DFFE_PP_/SE
+       does not have access point``
+     - The flop sits next to spare group ``spare_3_3``, placed abutting routed cells. The spares keep one site from
+       every placed cell, the new cells are legalized with one site of padding, and the signal nets of the start
+       cells within two sites of a new cell in its row lose their wires and are routed again (969 nets).
+   * - 2
+     - ``check_placement``: ``[WARNING DPL-0011] Padding check failed (843)``, ``DPL-0033``
+     - The padding stayed set for the check, which then judged the start cells' own abutment. It is set back to 0
+       before the check.
+   * - 3
+     - completed in 1,821 s (21.8 GB), but setup fell from +31.2 ps to +1.5 ps at ``pipe_exc_data[60]``
+     - The OR2 took the operation select from its root, an OA21x2 whose output then carried 23.3 fF with 155 ps of
+       slew, and every field of the record lost 30 ps. The OR2 (now OR2x4) takes the select from the first buffer net
+       below the root instead, which leaves the root's load as it was.
+   * - 4
+     - stopped by hand after the repair, which saw +15.9 ps on the 16 bits when the OR2 took the buffer net of
+       15 of the pins, one level further down
+     - The first buffer net below the root is used, and the estimate showed the start's +31.2 ps again.
+   * - 5
+     - detailed route: DRT-1231 again at ``queue_body\[5\]\[23\]/SE``
+     - ``spare_3_3_buffer`` (BUFx12f) lies in the row above that flop. The neighbours' nets are taken from the cell's
+       row and the rows above and below (2,292 nets).
+   * - 6
+     - detailed route: ``[ERROR DRT-1231] Pin u_exc_out.entries\[16\]\[118\]$_DFFE_PP_/SI does not have access
+       point``, on both databases, with no new cell within 10 um
+     - The stage reads the pins that the router names from its log, removes the wires of every signal net of the
+       cells within ten sites and one row of the pin's cell, and routes again, at most three times.
+
+Try 7, with the retry that clears the wires around a named pin, was still routing when this record was written.
