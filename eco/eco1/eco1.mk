@@ -63,7 +63,7 @@ $(BUILD_DIR)/$(1).inputs: $(2)/final.odb FORCE
 	  $(2)/final.odb $(2)/final_slow.spef $(2)/final_fast.spef,ECO1_PERIOD_PS=$(4))
 
 $(3)/final.odb: $(BUILD_DIR)/$(1).inputs
-	$$(call run,$(1),env ECO1_START=$(2) ECO1_OUT=$(3) ECO1_PERIOD_PS=$(4) ECO1_LOG=$$(LOGS)/$(1).log \
+	$$(call run,$(1),env ECO1_START=$(2) ECO1_OUT=$(3) ECO1_PERIOD_PS=$(4) \
 	  $$(MEMORY_SLOTS) 3 -- $$(OPENROAD) eco/eco1/eco1.tcl)
 
 $(3)/final.gds: $(3)/final.odb

@@ -318,63 +318,14 @@ foreach name $changed_nets {
 puts "eco1: [llength $changed_nets] nets rerouted, $destroyed wires removed"
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 
-# Route, and route again once the nets of pins left without an access point have lost their wires too
-# The router names such a pin only in its log (DRT-1231), so the stage reads the pins from its own log, which make
-# names in ECO1_LOG.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $out/route_drc.rpt -verbose 1} message]} {
-    break
-  }
-  if {$attempt == 3 || ![string match *DRT-1231* $message] || ![info exists ::env(ECO1_LOG)]} {
-    error $message
-  }
-  set input [open $::env(ECO1_LOG)]
-  set pins {}
-  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $input]] {
-    lappend pins $pin
-  }
-  close $input
-  global_route -start_incremental
-  set again 0
-  set cleared 0
-  foreach pin [lsort -unique $pins] {
-    set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
-    if {$inst eq "NULL"} {
-      error "eco1: the router named $pin, which is not in the database"
-    }
-    incr again
-
-    # Clear the wires around the pin's cell, whose routes can cover every access point of the pin
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - 5 * $reach}]
-    set x1 [expr {[$box xMax] + 5 * $reach}]
-    set y0 [expr {[$box yMin] - $row_height}]
-    set y1 [expr {[$box yMax] + $row_height}]
-    foreach other [$block getInsts] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] <= $y0 || [$other_box yMin] >= $y1} {
-        continue
-      }
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getName] in $clock_names} {
-          continue
-        }
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr cleared
-        }
-        if {[$net getName] ni $changed_nets} {
-          lappend changed_nets [$net getName]
-        }
-      }
-    }
-  }
-  puts "eco1: route attempt $attempt stopped at $again pins without an access point, $cleared wires around them removed"
-  if {!$again} {
-    error $message
-  }
-  global_route -end_incremental -congestion_report_file $out/congestion.rpt
+# Route, and stop on any marker that the router leaves
+# Routing again after DRT-1231 in the same session left 539 shorts after 64 iterations, so the stage does not retry.
+detailed_route -output_drc $out/route_drc.rpt -verbose 1
+set report [open $out/route_drc.rpt]
+set markers [regexp -all {violation type} [read $report]]
+close $report
+if {$markers} {
+  error "eco1: detailed routing left $markers markers, listed in $out/route_drc.rpt"
 }
 
 # Fill, and check placement, supplies, antennas and routing
