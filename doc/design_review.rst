@@ -399,8 +399,7 @@ medium when it costs throughput or leaves a step of the plan undefined, and low 
        selects that exist: an OA21 on the issue register's counter select and an OR2 on the sequence bits' own copy of
        the operation select (Implementation plan of the tag-matching slice, section Functional ECO 1). Setup is then
        repaired and hold at FF with the 8 ps uncertainty, with every start cell dont_touch and locked.
-     - runs eco1-diff and eco1-neg; the ECO stage's report and the sign-offs of both ECO databases (runs eco1-base and
-       eco1-raise)
+     - runs eco1-diff and eco1-neg; the ECO stage's report (run eco1-stage); the sign-offs of both ECO databases, still open
    * - 8.2 (31)
      - Spare flops with tied clocks fail the frozen clock tree check, which counts an added flop, and the project's
        clock slew check, which fails a register clock pin with no rising arrival.

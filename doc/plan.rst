@@ -1472,11 +1472,12 @@ an error when the structure is not the expected one.
 The OR2 takes the select from the first buffer net below the select's root, on the branch where 15 of the 16 pins
 were. Taken from the root itself in a first try, the new load slowed every other field of ``pipe_exc_data`` and left
 1.5 ps of setup once routed, against 31.2 ps before. One level down, the OR2 only replaces the loads that it takes
-over, and the 16 bits skip a buffer. Six cells are added on each database and no start cell is left without loads, so none is removed. The edits are
-proved by the sign-off's equivalence against the patched netlist. The new cells are placed at the middle of the cells
-on their nets and legalized with one site of padding around every locked start cell. Setup is then repaired with a
-margin of 10 ps and hold at FF with the 8 ps uncertainty and a margin of 5 ps, by new buffers and the sizes of new
-cells only, because every start cell is dont_touch during repair.
+over, and the 16 bits skip a buffer. Six cells are added on each database and no start cell is left without loads, so
+none is removed. The edits are proved by the sign-off's equivalence against the patched netlist, on each start
+database with the six cells alone (run eco1-stage). The new cells are placed at the middle of the cells on their nets
+and legalized with one site of padding around every locked start cell. Setup is then repaired with a margin of 10 ps
+and hold at FF with the 8 ps uncertainty and a margin of 5 ps, by new buffers and the sizes of new cells only, because
+every start cell is dont_touch during repair.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1508,8 +1509,9 @@ again, the SLVT share and the worst setup and hold slack. The changed nets, and 
 within two sites of a new cell in its row or the rows above and below, lose their wires and are routed again
 incrementally. A spare group left a routed flop's scan enable pin without an access point (DRT-1231) in two tries,
 first abutting it and then in the row above it, which led to the one-site gap and the rerouted neighbours. The
-router can still stop on a pin that no new cell touches, as the kit's ECO notes say. The stage then reads the pins
-that the router named from its own log, removes the wires of their nets too, and routes again, at most three times.
+router can still stop on a pin that no new cell touches, as the kit's ECO notes say, and routing again in the same
+session did not converge (539 markers after 64 iterations, run eco1-stage). The stage routes once and stops on any
+marker. A clean route of both ECO databases is still open.
 
 Schedule of the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1520,7 +1522,7 @@ database's views sessions, Liberty steps and idle power check one. The negative 
 register difference (run eco1-diff) are not part of ``make signoff``.
 
 The projection counts slot time from release 1.3's stage times (run release-1.3) and the ECO stage's time alone (run
-eco1-base). From the base's first ECO stage on, release 1.3 used about 820 slot-minutes in 3 hours 42 minutes, on
+eco1-stage, 1,821 s for try 3). From the base's first ECO stage on, release 1.3 used about 820 slot-minutes in 3 hours 42 minutes, on
 average 3.7 of the 5 slots. The two ECO stages (about 35 minutes each, three slots) and the two ECO sign-offs (about
 50 minutes each, two slots) add about 410 slot-minutes, and the three-slot stages, which run only one at a time,
 grow from 1 hour 53 minutes to about 3 hours 3 minutes in a chain. At the same use of the slots, the side-by-side run

@@ -285,6 +285,46 @@ global route and detailed route.
      - 0
      - 0
      - 34,877 um2, 47.3%
+   * - eco1-bench-0
+     - 9098dbd with the test patch of 74759e7
+     - 1.30 ns
+     - RTL simulation of the patched testbench on the frozen RTL: all 12 runs fail at record 6 bits 119:104 alone
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - eco1-diff
+     - 78306e5 with the script of 9098dbd
+     - 1.30 ns
+     - synthesized netlists, release against patched: exactly 32 registers differ
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - eco1-neg
+     - 78306e5
+     - 1.30 ns
+     - sign-off equivalence of release 1.3's base against the patched netlist: fails at the 32 registers, as it must
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - eco1-stage, try 7 on the base
+     - ce7efa7
+     - 1.30 ns
+     - gate edits, 980 spare cells, incremental route twice, extracted; not signed off
+     - +28.3 ps
+     - 0
+     - +5.0 ps
+     - no congestion report written
+     - 539 markers
+     - 29,022 um2, 47%
 
 The records below give the cause and the fix of each run that changed the design.
 
@@ -327,3 +367,7 @@ The records below give the cause and the fix of each run that changed the design
    raise-w6-1
    schedule-1
    release-1.3
+   eco1-bench-0
+   eco1-diff
+   eco1-neg
+   eco1-stage

@@ -1,10 +1,10 @@
-eco1-base: the ECO stage on the routed base
-===========================================
+eco1-stage: the ECO stage on the routed base and the raised database
+====================================================================
 
 ``eco/eco1/eco1.tcl`` makes the gate edits of ECO 1 (``eco/eco1/patch.tcl``) on the base's final database of release
 1.3 (``build/tme/final.odb``, rebuilt by the frozen flow equal to release 1.3), repairs timing with every start cell
 dont_touch, places the spare groups (``eco/eco1/spares.tcl``), routes the changed nets incrementally, fills, extracts
-and times the result at 1.30 ns. The same script runs on the raised database at 1.25 ns (run eco1-raise). The edits
+and times the result at 1.30 ns. The same script runs on the raised database at 1.25 ns. The edits
 themselves were proved before routing: a database with only the six patch cells passed the sign-off's equivalence
 against the patched netlist (``--only equiv``, 63 s, 6 of 6 items), on both start databases.
 
@@ -61,5 +61,32 @@ completed. Each try that stopped changed the script:
        point``, on both databases, with no new cell within 10 um
      - The stage reads the pins that the router names from its log, removes the wires of every signal net of the
        cells within ten sites and one row of the pin's cell, and routes again, at most three times.
+   * - 7
+     - completed after a second route in the same session, in 4,557 s (22.0 GB), with setup +28.3 ps at
+       ``pipe_exc_data[60]`` and hold +5.0 ps at ``u_match_out.entries[0][9]/SI``, but 539 markers after 64
+       iterations: 157 shorts, 233 end-of-line keep-outs, 70 rechecks and others, 418 of them on M2 and 109 naming a
+       spare cell
+     - Routing again in the same session after DRT-1231 does not converge. The stage now routes once and stops with
+       an error on any marker in its report. The database of try 7 was not signed off.
 
-Try 7, with the retry that clears the wires around a named pin, was still routing when this record was written.
+The raised database took tries 6 and 7 alongside the base, from its own start, and stopped at the same pin
+(``u_exc_out.entries\[16\]\[118\]$_DFFE_PP_/SI``) in its first route both times. Its second route of try 7 was stopped
+by hand once the base's had failed to converge. Its edits found the same nets as the base's (``_045662_``,
+``_045026_``, ``net14461`` below ``_057080_``), and its repair added no cell.
+
+What is known and open
+----------------------
+
+Setup and hold stay within a few ps of the start once routed (try 7: +28.3 and +5.0 ps, against +31.2 and +6.9 ps),
+so the edits and the spares cost little timing. What is open is a clean incremental route. Three settings of the spares
+and the rerouted nets each failed in a different way: spares abutting routed cells (a pin of a neighbour without
+access), one site apart with the neighbours' nets in their own row routed again (the pin of a cell in the row above),
+and with the neighbours in three rows routed again (a pin at the far end of a rerouted scan net, 10 um from any new
+cell). Full isolation of the spares, with no routed cell in the rows above and below, spread the groups in the
+middle of the core over up to 40 by 44 um and left a register 28.5 um from its group, so it was not run.
+
+The next try is the one that the kit's ECO notes report as clean: remove the wires of every signal net and keep the
+global route's guides, which routed 40 hold buffers on such a block in 20 minutes with slack within 7 ps. It was
+started on the base at the end of this session (``detailed_route`` of every signal net, clock nets kept). The SPEF
+of try 3 also drew ``STA-1652`` warnings for pins of the spare tie cells (``spare_1_5_tie3:32 not found``), which the
+sign-off's parasitics check must be seen to accept before the release.
