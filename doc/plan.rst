@@ -1490,7 +1490,8 @@ most eight a tie cell. The flops' D, SE, SI and CLK pins are tied low, so no spa
 tree. Outputs are open, and every spare cell and tie net is dont_touch. The 980 cells are 1.09% of the standard
 cells, and every register lies within 21 um (straight line, centre to group centre) of a group. The groups are
 listed by name and position in ``spares.txt`` beside each ECO database, which the hand-off lists, and shown in the
-map ``doc/spares.png``.
+map ``doc/spares.png`` (``make spares_picture``, drawn from the placement of run eco1-stage's try 7, green squares
+for the groups and circles of 25 um).
 
 ``scripts/check_spares.tcl`` (``make -f scripts/spares.mk spares_check``) checks each ECO database: the set of cells
 in every group, every register within 25 um of a group, every spare input driven by a tie cell of fanout 8 or less,
