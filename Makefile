@@ -178,7 +178,8 @@ part_own_checks: part_signoff_tme
 part_raise_checks: raise
 	@$(MAKE) --no-print-directory raise_checks; echo $$? > $(SIGNOFF_STATUS)/raise_checks
 
-part_signoff_tme_raise: $(SIGNOFF_STATUS)/flow
+# The released databases' views come first, so that a failing ECO stage leaves the raise's sign-off to run.
+part_signoff_tme_raise: place check_floorplan gds views raise raise_views
 	@$(MEMORY_SLOTS) 2 -- signoff run signoff/tme_raise.toml --out build/signoff/tme_raise -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
 	echo $$? > $(SIGNOFF_STATUS)/signoff_tme_raise
 
