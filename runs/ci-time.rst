@@ -126,3 +126,14 @@ From e2568ce the step runs ``--only lock,design``: where a lock is installed it 
 derivative's RTL design check (14 items), and where none is, the design check alone, in 8 to 44 s. At e2568ce, in a
 fresh clone under ``/tmp`` with an empty HOME as the only job, ``.ci/run`` ended ``ci: 19 passed, 0 failed`` after
 12 minutes 36 s, within the aim of 20 minutes. The lock was not compared in that run, since none is installed there.
+
+ci-time-7
+---------
+
+At 4ef93a7, which adds the functional ECO's steps (``make eco1_src``, the patched bench through
+``signoff run signoff/tme_eco1.toml --only lock,design,bench`` and ``signoff/tme_raise_eco1.toml --only lock,design``),
+``.ci/run`` ran in a fresh clone under ``/var/cache`` with an empty HOME and ended ``ci: 22 passed, 0 failed`` after
+1,249 s (20 minutes 49 s). It was not the only job: one or two ECO routing runs of 6 threads and about 21 GB each ran
+beside it, and memory reached 45 of 47 GB, so the time is no figure of the aim. The ECO steps alone took 2 minutes
+in a clean clone before (design 6 s, bench 87 s). No lock is installed there, so the lock lines were N/A. The time as
+the only job is still to be measured.

@@ -85,7 +85,9 @@ Open:
 - The views do not model the shift mode, carry no power data, and have one clock-to-output arc per output (its
   slowest path). The top read is 5 to 17.3 ps pessimistic on some rows, from the guard band's single figure per
   interface, the driver of a port with a large pin capacitance and the clock-to-output tables at 5 fF (run top-read-2).
-- CI's own run of 9964492 took 25 minutes 35 s, so the aim of 20 minutes is not shown for every CI run.
+- CI's own run of 9964492 took 25 minutes 35 s, so the aim of 20 minutes is not shown for every CI run. With the
+  ECO steps, CI passed in 20 minutes 49 s beside two routing runs (run ci-time-7), and its time as the only job is not
+  measured yet.
 
 ## Tools
 
