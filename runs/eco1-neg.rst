@@ -31,5 +31,6 @@ of the exception push register, 16 each:
      - 16, ``differs registers``
 
 Outputs, clocks, resets, macro inputs and loops passed, so the change is confined to those registers, as the
-register difference of the two synthesized netlists says (run eco1-diff). The same check on the ECO databases passes
-(their sign-offs). The run is not part of ``make signoff``.
+register difference of the two synthesized netlists says (run eco1-diff). The same check passed on each start
+database with the six patch cells alone (run eco1-stage), and the ECO databases' own sign-offs are still open. The run
+is not part of ``make signoff``.
