@@ -306,16 +306,17 @@ foreach name [dict keys $neighbours] {
 }
 puts "eco1: [dict size $neighbours] start cells next to new cells, $neighbour_nets of their nets added"
 
-# Remove the wires of every changed net, and route them again
+# Remove the wires of every signal net, keep the clock nets' wires and the guides, and route the signal nets again
+# Routing only the changed nets and their neighbours stopped on pins without an access point (DRT-1231), beside the
+# spares and at the far ends of rerouted nets, in every setting tried (run eco1-stage).
 set destroyed 0
-foreach name $changed_nets {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getName] ni $clock_names && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
 }
-puts "eco1: [llength $changed_nets] nets rerouted, $destroyed wires removed"
+puts "eco1: [llength $changed_nets] nets changed or next to new cells, $destroyed signal wires removed"
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 
 # Route, and stop on any marker that the router leaves
