@@ -256,7 +256,8 @@ for {set row 0} {$row < $grid_rows} {incr row} {
     for {set tie 0} {$tie < $ties} {incr tie} {
       set inst [spare_place ${group}_tie$tie $tie_master $x $y]
       lappend members $inst
-      set net [odb::dbNet_create $block ${group}_tie$tie]
+      # A net may not take its tie cell's name, which the written netlist would give to a wire and a cell at once.
+      set net [odb::dbNet_create $block ${group}_low$tie]
       lappend nets $net
       foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
