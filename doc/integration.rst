@@ -647,8 +647,8 @@ Open items
 * Each SRAM figure is an estimate until the macros have Liberty views for all corners and measured power data.
 * No DRC or LVS of slices placed side by side and no top-level analysis of the static drop has been run. The
   top-level timing of run top-read-2 used one slice, no clock tree and no neighbours.
-* The ECO databases ``tme_eco1`` and ``tme_raise_eco1`` are not signed off, because their incremental route still
-  leaves markers (run eco1-stage). Release 2.0 waits for them.
+* The ECO databases ``tme_eco1`` and ``tme_raise_eco1`` are not signed off yet (run eco1-stage). Release 2.0 waits
+  for them.
 * The Liberty views of release 1.0 and 1.1 are at nominal delay and declare the supplies as signal pins. Take the
   views of release 1.2, which the liberty step corrected.
 
@@ -693,8 +693,7 @@ word and the counter in one record and so tell which operations the slice accept
 record, match result, port and pin is as in release 1.3.
 
 The change is made by functional ECO on the routed databases, so two new databases carry it. Neither is signed off
-yet: the gate edits are proved and the timing holds, but their incremental route does not yet end without markers
-(Implementation plan of the tag-matching slice, run eco1-stage), so take no view from them until release 2.0.
+yet (run eco1-stage), so take no view from them until release 2.0.
 
 .. list-table::
    :header-rows: 1

@@ -1506,13 +1506,12 @@ Stage checks
 The stage stops with an error if a start cell moved, a register was added (spare flops aside), a clock net changed
 (pins of every net of type clock or on a register clock pin) or more than 200 cells were added besides the spares.
 It prints the cells added by the patch and the repair, removed and resized, the spare cells placed, the nets routed
-again, the SLVT share and the worst setup and hold slack. The changed nets, and the signal nets of every start cell
-within two sites of a new cell in its row or the rows above and below, lose their wires and are routed again
-incrementally. A spare group left a routed flop's scan enable pin without an access point (DRT-1231) in two tries,
-first abutting it and then in the row above it, which led to the one-site gap and the rerouted neighbours. The
-router can still stop on a pin that no new cell touches, as the kit's ECO notes say, and routing again in the same
-session did not converge (539 markers after 64 iterations, run eco1-stage). The stage routes once and stops on any
-marker. A clean route of both ECO databases is still open.
+again, the SLVT share and the worst setup and hold slack. Every signal net then loses its wires, the clock nets keep
+theirs and every net keeps its guide, and the signal nets are routed again, after which the stage stops on any
+marker that the router leaves. Routing only the changed nets, or those and the nets of the start cells next to new
+cells, stopped in every setting on a pin without an access point (DRT-1231), beside a spare group or at the far end
+of a rerouted net, and routing again in the same session left 539 markers (run eco1-stage). With every signal net
+routed again, the base's ECO database had no marker and +35.9 ps of setup, against +31.2 ps at the start.
 
 Schedule of the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -325,6 +325,16 @@ global route and detailed route.
      - no congestion report written
      - 539 markers
      - 29,022 um2, 47%
+   * - eco1-stage, try 8 on the base
+     - the logic of 65414f5
+     - 1.30 ns
+     - gate edits, 980 spare cells, every signal net routed again, extracted; sign-off stopped in its netlist read
+     - +35.9 ps
+     - 0
+     - +6.4 ps
+     - no congestion report written
+     - 0
+     - 29,022 um2, 47%
 
 The records below give the cause and the fix of each run that changed the design.
 

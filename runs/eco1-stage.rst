@@ -74,6 +74,18 @@ The raised database took tries 6 and 7 alongside the base, from its own start, a
 by hand once the base's had failed to converge. Its edits found the same nets as the base's (``_045662_``,
 ``_045026_``, ``net14461`` below ``_057080_``), and its repair added no cell.
 
+   * - 8
+     - completed in 3,559 s (20.8 GB) with 0 markers after its route, setup +35.9 ps and hold +6.4 ps: the wires of
+       every signal net (88,480) were removed, the clock nets' wires and the guides kept, and all signal nets routed
+       again. The sign-off of this database stopped in its netlist read: ``ERROR: Cannot add cell `\spare_0_0_tie0'
+       because a signal with the same name was already created`` (rtl, structure, crossings and equiv).
+     - The approach of the kit's ECO notes routes clean, so the stage takes it. Try 8 ran from a copy of the stage
+       whose logic equals the committed script of 65414f5 (its comment and one message differ). The spares' tie nets
+       had the names of their tie cells, and are now ``spare_<column>_<row>_low<n>``. The SPEF warnings
+       ``STA-1652 ... pin spare_1_5_tie3:32 not found`` of try 3 came from the same clash.
+
+Try 9, on both databases through make at commit 1b7a890, was running when this record was last written.
+
 What is known and open
 ----------------------
 
@@ -85,8 +97,6 @@ and with the neighbours in three rows routed again (a pin at the far end of a re
 cell). Full isolation of the spares, with no routed cell in the rows above and below, spread the groups in the
 middle of the core over up to 40 by 44 um and left a register 28.5 um from its group, so it was not run.
 
-The next try is the one that the kit's ECO notes report as clean: remove the wires of every signal net and keep the
-global route's guides, which routed 40 hold buffers on such a block in 20 minutes with slack within 7 ps. It was
-started on the base at the end of this session (``detailed_route`` of every signal net, clock nets kept). The SPEF
-of try 3 also drew ``STA-1652`` warnings for pins of the spare tie cells (``spare_1_5_tie3:32 not found``), which the
-sign-off's parasitics check must be seen to accept before the release.
+Try 8 took the approach that the kit's ECO notes report as clean: remove the wires of every signal net and keep the
+global route's guides. It routed with no marker, and its setup (+35.9 ps) came out 4.7 ps better than the start's,
+because every signal net was routed again around the new cells. Neither ECO database is signed off yet.
