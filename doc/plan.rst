@@ -1511,7 +1511,9 @@ theirs and every net keeps its guide, and the signal nets are routed again, afte
 marker that the router leaves. Routing only the changed nets, or those and the nets of the start cells next to new
 cells, stopped in every setting on a pin without an access point (DRT-1231), beside a spare group or at the far end
 of a rerouted net, and routing again in the same session left 539 markers (run eco1-stage). With every signal net
-routed again, the base's ECO database had no marker and +35.9 ps of setup, against +31.2 ps at the start.
+routed again, both ECO databases routed with no marker: the base's with +35.9 ps of setup against +31.2 ps at the
+start, the raised database's with +23.0 ps against +29.4 ps, and both passed the sign-off's equivalence and frozen
+checks (run eco1-stage, try 9). Their full sign-offs are still open.
 
 Schedule of the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -325,6 +325,17 @@ global route and detailed route.
      - no congestion report written
      - 539 markers
      - 29,022 um2, 47%
+   * - eco1-stage, try 9, tme_eco1 and tme_raise_eco1
+     - 1b7a890
+     - 1.30 and 1.25 ns
+     - gate edits, spares, every signal net routed again, extracted, GDS; equiv, frozen, structure and placement
+       passed; full sign-off not run
+     - +35.9 ps, +23.0 ps
+     - 0
+     - +6.4 ps, +5.0 ps
+     - no congestion report written
+     - 0
+     - 29,022 um2, 47%
    * - eco1-stage, try 8 on the base
      - the logic of 65414f5
      - 1.30 ns

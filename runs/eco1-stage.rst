@@ -84,7 +84,45 @@ by hand once the base's had failed to converge. Its edits found the same nets as
        had the names of their tie cells, and are now ``spare_<column>_<row>_low<n>``. The SPEF warnings
        ``STA-1652 ... pin spare_1_5_tie3:32 not found`` of try 3 came from the same clash.
 
-Try 9, on both databases through make at commit 1b7a890, was running when this record was last written.
+Try 9 ran through make at commit 1b7a890 on both databases side by side (each 6 threads, about 21.7 GB), the raised
+database in a memory slot folder of its own. Both routed with no marker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - time, peak
+     - setup at SS, before and after
+     - hold, before and after
+     - cells added, removed, resized, moved
+     - spares
+   * - ``tme_eco1`` at 1.30 ns
+     - 3,122 s, 21.7 GB
+     - +31.2 ps, +35.9 ps
+     - +6.9 ps, +6.4 ps
+     - 6, 0, 0, 0
+     - 980 (70 groups), 20.9 um
+   * - ``tme_raise_eco1`` at 1.25 ns
+     - 3,088 s, 21.7 GB
+     - +29.4 ps, +23.0 ps
+     - +6.9 ps, +5.0 ps
+     - 6, 0, 0, 0
+     - 980 (70 groups), 20.9 um
+
+The base's result equals try 8's, so the stage repeats exactly at its pinned thread count. The slack is the stage's
+own report on its extracted parasitics with the func SDC (hold at FF with the 8 ps uncertainty), not the sign-off's.
+A partial sign-off of each (``--only lock,equiv,frozen,structure,placement``) then passed every item::
+
+   PASS  structure    7 of 7 items passed, 44 s
+   PASS  placement    4 of 4 items passed, 107 s
+   PASS  equiv        6 of 6 items passed, 114 s
+   PASS  frozen       6 of 6 items passed, 238 s
+           note: clock_tree: frozen.except allows 140 changes
+   SIGNOFF PARTIAL tme_eco1 (not signed off): 5 passed
+
+and the same five for ``tme_raise_eco1`` (equiv 120 s, frozen 240 s). The 140 clock tree changes that the exception
+allows are the spare flops. The full sign-offs, with ``--record``, the own checks, the views and the top read of both
+databases were not run.
 
 What is known and open
 ----------------------
@@ -99,4 +137,5 @@ middle of the core over up to 40 by 44 um and left a register 28.5 um from its g
 
 Try 8 took the approach that the kit's ECO notes report as clean: remove the wires of every signal net and keep the
 global route's guides. It routed with no marker, and its setup (+35.9 ps) came out 4.7 ps better than the start's,
-because every signal net was routed again around the new cells. Neither ECO database is signed off yet.
+because every signal net was routed again around the new cells. On the raised database the same route left +23.0 ps,
+6.4 ps less than its start. Neither ECO database is fully signed off yet.

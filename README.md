@@ -19,16 +19,15 @@ west zone and the FIFO RAMs in the north-west corner, under the M8 (blue) and M9
 The base, its clock raise, the derivative and the derivative's clock raise are **signed off** in release 1.3 (commit
 a34c766). Every figure of the table was made again by run release-1.3 from a fresh clone of that commit with an empty
 build folder (`runs/release-1.3.rst`), and equals the figure of the run named in the last column, which first made it
-(`runs/README.rst`). The two ECO columns come from run eco1-stage (try 8, the logic of commit 65414f5), which is not
-signed off. Slack is the worst of the func and shift modes, with 5% OCV and a core_clk uncertainty of 39 ps
+(`runs/README.rst`). The two ECO columns come from run eco1-stage (try 9, commit 1b7a890), which is not signed off. Slack is the worst of the func and shift modes, with 5% OCV and a core_clk uncertainty of 39 ps
 for setup and 8 ps for hold.
 
 | | target | tme | tme_raise | tme_w6 | tme_w6_raise | tme_eco1 | tme_raise_eco1 | first made by |
 |---|---|---|---|---|---|---|---|---|
 | core_clk period | 1.30 ns, raised to 1.25 ns | 1.30 ns | 1.25 ns | 1.30 ns | 1.25 ns | 1.30 ns | 1.25 ns | release-1.3, eco1-stage |
 | sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 29 checks | PASS, 30 checks | open | open | release-1.3, eco1-stage |
-| setup slack at SS, TT, FF | at least 0 | +30.5, +198.2, +256.2 ps | +29.4, +175.0, +234.0 ps | +13.1, +150.5, +222.7 ps | +25.3, +159.9, +218.6 ps | +35.9 ps at SS before sign-off | open | release-1.1, raise-w6-1, eco1-stage |
-| hold slack at SS, TT, FF | at least 0 | +7.3, +11.4, +6.9 ps | +7.3, +11.4, +6.9 ps | +9.7, +7.5, +4.5 ps | +9.6, +7.5, +7.9 ps | +6.4 ps before sign-off | open | release-1.1, raise-w6-1, eco1-stage |
+| setup slack at SS, TT, FF | at least 0 | +30.5, +198.2, +256.2 ps | +29.4, +175.0, +234.0 ps | +13.1, +150.5, +222.7 ps | +25.3, +159.9, +218.6 ps | +35.9 ps at SS before sign-off | +23.0 ps at SS before sign-off | release-1.1, raise-w6-1, eco1-stage |
+| hold slack at SS, TT, FF | at least 0 | +7.3, +11.4, +6.9 ps | +7.3, +11.4, +6.9 ps | +9.7, +7.5, +4.5 ps | +9.6, +7.5, +7.9 ps | +6.4 ps before sign-off | +5.0 ps before sign-off | release-1.1, raise-w6-1, eco1-stage |
 | die area | goal 63,500 um2 (four ways), 76,800 um2 (six ways) | 63,422 um2 | 63,422 um2 | 76,716 um2 | 76,716 um2 | open | open | release-1.1, raise-w6-1 |
 | core, aspect, utilization | about 1.5:1 at 48% | 301.54 x 203.04 um, 1.485:1, 47.2% | the same as `tme` | 333.936 x 222.48 um, 1.501:1, 47.3% | the same as `tme_w6` | open | open | signoff-7, signoff-w6-1 |
 | SRAM macros | 15 to 21 | 17 | 17 | 21 | 21 | 17 | 17 | plan |
@@ -63,10 +62,9 @@ groups with their check, and both ECO configurations. CI took 12 minutes 36 s as
 job on the machine (run ci-time-6, at e2568ce), within its aim of 20 minutes. The open list `tb/pending` is empty.
 
 Open:
-- Functional ECO 1 and release 2.0. Neither ECO database is signed off. Routing only the changed and neighbouring
-  nets stopped on pins without an access point (DRT-1231) in every setting tried; with every signal net routed again
-  the base's ECO database had no marker and +35.9 ps of setup (run eco1-stage, try 8), but its sign-off stopped on a
-  tie net named like its tie cell, now renamed. The stage at that fix was not yet through on both databases. The schedule of the release run with the ECO is projected (about 5 hours 50 minutes side by side) but
+- Functional ECO 1 and release 2.0. Both ECO databases route with no marker, with every signal net routed again,
+  and pass the sign-off's equivalence, frozen, structure and placement checks (run eco1-stage, try 9 at 1b7a890),
+  but their full sign-offs with `--record`, own checks, views and top read have not run, so neither is signed off. The schedule of the release run with the ECO is projected (about 5 hours 50 minutes side by side) but
   not measured. A mutant draw with another seed (`--seed 2`) caught the one mutant in the new logic and left five
   survivors in release 1.3 logic, within the bars.
 - The release run takes 4 hours 43 minutes (run release-1.3). The five memory slots keep rounds apart, but the own
