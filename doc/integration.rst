@@ -420,7 +420,7 @@ shorter reset is tested.
        so host words not yet taken are lost. match_valid and exc_valid are 0 from the assertion until the first new
        result. hdr_ready is 0 from the assertion until the tables are cleared, at most 300 core cycles after the
        release. post_ready falls within 4 host_clk edges of the assertion and stays 0 until both sides of the FIFO
-       are out of reset.
+       are out of reset, at most 20 host cycles after the release.
    * - host_rst_n alone
      - The FIFO is emptied. A word that the slice takes from it within 1 host cycle and 4 core cycles of the
        assertion is still processed, and the other words are lost. Core state and the other links carry on.

@@ -269,7 +269,8 @@ Every operation for an off slot goes to firmware with reason 0.
 Configuration
 ~~~~~~~~~~~~~
 
-A configuration read returns the slot word (record 6) as every earlier operation left it.
+A configuration read returns the slot word (record 6) as every earlier operation left it. Records 6 and 7 come in the
+order of their host words.
 
 A configuration write returns record 7 with the slot word that results:
 
@@ -318,7 +319,10 @@ order. A flush-done record (5) ends it, and the slot is then off with its firmwa
 time, normally lowest slot first.
 
 Until the flush-done record of a slot arrives, firmware must hold the slot's records and order them by sequence
-number. The records of one slot can arrive out of arrival order only in that window. A record with reason 1 can still
+number. The window opens with the slot's first record that shows the drain: a record 1 or 2 with reason 1 or 2, a
+flushed entry, or a record 6 or 7 with mode 3. The records of one slot can arrive out of arrival order only in that
+window. Outside the window they keep arrival order, whichever engine sends them, except that a record with reason 3 can
+pass records of older operations of the slot that wait for the strict walker. A record with reason 1 can still
 follow the flush-done record of its slot, for an operation that entered just before the slot turned off. It is newer
 than every flushed entry, so firmware takes it as it comes.
 
@@ -345,19 +349,29 @@ Where requests meet
    * - operation of a slot whose flush is running
      - goes to firmware, reason 1; it is never stored
    * - flushes of two slots
-     - one after the other; which slot goes first is free, and so is the order of the two slots' other records
-   * - records of different slots, or of the two engines
-     - order free
+     - one after the other: every flush record (3, 4 and 5) of the first slot comes before those of the second; which
+       slot goes first is free, and so is the order of the two slots' other records
+   * - records of different slots
+     - order free (but see flushes of two slots)
    * - match results
-     - in the order in which the matches are made; a relaxed and a strict result can pass each other
+     - results of one engine come in the order in which their operations entered; a relaxed and a strict result can
+       pass each other
 
 Latency and throughput
 ----------------------
 
-Without back-pressure, the slice takes one operation every two core cycles from the two ports together. A relaxed
-header gives its match result at most 7 cycles after the header is accepted. A strict walk reads one list entry every
-two cycles. A flush takes issue slots that no header or host word claims, and at least one in every 256 cycles, so
-relaxed throughput stays above 99% while a flush runs.
+Without back-pressure, the slice takes one operation every two core cycles from the two ports together. A
+configuration word issues only once every earlier header and posted receive has decided and the strict engine is idle,
+so headers and configuration words waiting together issue one operation every four cycles. A strict walk reads one list
+entry every two cycles. A flush takes issue slots that no header or host word claims, and at least one in every 256
+cycles, so relaxed throughput stays above 99% while a flush runs.
+
+A relaxed header that is accepted while no other operation waits to issue gives its match result at most 7 cycles
+after the header is accepted. A header accepted while others wait issues after those that take their turn ahead of it
+(headers and host words alternate), and each of them adds 2 cycles, or 6 for a configuration word behind relaxed
+traffic. The header link holds at most two headers that have not issued, so a header waits behind at most one other
+header. Back-to-back headers therefore give at most 9 cycles, 13 beside posted receives and 21 beside configuration
+words.
 
 Back-pressure on match_ready or exc_ready stops the slice from accepting new operations once its output queues cannot
 take their possible results. No operation and no record is ever lost or repeated.
@@ -380,7 +394,8 @@ start in any state, including at power-up.
        from the assertion of core_rst_n until the slice has cleared its tables, 300 core cycles at most after the
        reset ends.
        post_ready falls within 4 host_clk edges of the start of the reset (a word taken in those edges is lost with
-       the FIFO) and stays 0 until both sides of the FIFO are out of reset.
+       the FIFO) and stays 0 until both sides of the FIFO are out of reset, 20 host cycles at most after the reset
+       ends.
    * - host_rst_n alone
      - empties the posted-receive FIFO. A host word that the slice takes from the FIFO within 1 host_clk cycle and
        4 core_clk cycles of the start of the reset is still processed, and every other word in the FIFO is lost.

@@ -247,10 +247,12 @@ from the issue of the operation.
      -
      -
 
-Under sustained load an operation issues every two cycles. A header that finds the pipeline idle issues in the cycle of
-its handshake, and its match result is valid 6 cycles after the handshake (bench figure relaxed_latency_cycles 6). A
-header that arrives while the spacing rule holds issue for one cycle waits in the skid buffer and gives 7 cycles, the
-limit of the specification.
+Under sustained load without configuration words an operation issues every two cycles. A header that finds the pipeline
+idle issues in the cycle of its handshake, and its match result is valid 6 cycles after the handshake (bench figure
+relaxed_latency_cycles 6). A header that arrives while the spacing rule holds issue for one cycle waits in the skid
+buffer and gives 7 cycles, the limit of the specification for a header that finds no other operation waiting. A header
+that arrives while others wait issues after those whose turn comes first, 2 cycles later for each (6 for a configuration
+word). The skid buffer holds two headers, so back-to-back headers give 9 cycles.
 
 Issue spacing
 ~~~~~~~~~~~~~
