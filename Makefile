@@ -30,7 +30,7 @@ TIME = /usr/bin/time -f "%e s, %M kB peak"
 
 all: place check_floorplan
 
-include scripts/scan.mk scripts/checks.mk flow/backend.mk scripts/idle_power.mk eco/raise.mk eco/eco1/eco1.mk eco/eco1/diff.mk
+include scripts/scan.mk scripts/checks.mk flow/backend.mk scripts/idle_power.mk eco/raise.mk
 
 # Protocol models, outside CI
 model:
@@ -148,8 +148,7 @@ check_supply_%: $(BUILD_DIR)/place.odb
 # writes its exit status, and the target fails if any part failed or left no status.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_STATUS = build/signoff_status
-SIGNOFF_PARTS = signoff_tme own_checks raise_checks signoff_tme_raise signoff_tme_eco1 tme_eco1_checks \
-  signoff_tme_raise_eco1 tme_raise_eco1_checks
+SIGNOFF_PARTS = signoff_tme own_checks raise_checks signoff_tme_raise
 
 .PHONY: signoff_parts $(addprefix part_,$(SIGNOFF_PARTS)) test_memory_slots
 
@@ -162,9 +161,10 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; echo "signoff: every part passed"
 
-signoff_parts: $(addprefix part_,$(SIGNOFF_PARTS))
+signoff_parts: $(SIGNOFF_STATUS)/flow $(addprefix part_,$(SIGNOFF_PARTS))
 
 # The flow: the base through GDS and views, and the raised database with its views, listed in the hand-off manifest
+# Its status file is a part of its own, so that the hand-off is built and a failing flow shows as a failed part.
 $(SIGNOFF_STATUS)/flow: place check_floorplan handoff
 	@echo 0 > $@
 
@@ -178,34 +178,18 @@ part_own_checks: part_signoff_tme
 part_raise_checks: raise
 	@$(MAKE) --no-print-directory raise_checks; echo $$? > $(SIGNOFF_STATUS)/raise_checks
 
-# The released databases' views come first, so that a failing ECO stage leaves the raise's sign-off to run.
 part_signoff_tme_raise: place check_floorplan gds views raise raise_views
 	@$(MEMORY_SLOTS) 2 -- signoff run signoff/tme_raise.toml --out build/signoff/tme_raise -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
 	echo $$? > $(SIGNOFF_STATUS)/signoff_tme_raise
-
-# The functional ECO on both databases: its sign-offs, each beside its own checks
-part_signoff_tme_eco1: tme_eco1 eco1_src eco1_synth
-	@$(MEMORY_SLOTS) 2 -- signoff run signoff/tme_eco1.toml --out build/signoff/tme_eco1 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
-	echo $$? > $(SIGNOFF_STATUS)/signoff_tme_eco1
-
-part_tme_eco1_checks: tme_eco1 eco1_src
-	@$(MAKE) --no-print-directory tme_eco1_checks; echo $$? > $(SIGNOFF_STATUS)/tme_eco1_checks
-
-part_signoff_tme_raise_eco1: tme_raise_eco1 eco1_src eco1_synth
-	@$(MEMORY_SLOTS) 2 -- signoff run signoff/tme_raise_eco1.toml --out build/signoff/tme_raise_eco1 -j $(SIGNOFF_JOBS) \
-	  $(SIGNOFF_ARGS); echo $$? > $(SIGNOFF_STATUS)/signoff_tme_raise_eco1
-
-part_tme_raise_eco1_checks: tme_raise_eco1 eco1_src
-	@$(MAKE) --no-print-directory tme_raise_eco1_checks; echo $$? > $(SIGNOFF_STATUS)/tme_raise_eco1_checks
 
 # Show the memory slots at work with stand-in commands, and refusing a wrong use
 test_memory_slots:
 	@bash tests/memory_slots.sh build/slots_test
 
-# Every hand-off view of the base, the raised database and both ECO databases (GDS, DEF, LEF, Liberty at the slow,
-# typical and fast corners, netlist, SDC and SPEF, and the ECO databases' spare groups), listed with sizes and digests
-handoff: gds views raise raise_views tme_eco1 tme_eco1_views tme_raise_eco1 tme_raise_eco1_views
-	@HANDOFF_DATABASES="base raise eco1 raise_eco1" bash scripts/handoff_manifest.sh $(BUILD_DIR) build/handoff/manifest.txt
+# Every hand-off view of the base and the raised database (GDS, DEF, LEF, Liberty at the slow, typical and fast
+# corners, netlist, SDC and SPEF), listed with sizes and digests
+handoff: gds views raise raise_views
+	@HANDOFF_DATABASES="base raise" bash scripts/handoff_manifest.sh $(BUILD_DIR) build/handoff/manifest.txt
 
 own_checks: $(BUILD_DIR)/final.odb
 	@failed=""; \
@@ -217,9 +201,11 @@ own_checks: $(BUILD_DIR)/final.odb
 	if [ -n "$$failed" ]; then echo "own_checks: FAILED:$$failed"; exit 1; fi; \
 	echo "own_checks: all passed"
 
-# SLVT share and idle power ratio of the raised database, the workload and idle runs at 1.25 ns
+# SLVT share, idle power ratio (the workload and idle runs at 1.25 ns) and scan shift of the raised database
 raise_checks: $(RAISE_DIR)/round2/final.odb
 	@failed=""; \
+	$(MAKE) --no-print-directory scan_shift SCAN_DB=$(RAISE_DIR)/round2/final.odb SCAN_WORK=build/checks_raise/scan_shift \
+	  || failed="$$failed scan_shift"; \
 	$(MAKE) --no-print-directory slvt DB=$(RAISE_DIR)/round2/final.odb CHECKS_DIR=build/checks_raise || failed="$$failed slvt"; \
 	$(MAKE) --no-print-directory idle_power DB=$(RAISE_DIR)/round2/final.odb IDLE_POWER_WORK=build/idle_power_raise \
 	  IDLE_POWER_PERIOD_PS=1250 \

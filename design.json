@@ -60,7 +60,7 @@
       "+test=latency",
       "+test=strict",
       "+test=full",
-      "+test=modes",
+      "+test=modes,switch",
       "+test=backpressure",
       "+test=resets",
       "+test=wake",

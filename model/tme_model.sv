@@ -27,6 +27,11 @@ package tme_model_pkg;
   localparam bit [1:0] MODE_STRICT = 2'd2;
   localparam bit [1:0] MODE_DRAINING = 2'd3;
 
+  // shared resource that a held operation may take once its slot has switched
+  localparam int RESOURCE_NONE = 0;
+  localparam int RESOURCE_BIN = 1;
+  localparam int RESOURCE_POOL = 2;
+
   typedef enum int {
     KIND_HEADER,
     KIND_POST,
@@ -48,6 +53,7 @@ package tme_model_pkg;
   // slot word as a record may show it
   typedef struct {
     bit [1:0] mode;
+    bit [1:0] next;
     bit [7:0] salt;
     bit       flag;
     bit       flag_known;
@@ -109,6 +115,8 @@ package tme_model_pkg;
     return word;
   endfunction
 
+  typedef class tme_record_expect;
+
   // one accepted operation
   class tme_op;
     int          id;
@@ -127,6 +135,17 @@ package tme_model_pkg;
     bit          unordered;
     bit          to_firmware;
     bit          accepted;
+
+    // held while its slot drains, until a record or the flush-done record decides on which side of the switch it
+    // entered
+    bit          undecided;
+    tme_record_expect conditional;
+    int          resource;
+    int          resource_table;
+    int          resource_bin;
+    int          snap_stable;
+    int          snap_extra;
+    bit          snap_taken;
 
     function new(int id, bit from_host, bit [127:0] value);
       this.id = id;
@@ -242,12 +261,12 @@ package tme_model_pkg;
     bit [3:0]     record_type;
     tme_op        op;
     bit [3:0]     reasons;
-    realtime      reason_zero_after;
     tme_group     group;
     int           flush_order;
     bit           engine;
     slot_view_t   views[$];
     bit [1:0]     refused_allowed;
+    bit           conditional;
     bit           done;
 
     function string describe();
@@ -257,6 +276,8 @@ package tme_model_pkg;
         text = {text, " of ", op.describe()};
       if (kind == EXP_FLUSH_RELAXED && group != null)
         text = {text, $sformatf(" from relaxed key %h", group.key)};
+      if (conditional)
+        text = {text, " if it entered before the flush end"};
       return text;
     endfunction
   endclass
@@ -281,11 +302,12 @@ package tme_model_pkg;
     bit       closed;
     int       flush_records;
     int       flush_records_seen;
-    realtime  reason_zero_after;
+    realtime  start_time;
   endclass
 
   class tme_slot;
     bit [1:0]  mode;
+    bit [1:0]  next;
     bit [7:0]  salt;
     bit        flag;
     bit        flag_unknown;
@@ -296,6 +318,7 @@ package tme_model_pkg;
     bit        draining;
     tme_window window;
     int        window_id;
+    tme_op     held[$];
     tme_op     last_op;
 
     function new();
@@ -335,9 +358,18 @@ package tme_model_pkg;
 
     int               matches_seen;
     int               records_seen;
+    bit               trace;
+
+    // operations of draining slots not yet placed before or after the switch, and match results that wait for them
+    tme_op            open_ops[$];
+    tme_op            replaying;
+    bit [95:0]        held_results[$];
+    realtime          held_result_times[$];
+    realtime          result_time;
 
     function new(int ways, realtime core_period);
       this.ways = ways;
+      trace = $test$plusargs("trace");
       this.core_period = core_period;
       max_messages = 30;
       for (int s = 0; s < SLOTS; s++)
@@ -375,6 +407,13 @@ package tme_model_pkg;
     // clear everything on core reset
     function void reset_core();
       check_sequence();
+      if (held_results.size() > 0)
+        bench_fail($sformatf("core reset while %0d match results wait for a flush-done record", held_results.size()));
+      held_results.delete();
+      held_result_times.delete();
+      foreach (open_ops[i])
+        open_ops[i].undecided = 0;
+      open_ops.delete();
       for (int s = 0; s < SLOTS; s++)
         slots[s] = new();
       for (int t = 0; t < 2; t++)
@@ -408,7 +447,7 @@ package tme_model_pkg;
         if (w.evidenced || w.host_generation != host_generation || w.stream_index <= watermark[1])
           continue;
         w.optional = 1;
-        if (w.kind == KIND_CONFIG_WRITE || (w.kind == KIND_POST && !w.to_firmware))
+        if (w.kind == KIND_CONFIG_WRITE || (w.kind == KIND_POST && (!w.to_firmware || w.undecided)))
           bench_fail($sformatf("host reset with a state-changing word in flight: %s", w.describe()));
       end
       host_generation++;
@@ -422,7 +461,7 @@ package tme_model_pkg;
       stream = op.from_host;
       if (!op.evidenced) begin
         op.evidenced = 1;
-        op.evidence_time = $realtime;
+        op.evidence_time = result_time > 0.0 ? result_time : $realtime;
       end
       if (op.epoch == epoch && op.stream_index > watermark[stream])
         watermark[stream] = op.stream_index;
@@ -459,6 +498,10 @@ package tme_model_pkg;
                                op.describe(), slots[slot_index].last_op.describe(), slot_index));
         slots[slot_index].last_op = op;
       end
+      process(op);
+    endfunction
+
+    function void process(tme_op op);
       case (op.kind)
         KIND_HEADER: process_header(op);
         KIND_POST: process_post(op);
@@ -485,17 +528,13 @@ package tme_model_pkg;
       return expect_item;
     endfunction
 
-    // send an operation to firmware; a refused header keeps reason 3 in every mode
-    function void to_firmware(tme_op op, bit [3:0] allowed, bit refused_header = 1'b0);
+    // send an operation to firmware
+    function void to_firmware(tme_op op, bit [3:0] allowed);
       tme_record_expect expect_item;
       tme_slot s;
       s = slots[op.slot()];
       expect_item = add_record(EXP_OPERATION, op.slot(), op.kind == KIND_HEADER ? REC_HEADER : REC_POST, op);
       expect_item.reasons = allowed;
-      if (s.draining && !refused_header) begin
-        expect_item.reasons |= 4'b0011;
-        expect_item.reason_zero_after = s.window.reason_zero_after;
-      end
       op.to_firmware = 1;
 
       // a word that a reset may have dropped leaves the flag open
@@ -510,16 +549,14 @@ package tme_model_pkg;
       s.flag_unknown = 0;
     endfunction
 
-    // header port
+    // header port; a refused header keeps reason 3 in every mode
     function void process_header(tme_op op);
       tme_slot s;
       s = slots[op.slot()];
-      if (op.word[107:104] != 4'd0) begin
-        to_firmware(op, 4'b1000, 1'b1);
-        return;
-      end
       if (s.draining)
-        to_firmware(op, 4'b0000);
+        hold(op);
+      else if (op.word[107:104] != 4'd0)
+        to_firmware(op, 4'b1000);
       else if (s.mode == MODE_OFF)
         to_firmware(op, 4'b0001);
       else if (s.mode == MODE_RELAXED)
@@ -535,7 +572,7 @@ package tme_model_pkg;
       tme_slot s;
       s = slots[op.slot()];
       if (s.draining)
-        to_firmware(op, 4'b0000);
+        hold(op);
       else if (s.mode == MODE_OFF)
         to_firmware(op, 4'b0001);
       else if (s.mode == MODE_RELAXED) begin
@@ -545,6 +582,136 @@ package tme_model_pkg;
           relaxed_operation(op, 1);
       end else
         strict_post(op);
+    endfunction
+
+    // Hold an operation of a draining slot. It entered either before the flush end, so that its record shows the
+    // drain, or after it, so that the slot's new mode handles it; its record or the flush-done record decides which.
+    function void hold(tme_op op);
+      tme_slot s;
+      tme_record_expect expect_item;
+      s = slots[op.slot()];
+      if (op.unordered)
+        bench_fail($sformatf("%s has no known order against the flush end of slot %0d", op.describe(), op.slot()));
+      case (op.kind)
+        KIND_HEADER, KIND_POST: begin
+          expect_item = add_record(EXP_OPERATION, op.slot(), op.kind == KIND_HEADER ? REC_HEADER : REC_POST, op);
+          expect_item.reasons = op.kind == KIND_HEADER && op.word[107:104] != 4'd0 ? 4'b1000 : 4'b0010;
+        end
+        KIND_CONFIG_READ: begin
+          expect_item = add_record(EXP_CONFIG_READ, op.slot(), REC_CONFIG_READ, op);
+          expect_item.views.push_back(view_of(s));
+        end
+        default: begin
+          expect_item = add_record(EXP_CONFIG_WRITE, op.slot(), REC_CONFIG_WRITE, op);
+          expect_item.views.push_back(view_of(s));
+          expect_item.refused_allowed = 2'b10;
+        end
+      endcase
+      expect_item.conditional = 1;
+      op.conditional = expect_item;
+      op.undecided = 1;
+      take_snapshot(op);
+      s.held.push_back(op);
+      open_ops.push_back(op);
+    endfunction
+
+    // Note the shared state that a held operation would find in the new mode, as it stands at its arrival, because
+    // other slots may change it before the operation is decided.
+    function void take_snapshot(tme_op op);
+      tme_slot s;
+      int resource;
+      int table_id;
+      int bin_index;
+      s = slots[op.slot()];
+      resource = RESOURCE_NONE;
+      table_id = 0;
+      bin_index = 0;
+      if ((op.kind == KIND_HEADER && op.word[107:104] == 4'd0) || op.kind == KIND_POST) begin
+        if (s.next == MODE_RELAXED && !op.any_source() && !op.any_tag()) begin
+          resource = RESOURCE_BIN;
+          table_id = op.kind == KIND_POST ? 0 : 1;
+          bin_index = bin_of(op.context_id(), op.source(), op.tag(), s.salt);
+        end else if (s.next == MODE_STRICT)
+          resource = RESOURCE_POOL;
+      end
+
+      // an operation held again by the next drain keeps the state of its arrival
+      if (op.snap_taken) begin
+        if (resource == RESOURCE_NONE || (resource == op.resource && table_id == op.resource_table
+                                          && bin_index == op.resource_bin)) begin
+          op.resource = resource;
+          return;
+        end
+        bench_fail($sformatf("%s is held by a second drain of slot %0d into another mode or salt", op.describe(),
+                             op.slot()));
+      end
+      op.snap_taken = 1;
+      op.resource = resource;
+      op.resource_table = table_id;
+      op.resource_bin = bin_index;
+      op.snap_stable = 0;
+      op.snap_extra = 0;
+      if (resource == RESOURCE_BIN) begin
+        tme_group_list bin_list;
+        bin_list = table_bins[table_id][bin_index];
+        foreach (bin_list.items[i]) begin
+          tme_group g;
+          g = bin_list.items[i];
+          if (g.slot == op.slot())
+            continue;
+          if (g.leaving)
+            op.snap_extra += g.entries.size();
+          else
+            op.snap_stable += g.effective();
+        end
+        op.snap_extra += open_claims(RESOURCE_BIN, table_id, bin_index, op.slot());
+      end else if (resource == RESOURCE_POOL) begin
+        int own_leaving;
+        own_leaving = 0;
+        if (s.window != null && s.window.engine)
+          own_leaving = s.window.flush_records - s.window.flush_records_seen;
+        op.snap_stable = pool_used - s.prq.size() - s.umq.size();
+        op.snap_extra = pool_leaving - own_leaving + open_claims(RESOURCE_POOL, 0, 0, op.slot());
+      end
+    endfunction
+
+    // held operations of other slots that may take a place in a bin or the pool
+    function int open_claims(int resource, int table_id, int bin_index, int other_than);
+      int n;
+      n = 0;
+      foreach (open_ops[i]) begin
+        tme_op w;
+        w = open_ops[i];
+        if (w.slot() != other_than && w.resource == resource
+            && (resource == RESOURCE_POOL || (w.resource_table == table_id && w.resource_bin == bin_index)))
+          n++;
+      end
+      return n;
+    endfunction
+
+    // entries of a bin that an operation finds, and those whose presence is open
+    function void bin_room(tme_op op, int table_id, int bin_index, output int stable, output int open_count);
+      if (replaying == op && op.resource == RESOURCE_BIN && op.resource_table == table_id
+          && op.resource_bin == bin_index) begin
+        tme_group_list bin_list;
+        bin_list = table_bins[table_id][bin_index];
+        stable = op.snap_stable;
+        foreach (bin_list.items[i])
+          if (bin_list.items[i].slot == op.slot() && !bin_list.items[i].leaving)
+            stable += bin_list.items[i].effective();
+        open_count = op.snap_extra;
+      end else
+        bin_use(table_id, bin_index, stable, open_count);
+    endfunction
+
+    function void pool_room(tme_op op, output int used, output int open_count);
+      if (replaying == op && op.resource == RESOURCE_POOL) begin
+        used = op.snap_stable + slots[op.slot()].prq.size() + slots[op.slot()].umq.size();
+        open_count = op.snap_extra;
+      end else begin
+        used = pool_used;
+        open_count = pool_leaving + open_claims(RESOURCE_POOL, 0, 0, -1);
+      end
     endfunction
 
     // relaxed lookup, then remove or insert
@@ -598,21 +765,12 @@ package tme_model_pkg;
         add_match(expect_item);
         return;
       end
-      stable = 0;
-      leaving = 0;
-      foreach (insert_list.items[i]) begin
-        tme_group g;
-        g = insert_list.items[i];
-        if (g.leaving)
-          leaving += g.entries.size();
-        else
-          stable += g.effective();
-      end
+      bin_room(op, insert_table, bin_index, stable, leaving);
       if (stable < ways && stable + leaving >= ways)
-        bench_fail($sformatf("bin %0d holds entries of a draining slot and may or may not be full for %s",
+        bench_fail($sformatf("bin %0d holds entries of a draining slot or may get some of held operations, so it may or may not be full for %s",
                              bin_index, op.describe()));
       if (stable >= ways) begin
-        start_drain(op.slot(), op);
+        start_drain(op.slot(), op, MODE_RELAXED);
         to_firmware(op, 4'b0100);
         return;
       end
@@ -677,11 +835,14 @@ package tme_model_pkg;
     endfunction
 
     function void strict_append(tme_op op, bit unexpected);
-      if (pool_used < POOL_ENTRIES && pool_used + pool_leaving >= POOL_ENTRIES)
-        bench_fail($sformatf("the pool holds entries of a draining slot and may or may not be full for %s",
+      int used;
+      int open_count;
+      pool_room(op, used, open_count);
+      if (used < POOL_ENTRIES && used + open_count >= POOL_ENTRIES)
+        bench_fail($sformatf("the pool holds entries of a draining slot or may get some of held operations, so it may or may not be full for %s",
                              op.describe()));
-      if (pool_used >= POOL_ENTRIES) begin
-        start_drain(op.slot(), op);
+      if (used >= POOL_ENTRIES) begin
+        start_drain(op.slot(), op, MODE_STRICT);
         to_firmware(op, 4'b0100);
         return;
       end
@@ -711,15 +872,25 @@ package tme_model_pkg;
         match_by_op[expect_item.header_op.id] = expect_item;
         match_by_op[expect_item.post_op.id] = expect_item;
       end else begin
+        int position;
         maker = expect_item.made_by_post ? expect_item.post_op : expect_item.header_op;
         match_by_op[maker.id] = expect_item;
         list = match_queue[expect_item.engine][expect_item.made_by_post];
-        list.items.push_back(expect_item);
+
+        // a held operation decided late takes its place in the order of its stream
+        position = list.items.size();
+        while (position > 0 && maker_index(list.items[position - 1]) > maker.stream_index)
+          position--;
+        list.items.insert(position, expect_item);
       end
     endfunction
 
+    function int maker_index(tme_match_expect e);
+      return e.made_by_post ? e.post_op.stream_index : e.header_op.stream_index;
+    endfunction
+
     // start draining a slot and queue its flush
-    function void start_drain(int drain_slot, tme_op cause);
+    function void start_drain(int drain_slot, tme_op cause, bit [1:0] next_mode);
       tme_slot s;
       tme_window w;
       tme_record_expect expect_item;
@@ -728,16 +899,17 @@ package tme_model_pkg;
       w = new();
       w.slot = drain_slot;
       w.engine = s.mode == MODE_STRICT;
-      if (s.mode == MODE_RELAXED)
-        w.reason_zero_after = cause.accept_time + 256.0 * core_period;
-      else
-        w.reason_zero_after = cause.accept_time;
+      w.start_time = cause.accept_time;
       window_count++;
       windows[window_count] = w;
       s.window = w;
       s.window_id = window_count;
       s.draining = 1;
       s.mode = MODE_DRAINING;
+      s.next = next_mode;
+      if (trace)
+        $display("%t model: slot %0d drains into mode %0d (window %0d) after %s", $realtime, drain_slot, next_mode,
+                 window_count, cause.describe());
       if (!w.engine) begin
         for (int t = 0; t < 2; t++)
           for (int b = 0; b < BINS; b++)
@@ -780,6 +952,7 @@ package tme_model_pkg;
     function slot_view_t view_of(tme_slot s);
       slot_view_t v;
       v.mode = s.mode;
+      v.next = s.next;
       v.salt = s.salt;
       v.flag = s.flag;
       v.flag_known = !s.flag_unknown;
@@ -787,26 +960,21 @@ package tme_model_pkg;
       v.prq_length = s.prq.size();
       v.umq_length = s.umq.size();
       v.pristine = s.pristine;
+
+      // Mid-flush the count, the lists and a clear flag are open. A held header or receive sets the flag if this
+      // word is read before the flush end, because it then went to firmware too.
       if (s.draining) begin
         v.count = -1;
         v.prq_length = -1;
         v.umq_length = -1;
         v.flag_known = s.flag && !s.flag_unknown;
+        foreach (s.held[i])
+          if ((s.held[i].kind == KIND_HEADER || s.held[i].kind == KIND_POST) && !s.held[i].optional)
+            v.flag_known = 1;
+        if (v.flag_known)
+          v.flag = 1;
         v.pristine = 0;
       end
-      return v;
-    endfunction
-
-    // slot word once the running flush has ended
-    function slot_view_t view_after_flush(tme_slot s);
-      slot_view_t v;
-      v = view_of(s);
-      v.mode = MODE_OFF;
-      v.flag = 1;
-      v.flag_known = 1;
-      v.count = 0;
-      v.prq_length = 0;
-      v.umq_length = 0;
       return v;
     endfunction
 
@@ -814,10 +982,12 @@ package tme_model_pkg;
       tme_record_expect expect_item;
       tme_slot s;
       s = slots[op.slot()];
+      if (s.draining) begin
+        hold(op);
+        return;
+      end
       expect_item = add_record(EXP_CONFIG_READ, op.slot(), REC_CONFIG_READ, op);
       expect_item.views.push_back(view_of(s));
-      if (s.draining)
-        expect_item.views.push_back(view_after_flush(s));
     endfunction
 
     function void process_config_write(tme_op op);
@@ -833,9 +1003,7 @@ package tme_model_pkg;
       new_salt = op.word[17:10];
       clear_bit = op.word[18];
       if (s.draining) begin
-        expect_item = add_record(EXP_CONFIG_WRITE, op.slot(), REC_CONFIG_WRITE, op);
-        expect_item.views.push_back(view_of(s));
-        expect_item.refused_allowed = 2'b10;
+        hold(op);
         return;
       end
       if (s.mode == MODE_OFF) begin
@@ -871,10 +1039,14 @@ package tme_model_pkg;
         return;
       end
 
-      // a write in a hardware mode starts the drain and applies neither mode, salt nor bit 18
+      // a write in a hardware mode starts a drain into the written mode and salt, where mode 3 counts as off, and
+      // leaves bit 18 unapplied
       v = view_of(s);
-      start_drain(op.slot(), op);
+      s.salt = new_salt;
+      start_drain(op.slot(), op, new_mode == MODE_DRAINING ? MODE_OFF : new_mode);
       v.mode = MODE_DRAINING;
+      v.next = s.next;
+      v.salt = new_salt;
       expect_item = new();
       expect_item.kind = EXP_CONFIG_WRITE;
       expect_item.queue_id = op.slot();
@@ -895,7 +1067,7 @@ package tme_model_pkg;
     function bit view_matches(slot_view_t v, bit [63:0] word);
       bit prq_valid;
       bit umq_valid;
-      if (word[63:61] != 3'd0)
+      if (word[63] != 1'b0 || word[62:61] != v.next)
         return 0;
       if (word[1:0] != v.mode)
         return 0;
@@ -929,7 +1101,7 @@ package tme_model_pkg;
     endfunction
 
     function string view_text(slot_view_t v);
-      return $sformatf("mode %0d salt %h flag %s count %0d lists %0d/%0d%s", v.mode, v.salt,
+      return $sformatf("mode %0d next %0d salt %h flag %s count %0d lists %0d/%0d%s", v.mode, v.next, v.salt,
                        v.flag_known ? $sformatf("%0d", v.flag) : "any", v.count, v.prq_length, v.umq_length,
                        v.pristine ? " pristine" : "");
     endfunction
@@ -1106,10 +1278,10 @@ package tme_model_pkg;
         w = windows[e.window];
       case (e.kind)
         EXP_OPERATION: begin
-          if (record[123:122] == 2'd0 && e.reasons[1] && $realtime < e.reason_zero_after)
-            fail($sformatf("reason 0 while the relaxed flush of slot %0d must still run: %h", e.queue_id, record));
           evidence(e.op);
           observe_seq(e.op, record[119:104]);
+          if (e.conditional)
+            decide_before_switch(e.op);
         end
         EXP_FLUSH_STRICT: begin
           check_flush_owner(e.queue_id, w.engine);
@@ -1137,17 +1309,105 @@ package tme_model_pkg;
           check_flush_owner(e.queue_id, w.engine);
           open_flush[w.engine] = -1;
           w.closed = 1;
-          s.draining = 0;
-          s.mode = MODE_OFF;
-          set_flag(s);
-          s.count = 0;
-          s.window = null;
-          s.window_id = 0;
           flush_done_order.push_back(e.queue_id);
+          if (!w.engine && $realtime < w.start_time + 256.0 * core_period)
+            fail($sformatf("flush-done record of slot %0d %0.1f ns after its relaxed drain started, before a scan of 256 bins could end",
+                           e.queue_id, $realtime - w.start_time));
+          finish_drain(e.queue_id, e.window);
         end
-        default:
+        default: begin
           evidence(e.op);
+          if (e.conditional)
+            decide_before_switch(e.op);
+        end
       endcase
+    endfunction
+
+    // a record of a held operation shows that it entered before the flush end
+    function void decide_before_switch(tme_op op);
+      release_op(op);
+      if (op.kind == KIND_HEADER || op.kind == KIND_POST) begin
+        op.to_firmware = 1;
+        if (op.optional && !slots[op.slot()].flag)
+          slots[op.slot()].flag_unknown = 1;
+        else
+          set_flag(slots[op.slot()]);
+      end
+      release_results();
+    endfunction
+
+    function int count_open(ref tme_op list[$]);
+      int n;
+      n = 0;
+      foreach (list[i])
+        if (list[i].undecided)
+          n++;
+      return n;
+    endfunction
+
+    function void release_op(tme_op op);
+      op.undecided = 0;
+      foreach (open_ops[i])
+        if (open_ops[i] == op) begin
+          open_ops.delete(i);
+          break;
+        end
+    endfunction
+
+    // The flush end is one step in the operation order. Every operation of the slot that entered before it has its
+    // record ahead of record 5, so a held operation still without one entered after it and takes the new mode.
+    function void finish_drain(int drain_slot, int window_id);
+      tme_slot s;
+      tme_op held[$];
+      tme_record_list list;
+      int first_open;
+      s = slots[drain_slot];
+      held = s.held;
+      s.held.delete();
+
+      // records that must come ahead of record 5
+      list = record_queue[drain_slot];
+      foreach (list.items[i]) begin
+        tme_record_expect e;
+        e = list.items[i];
+        if (e.window == window_id && !e.done && !e.conditional && !(e.op != null && e.op.optional))
+          fail($sformatf("flush-done record of slot %0d arrives before the %s", drain_slot, e.describe()));
+      end
+      first_open = -1;
+      foreach (held[i])
+        if (held[i].undecided) begin
+          if (first_open < 0)
+            first_open = i;
+        end else if (first_open >= 0 && !held[first_open].optional)
+          fail($sformatf("%s has its record ahead of the flush-done record of slot %0d, but the older %s has none",
+                         held[i].describe(), drain_slot, held[first_open].describe()));
+
+      if (trace)
+        $display("%t model: slot %0d switches to mode %0d (window %0d), %0d of %0d held operations entered after it",
+                 $realtime, drain_slot, s.next, window_id, count_open(held), held.size());
+
+      // take the new mode
+      s.draining = 0;
+      s.mode = s.next;
+      s.next = MODE_OFF;
+      set_flag(s);
+      s.count = 0;
+      s.window = null;
+      s.window_id = 0;
+
+      // process the operations that entered after the switch, in their order
+      foreach (held[i]) begin
+        tme_op op;
+        op = held[i];
+        if (!op.undecided)
+          continue;
+        op.conditional.done = 1;
+        release_op(op);
+        replaying = op;
+        process(op);
+        replaying = null;
+      end
+      release_results();
     endfunction
 
     // flushes run one slot at a time
@@ -1176,8 +1436,35 @@ package tme_model_pkg;
       op.seq_seen = number;
     endfunction
 
-    // check one match result
+    // Check one match result, or hold it while its maker waits for the flush-done record of its slot. Once one is held,
+    // later ones wait behind it, so that their order is checked as they came.
     function void check_match(bit [95:0] result);
+      matches_seen++;
+      if (held_results.size() > 0 || waits_for_switch(result)) begin
+        held_results.push_back(result);
+        held_result_times.push_back($realtime);
+        return;
+      end
+      check_result(result);
+    endfunction
+
+    function bit waits_for_switch(bit [95:0] result);
+      int maker_id;
+      maker_id = result[81] ? int'(result[31:0]) : int'(result[63:32]);
+      return !match_by_op.exists(maker_id) && ops.exists(maker_id) && ops[maker_id].undecided;
+    endfunction
+
+    function void release_results();
+      while (held_results.size() > 0 && !waits_for_switch(held_results[0])) begin
+        result_time = held_result_times[0];
+        check_result(held_results[0]);
+        result_time = 0.0;
+        void'(held_results.pop_front());
+        void'(held_result_times.pop_front());
+      end
+    endfunction
+
+    function void check_result(bit [95:0] result);
       bit result_engine;
       bit by_post;
       int maker_id;
@@ -1185,7 +1472,6 @@ package tme_model_pkg;
       tme_op receive_op;
       tme_op message_op;
       int stream_index;
-      matches_seen++;
       result_engine = result[80];
       by_post = result[81];
       if (result[95:82] != '0)
@@ -1304,12 +1590,14 @@ package tme_model_pkg;
       foreach (match_by_op[id])
         if (!match_by_op[id].done)
           n++;
-      return n;
+      return n + held_results.size();
     endfunction
 
     // true when no expected output is missing; it runs every cycle, so it drops the records already seen at the
     // front of each queue and stops at the first one missing
     function bit nothing_pending();
+      if (held_results.size() > 0)
+        return 0;
       for (int q = 0; q <= SLOTS; q++) begin
         tme_record_list list;
         list = record_queue[q];
@@ -1347,6 +1635,12 @@ package tme_model_pkg;
           $display("       missing %s", match_by_op[id].describe());
           shown++;
         end
+      foreach (held_results[i])
+        if (i < 10)
+          $display("       match result %h waits for the flush-done record of the slot of its maker", held_results[i]);
+      foreach (open_ops[i])
+        if (i < 10)
+          $display("       held until a record decides it: %s", open_ops[i].describe());
     endfunction
 
     // drop optional words that never showed
@@ -1506,6 +1800,10 @@ package tme_model_pkg;
       return slots[slot].draining;
     endfunction
 
+    function bit [1:0] next_of(int slot);
+      return slots[slot].next;
+    endfunction
+
     function bit flag_of(int slot);
       return slots[slot].flag || slots[slot].flag_unknown;
     endfunction
@@ -1522,7 +1820,7 @@ package tme_model_pkg;
       return unexpected ? slots[slot].umq.size() : slots[slot].prq.size();
     endfunction
 
-    // entries of a bin that stay, and those that leave with a flush
+    // entries of a bin that stay, and those that leave with a flush or may come with a held operation
     function void bin_use(int which_table, int which_bin, output int stable_count, output int leaving_count);
       stable_count = 0;
       leaving_count = 0;
@@ -1536,10 +1834,11 @@ package tme_model_pkg;
         else
           stable_count += g.effective();
       end
+      leaving_count += open_claims(RESOURCE_BIN, which_table, which_bin, -1);
     endfunction
 
     function int pool_in_use();
-      return pool_used + pool_leaving;
+      return pool_used + pool_leaving + open_claims(RESOURCE_POOL, 0, 0, -1);
     endfunction
 
     function bit any_draining();

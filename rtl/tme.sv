@@ -264,8 +264,6 @@ module tme
   logic       drain_query_flag;
   logic       strict_drain_set_valid;
   logic [7:0] strict_drain_set_slot;
-  logic       strict_flush_done_valid;
-  logic [7:0] strict_flush_done_slot;
   logic       scan_busy;
 
   tme_scan u_scan (
@@ -288,8 +286,6 @@ module tme
     .scan_bin                 (scan_done_bin),
     .strict_drain_set_valid   (strict_drain_set_valid),
     .strict_drain_set_slot    (strict_drain_set_slot),
-    .strict_flush_done_valid  (strict_flush_done_valid),
-    .strict_flush_done_slot   (strict_flush_done_slot),
     .strict_writeback_pending (wb_valid),
     .request_valid            (scan_valid),
     .request_kind             (scan_kind),
@@ -316,8 +312,6 @@ module tme
     .drain_query_flag (drain_query_flag),
     .drain_set_valid  (strict_drain_set_valid),
     .drain_set_slot   (strict_drain_set_slot),
-    .flush_done_valid (strict_flush_done_valid),
-    .flush_done_slot  (strict_flush_done_slot),
     .wb_valid         (wb_valid),
     .wb_slot          (wb_slot),
     .wb               (wb),

@@ -215,7 +215,7 @@ module tme_issue
     pick_header = 1'b0;
     pick_host = 1'b0;
     if (wb_valid) begin
-      pick_wb = 1'b1;
+      pick_wb = !wb.flush_end || exc_two;
     end else if (scan_urgent && scan_valid && scan_ok) begin
       pick_scan = 1'b1;
     end else if (header_want && (!host_want || !last_header)) begin
@@ -284,6 +284,7 @@ module tme_issue
   end
 
   // Reserve places for the possible outcomes
+  // A write-back that ends a strict flush carries the flush-done record, so it takes an exception place.
   logic reserve_match;
   logic reserve_exc;
   logic reserve_strict;
@@ -292,7 +293,7 @@ module tme_issue
     reserve_match = 1'b0;
     reserve_exc = 1'b0;
     reserve_strict = 1'b0;
-    if (issue_fire && !pick_wb) begin
+    if (issue_fire && (!pick_wb || wb.flush_end)) begin
       reserve_exc = 1'b1;
       if (pick_header) begin
         reserve_match = !header_refused;
@@ -300,7 +301,7 @@ module tme_issue
       end else if (pick_host) begin
         reserve_match = host_kind == HOST_POST;
         reserve_strict = host_kind == HOST_POST;
-      end else begin
+      end else if (pick_scan) begin
         reserve_match = scan_kind == OP_STRICT_FLUSH;
         reserve_strict = scan_kind == OP_STRICT_FLUSH;
       end

@@ -57,7 +57,8 @@ package tme_pkg;
 
   // slot word
   typedef struct packed {
-    logic [2:0]  zero;
+    logic        zero;
+    mode_t       next;
     logic        firmware;
     logic [11:0] count;
     lists_t      lists;
@@ -80,7 +81,7 @@ package tme_pkg;
   typedef struct packed {
     lists_t lists;
     logic   set_draining;
-    logic   set_off;
+    logic   flush_end;
     logic   set_firmware;
   } writeback_t;
 

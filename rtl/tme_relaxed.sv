@@ -313,6 +313,8 @@ module tme_relaxed
       end
       MODE_RELAXED, MODE_STRICT: begin
         config_word.mode = MODE_DRAINING;
+        config_word.next = op3.config_mode == MODE_DRAINING ? MODE_OFF : op3.config_mode;
+        config_word.salt = op3.config_salt;
         config_drain = 1'b1;
       end
       default: begin
@@ -391,6 +393,7 @@ module tme_relaxed
           d_release_strict = 1'b1;
           if (reason == REASON_FULL) begin
             d_word.mode = MODE_DRAINING;
+            d_word.next = stage3_word.mode;
             d_drain_set = 1'b1;
           end
         end else if (hit_any) begin
@@ -457,17 +460,26 @@ module tme_relaxed
         d_exc_data[119:0] = {op3.entry.seq, op3.entry.handle, key_of(op3.entry)};
       end
 
+      // End a strict flush here, so that its record follows every record of the drain
       OP_WRITEBACK: begin
         d_table_write = 1'b1;
         d_word.lists = op3.writeback.lists;
-        if (op3.writeback.set_draining) begin
+        if (op3.writeback.set_draining && stage3_word.mode != MODE_DRAINING) begin
           d_word.mode = MODE_DRAINING;
-        end
-        if (op3.writeback.set_off) begin
-          d_word.mode = MODE_OFF;
+          d_word.next = stage3_word.mode;
         end
         if (op3.writeback.set_firmware) begin
           d_word.firmware = 1'b1;
+        end
+        if (op3.writeback.flush_end) begin
+          d_word.mode = stage3_word.next;
+          d_word.next = MODE_OFF;
+          d_word.count = '0;
+          d_exc = 1'b1;
+          d_exc_data[127:124] = REC_FLUSH_DONE;
+          d_exc_data[8] = 1'b1;
+          d_exc_data[7:0] = op3.slot;
+          d_drain_clear = 1'b1;
         end
       end
 
@@ -489,7 +501,8 @@ module tme_relaxed
 
       OP_FLUSH_END: begin
         d_table_write = 1'b1;
-        d_word.mode = MODE_OFF;
+        d_word.mode = stage3_word.next;
+        d_word.next = MODE_OFF;
         d_word.count = '0;
         d_word.firmware = 1'b1;
         d_exc = 1'b1;

@@ -30,8 +30,6 @@ module tme_scan
   // events from the strict engine
   input  logic        strict_drain_set_valid,
   input  logic [7:0]  strict_drain_set_slot,
-  input  logic        strict_flush_done_valid,
-  input  logic [7:0]  strict_flush_done_slot,
   input  logic        strict_writeback_pending,
 
   // flush operations to issue
@@ -70,8 +68,7 @@ module tme_scan
       drain <= '0;
     end else begin
       for (int i = 0; i < 256; i++) begin
-        if ((decide_drain_clear_valid && decide_drain_clear_slot == i[7:0])
-            || (strict_flush_done_valid && strict_flush_done_slot == i[7:0])) begin
+        if (decide_drain_clear_valid && decide_drain_clear_slot == i[7:0]) begin
           drain[i] <= 1'b0;
         end else if ((decide_drain_set_valid && decide_drain_set_slot == i[7:0])
                      || (strict_drain_set_valid && strict_drain_set_slot == i[7:0])) begin
@@ -153,8 +150,7 @@ module tme_scan
     FLUSH_SETTLE,
     FLUSH_SCAN,
     FLUSH_END_WAIT,
-    FLUSH_STRICT,
-    FLUSH_STRICT_WAIT
+    FLUSH_STRICT
   } flush_state_t;
 
   flush_state_t state;
@@ -212,12 +208,7 @@ module tme_scan
         end
         FLUSH_STRICT: begin
           if (request_accept) begin
-            state <= FLUSH_STRICT_WAIT;
-          end
-        end
-        FLUSH_STRICT_WAIT: begin
-          if (strict_flush_done_valid && strict_flush_done_slot == slot) begin
-            state <= FLUSH_IDLE;
+            state <= FLUSH_END_WAIT;
           end
         end
         default: begin

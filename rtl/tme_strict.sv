@@ -16,8 +16,6 @@ module tme_strict
   input  logic         drain_query_flag,
   output logic         drain_set_valid,
   output logic [7:0]   drain_set_slot,
-  output logic         flush_done_valid,
-  output logic [7:0]   flush_done_slot,
   output logic         wb_valid,
   output logic [7:0]   wb_slot,
   output writeback_t   wb,
@@ -261,7 +259,7 @@ module tme_strict
   assign capture = walk_capture || flush_capture;
   assign flush_push = exc_flush_space && ((state == FLUSH_READ && captured) || state == FLUSH_HOLD);
   assign flush_writeback = state == FLUSH_WRITEBACK && wb_ready;
-  assign flush_done = state == FLUSH_DONE && !wb_valid && exc_flush_space;
+  assign flush_done = state == FLUSH_DONE && !wb_valid;
   assign stored_is_head = stored_index == walk_head;
   assign stored_is_tail = stored_index == walk_tail;
   assign unlink = do_match && !stored_is_head && !stored_is_tail;
@@ -572,7 +570,7 @@ module tme_strict
       wb_slot <= op_slot;
       wb.lists <= lists_write ? lists_value : op_lists;
       wb.set_draining <= do_pool_full || wb_keep && wb.set_draining;
-      wb.set_off <= flush_writeback || wb_keep && wb.set_off;
+      wb.flush_end <= flush_writeback || wb_keep && wb.flush_end;
       wb.set_firmware <= do_firmware || do_pool_full || flush_writeback || wb_keep && wb.set_firmware;
     end
   end
@@ -605,15 +603,13 @@ module tme_strict
       match_valid <= 1'b0;
       exc_valid <= 1'b0;
       drain_set_valid <= 1'b0;
-      flush_done_valid <= 1'b0;
     end else begin
       place_free <= dequeue;
       release_match <= dequeue && head_op.flush || do_append || do_firmware || do_pool_full;
       release_exc <= dequeue && head_op.flush || do_append || do_match;
       match_valid <= do_match;
-      exc_valid <= do_firmware || do_pool_full || flush_push || flush_done;
+      exc_valid <= do_firmware || do_pool_full || flush_push;
       drain_set_valid <= do_pool_full;
-      flush_done_valid <= flush_done;
     end
   end
 
@@ -630,19 +626,16 @@ module tme_strict
       exc_data <= op_record(op_is_header ? REC_HEADER_TO_FW : REC_POST_TO_FW, firmware_reason, op_entry);
     end else if (flush_push) begin
       exc_data <= op_record(stored_in_umq ? REC_FLUSHED_MSG : REC_FLUSHED_POST, 2'd0, stored);
-    end else if (flush_done) begin
-      exc_data <= {REC_FLUSH_DONE, 115'd0, 1'b1, op_slot};
     end
-    exc_is_flush <= flush_push || flush_done;
+    exc_is_flush <= flush_push;
   end
 
   assign drain_query_slot = op_slot;
   assign drain_set_slot = op_slot;
-  assign flush_done_slot = op_slot;
 
   // Keep the clock while anything is pending
   assign busy_next = enq_valid || state != IDLE || head_valid || holding || wb_valid || place_free || release_match
-                     || release_exc || match_valid || exc_valid || drain_set_valid || flush_done_valid;
+                     || release_exc || match_valid || exc_valid || drain_set_valid;
 
   // Check walker safety
   always_ff @(posedge clk) begin

@@ -71,6 +71,8 @@ module tme_tb;
   );
 
   // run settings
+  string        test_list;
+  string        tests[$];
   string        test_name;
   int           seed;
   realtime      core_period;
@@ -124,6 +126,13 @@ module tme_tb;
   int           last_latency;
   longint       failing_since;
   bit           trace;
+
+  // outputs of the slot that the switch run watches
+  int           watch_slot;
+  realtime      switch_time;
+  bit [127:0]   watch_write;
+  bit [127:0]   watch_read;
+  bit           receive_engine[int];
 
   // generator view of slot ownership
   int           pushed_stream[256];
@@ -186,12 +195,15 @@ module tme_tb;
           $display("%t match %h", $realtime, match_data);
         last_output_cycle = core_cycle;
         check_latency();
+        if (watch_slot >= 0)
+          receive_engine[int'(match_data[31:0])] = match_data[80];
         model.check_match(match_data);
       end
       if (exc_moved) begin
         if (trace)
           $display("%t record %h", $realtime, exc_data);
         last_output_cycle = core_cycle;
+        watch_record(exc_data);
         model.check_record(exc_data);
       end
     end
@@ -334,6 +346,39 @@ module tme_tb;
       host_after_core_reset = 0;
     host_cycle <= host_cycle + 1;
   end
+
+  // records of the watched slot: its flush-done record, its slot words, and no record of an operation that entered
+  // after the flush-done record
+  function automatic void watch_record(bit [127:0] record);
+    int handle;
+    if (watch_slot < 0 || record[127:124] == 4'd0 || record[127:124] > 4'd7 || record[7:0] != 8'(watch_slot))
+      return;
+    case (record[127:124])
+      4'd5:
+        if (switch_time == 0.0) begin
+          switch_time = $realtime;
+          $display("test %s at %0t ns: flush-done record of slot %0d", test_name, $realtime, watch_slot);
+        end
+      4'd6:
+        watch_read = record;
+      4'd7:
+        watch_write = record;
+      default: begin
+        handle = int'(record[103:72]);
+        if (switch_time > 0.0 && model.ops.exists(handle) && model.ops[handle].accept_time > switch_time)
+          model.fail($sformatf("record %h of an operation of slot %0d that entered after the flush-done record",
+                               record, watch_slot));
+      end
+    endcase
+  endfunction
+
+  // mode, mode after the drain and refused bit of a record 6 or 7
+  function automatic void check_slot_record(bit [127:0] record, bit [1:0] mode, bit [1:0] next, bit refused,
+                                            string what);
+    if (record[9:8] != mode || record[70:69] != next || (record[127:124] == 4'd7 && record[72] != refused))
+      model.fail($sformatf("%s: record %h shows mode %0d, next mode %0d, refused %0d, expected %0d, %0d, %0d", what,
+                           record, record[9:8], record[70:69], record[72], mode, next, refused));
+  endfunction
 
   // latency of a header that finds a stored receive
   function automatic void check_latency();
@@ -559,13 +604,33 @@ module tme_tb;
       @(posedge core_clk);
   endtask
 
-  // turn a slot on from any off state: clear the firmware flag, then write the mode
+  // wait for the flush-done record of a draining slot
+  task automatic wait_drained(int slot, int limit = 100000);
+    int waited;
+    waited = 0;
+    while (model.draining(slot) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (model.draining(slot))
+      model.fail($sformatf("slot %0d still drains after %0d cycles", slot, limit));
+  endtask
+
+  // Turn a slot on in a mode. An off slot gets the clearing write and then the mode, and a slot in a hardware mode
+  // one write, which drains it into the new mode and salt.
   task automatic enable_slot(int slot, bit [1:0] mode, bit [7:0] salt);
     tme_op op;
-    op = send_config_write(slot, MODE_OFF, salt, 1'b1);
-    wait_evidence(op);
-    op = send_config_write(slot, mode, salt, 1'b0);
-    wait_evidence(op);
+    wait_drained(slot);
+    if (model.mode_of(slot) != MODE_OFF) begin
+      op = send_config_write(slot, mode, salt, 1'b0);
+      wait_evidence(op);
+      wait_drained(slot);
+    end else begin
+      op = send_config_write(slot, MODE_OFF, salt, 1'b1);
+      wait_evidence(op);
+      op = send_config_write(slot, mode, salt, 1'b0);
+      wait_evidence(op);
+    end
   endtask
 
   // assert the resets for their minimum length from a random point in the clock periods
@@ -604,21 +669,14 @@ module tme_tb;
     host_fence();
   endtask
 
-  // A late flush or a repeated record must show before the run ends, so the last quiet window is longer than a
+  // A late flush or a repeated record must show before a test ends, so the last quiet window is longer than a
   // relaxed flush.
-  task automatic finish_run();
+  task automatic finish_test();
     wait_quiet(20000, 600);
     model.settle_optional();
     model.check_sequence();
     $display("test %s: %0d matches and %0d records checked, %0d core cycles", test_name, model.matches_seen,
              model.records_seen, core_cycle);
-    if (model.errors == 0)
-      $display("BENCH PASS");
-    else begin
-      $display("test %s: %0d errors", test_name, model.errors);
-      $display("BENCH FAIL");
-    end
-    $finish;
   endtask
 
   task automatic progress(string text);
@@ -680,7 +738,7 @@ module tme_tb;
     real rate;
     realtime start_time;
     realtime end_time;
-    deadline = 60000.0;
+    deadline = $realtime + 60000.0;
     progress("reset");
     start_run();
     progress("enable relaxed slots 0 to 7");
@@ -702,7 +760,7 @@ module tme_tb;
 
   task automatic run_idle();
     tme_op receive;
-    deadline = 20000.0;
+    deadline = $realtime + 20000.0;
     start_run();
     progress("short burst");
     enable_slot(3, MODE_RELAXED, 8'h77);
@@ -724,7 +782,7 @@ module tme_tb;
 
   task automatic run_latency();
     tme_op header;
-    deadline = 10000.0;
+    deadline = $realtime + 10000.0;
     start_run();
     enable_slot(5, MODE_RELAXED, 8'h21);
     progress("store receives");
@@ -753,7 +811,7 @@ module tme_tb;
     real per_entry;
     tme_op header;
     tme_op post;
-    deadline = 40000.0;
+    deadline = $realtime + 40000.0;
     start_run();
 
     // walk of known length
@@ -918,7 +976,7 @@ module tme_tb;
     end
     wait_quiet();
 
-    // a strict flush with nothing else in the walker, then the slot is used again
+    // a strict flush with nothing else in the walker, then the slot is used again in the mode that it switched to
     progress("strict flush of an empty slot with the walker idle");
     enable_slot(19, MODE_STRICT, 8'h00);
     wait_quiet();
@@ -926,7 +984,7 @@ module tme_tb;
     void'(send_config_write(19, MODE_STRICT, 8'h19, 1'b1));
     wait_quiet();
     cycles(40);
-    enable_slot(19, MODE_STRICT, 8'h00);
+    void'(send_config_read(19));
     void'(send_post(context_of(19), 24'd1, 32'd1));
     void'(send_config_read(19));
     host_fence();
@@ -976,15 +1034,31 @@ module tme_tb;
     bit [7:0] salts[256];
     tme_op fence;
     int pool_slot;
+    int switched;
     for (int pass = 0; pass < 2; pass++) begin
       progress($sformatf("every slot filled and drained, %0d relaxed", pass == 0 ? 64 : 192));
 
-      // enable, clearing the firmware flag first
+      // Enable an off slot by clearing the firmware flag first. A slot that came back from the last drain in the
+      // wanted mode keeps its salt, and one in the other mode is switched by a drain.
+      switched = 0;
       for (int s = 0; s < 256; s++) begin
+        bit [1:0] wanted;
+        wanted = (s % 4 == 3) == (pass == 0) ? MODE_RELAXED : MODE_STRICT;
         salts[s] = 8'(next_random());
         wait_host_queue(8);
-        void'(send_config_write(s, MODE_OFF, salts[s], 1'b1));
-        void'(send_config_write(s, (s % 4 == 3) == (pass == 0) ? MODE_RELAXED : MODE_STRICT, salts[s], 1'b0));
+        if (model.mode_of(s) == wanted)
+          salts[s] = model.salt_of(s);
+        else if (model.mode_of(s) == MODE_OFF) begin
+          void'(send_config_write(s, MODE_OFF, salts[s], 1'b1));
+          void'(send_config_write(s, wanted, salts[s], 1'b0));
+        end else begin
+          void'(send_config_write(s, wanted, salts[s], 1'b0));
+          switched++;
+        end
+      end
+      if (switched > 0) begin
+        progress($sformatf("%0d slots switched by a drain", switched));
+        wait_quiet(60000);
       end
 
       // one receive in bin s of each slot, read right behind it
@@ -1015,8 +1089,8 @@ module tme_tb;
       end
 
       // Drain the relaxed slots first, then fill the pool from one strict slot until a receive finds it full, so
-      // that the pool fills while most relaxed slots wait for their flush. The writes carry a mode, salt and bit 18
-      // that must not apply.
+      // that the pool fills while most relaxed slots wait for their flush. The writes carry a random mode and salt,
+      // which the slots take at their flush end, and a random bit 18, which must not apply.
       for (int s = 0; s < 256; s++)
         if ((s % 4 == 3) == (pass == 0)) begin
           wait_host_queue(8);
@@ -1036,6 +1110,12 @@ module tme_tb;
         end
       wait_quiet(160000);
     end
+
+    // turn the slot of the fence headers off again, so that they go to firmware
+    if (model.mode_of(FENCE_HEADER_SLOT) != MODE_OFF) begin
+      void'(send_config_write(FENCE_HEADER_SLOT, MODE_OFF, 8'h00, 1'b0));
+      wait_quiet();
+    end
   endtask
 
   // bytes of a key in the bin formula
@@ -1048,6 +1128,7 @@ module tme_tb;
     int slot_of[8];
     bit [7:0] salts[8];
     bit [7:0] highs[8];
+    tme_op read;
     progress($sformatf("full bins of keys from %0d slots each", WAYS + 1));
 
     // Take slot numbers and high context bytes in which each bit is 1 in four of the eight and 0 in the other four,
@@ -1103,7 +1184,7 @@ module tme_tb;
         else
           void'(send_post(keys[j].context_id, keys[j].source, keys[j].tag));
 
-      // match the stored keys from the other link, then enable the drained slot again
+      // match the stored keys from the other link; the drained slot comes back relaxed with its salt
       if (headers)
         header_fence();
       else
@@ -1115,8 +1196,8 @@ module tme_tb;
           void'(send_header(keys[j].context_id, keys[j].source, keys[j].tag));
       wait_quiet();
       fences();
-      salts[order[WAYS]] = 8'(next_random());
-      enable_slot(slot_of[order[WAYS]], MODE_RELAXED, salts[order[WAYS]]);
+      read = send_config_read(slot_of[order[WAYS]]);
+      wait_evidence(read);
     end
     for (int k = 0; k < 8; k++)
       void'(send_config_read(slot_of[k]));
@@ -1134,7 +1215,7 @@ module tme_tb;
     int flushed_after;
     int last;
     tme_window window;
-    deadline = 330000.0;
+    deadline = $realtime + 330000.0;
     start_run();
     drain_every_slot();
     mixed_full_bins();
@@ -1210,10 +1291,8 @@ module tme_tb;
     enable_slot(24, MODE_RELAXED, 8'h00);
     enable_slot(27, MODE_RELAXED, 8'h00);
     enable_slot(30, MODE_RELAXED, 8'h00);
-    for (int s = 40; s < 48; s++) begin
-      void'(send_config_write(s, MODE_OFF, 8'h61, 1'b1));
-      void'(send_config_write(s, MODE_RELAXED, 8'h61, 1'b0));
-    end
+    for (int s = 40; s < 48; s++)
+      enable_slot(s, MODE_RELAXED, 8'h61);
     for (int b = 0; b < 256; b++) begin
       wait_host_queue(4);
       void'(send_post(context_of(30), 24'(b), tag_for_bin(context_of(30), 24'(b), 24'h30, 8'h00, 8'(b))));
@@ -1309,7 +1388,7 @@ module tme_tb;
   task automatic run_modes();
     bit [7:0] bin;
     tme_op op;
-    deadline = 40000.0;
+    deadline = $realtime + 40000.0;
     start_run();
 
     // configuration write, then traffic right behind it
@@ -1355,6 +1434,10 @@ module tme_tb;
     header_fence();
     void'(send_config_read(42));
 
+    // drain the slot, which came back strict, to off; bit 18 must not apply
+    void'(send_config_write(42, MODE_OFF, 8'h2a, 1'b1));
+    wait_quiet();
+
     // firmware flag protocol
     progress("firmware flag protocol");
     op = send_config_write(42, MODE_RELAXED, 8'h2a, 1'b0);
@@ -1396,6 +1479,22 @@ module tme_tb;
     fences();
     void'(send_config_write(48, MODE_OFF, 8'h00, 1'b0));
     void'(send_config_write(49, MODE_OFF, 8'h00, 1'b0));
+    wait_quiet();
+
+    // a write of mode 3 drains a relaxed or strict slot to off with the written salt
+    progress("mode 3 written to a relaxed and a strict slot");
+    enable_slot(54, MODE_RELAXED, 8'h54);
+    enable_slot(55, MODE_STRICT, 8'h00);
+    void'(send_post(context_of(54), 24'd1, 32'd1));
+    void'(send_post(context_of(55), 24'd1, 32'd1));
+    void'(send_config_write(54, MODE_DRAINING, 8'h56, 1'b1));
+    void'(send_config_write(55, MODE_DRAINING, 8'h57, 1'b0));
+    wait_quiet();
+    void'(send_config_read(54));
+    void'(send_config_read(55));
+    host_fence();
+    void'(send_header(context_of(54), 24'd1, 32'd1));
+    void'(send_header(context_of(55), 24'd1, 32'd1));
     wait_quiet();
 
     // strict slot turned off while its header waits behind a long walk
@@ -1449,7 +1548,7 @@ module tme_tb;
 
   // long output stalls during firmware-bound traffic
   task automatic run_backpressure();
-    deadline = 50000.0;
+    deadline = $realtime + 50000.0;
     start_run();
     enable_slot(51, MODE_RELAXED, 8'h51);
     for (int i = 0; i < 40; i++)
@@ -1563,7 +1662,7 @@ module tme_tb;
   task automatic run_resets();
     tme_op word;
     tme_op again;
-    deadline = 80000.0;
+    deadline = $realtime + 80000.0;
     start_run();
 
     progress("core reset alone in mid-traffic");
@@ -1670,7 +1769,7 @@ module tme_tb;
 
   task automatic run_wake();
     tme_op op;
-    deadline = 50000.0;
+    deadline = $realtime + 50000.0;
     start_run();
     enable_slot(70, MODE_RELAXED, 8'h70);
     enable_slot(71, MODE_STRICT, 8'h00);
@@ -1698,6 +1797,108 @@ module tme_tb;
     wait_evidence(op, 200);
   endtask
 
+  // Switch slot 88 from relaxed to strict mode under a header every 8 cycles, then check that its headers and receives
+  // after the flush-done record are matched in hardware. The firmware enabling sequence after the flush-done record is
+  // left out, because the slot is strict by then and a write of mode 0 would drain it again.
+  task automatic run_switch();
+    localparam int SLOT = 88;
+    localparam int HEADERS_AFTER = 48;
+    tme_op op;
+    tme_op sent[$];
+    tme_op after[$];
+    tme_op receives[$];
+    bit used_keys[bit [55:0]];
+    bit stop;
+    bit pause;
+    int taken;
+    int posted;
+    deadline = $realtime + 30000.0;
+    watch_slot = SLOT;
+    switch_time = 0.0;
+    receive_engine.delete();
+    stop = 1'b0;
+    pause = 1'b0;
+    start_run();
+
+    progress("enable slot 88 relaxed with salt 4");
+    op = send_config_write(SLOT, MODE_OFF, 8'h04, 1'b1);
+    wait_evidence(op);
+    op = send_config_write(SLOT, MODE_RELAXED, 8'h04, 1'b0);
+    wait_evidence(op);
+    check_slot_record(watch_write, MODE_RELAXED, MODE_OFF, 1'b0, "enabling write");
+
+    progress("a header every 8 cycles, then a write of strict mode");
+    fork
+      while (!stop) begin
+        bit [23:0] source;
+        bit [31:0] tag;
+        while (pause)
+          @(posedge core_clk);
+        do begin
+          source = 24'(next_random());
+          tag = next_random();
+        end while (used_keys.exists({source, tag}));
+        used_keys[{source, tag}] = 1'b1;
+        sent.push_back(send_header(context_of(SLOT), source, tag));
+        cycles(8);
+      end
+      begin
+        // Pause the headers while the write enters, so that its place among them is known. A stored header shows
+        // no sign that it issued, so a fence header of another slot stands in for it.
+        cycles(100);
+        pause = 1'b1;
+        header_fence();
+        op = send_config_write(SLOT, MODE_STRICT, 8'h04, 1'b0);
+        wait_evidence(op);
+        pause = 1'b0;
+        check_slot_record(watch_write, MODE_DRAINING, MODE_STRICT, 1'b0, "write of strict mode");
+        while (switch_time == 0.0 && $realtime < deadline)
+          @(posedge core_clk);
+
+        // Post a receive for every other header that entered after the flush-done record, once a fence header behind
+        // it shows that it has issued. The receives are marked unordered, because the later headers keep coming and
+        // only the header of the same key decides the outcome.
+        taken = 0;
+        posted = 0;
+        while (posted < HEADERS_AFTER) begin
+          while (taken < sent.size() && sent[taken].accepted) begin
+            if (sent[taken].accept_time > switch_time)
+              after.push_back(sent[taken]);
+            taken++;
+          end
+          if (after.size() >= HEADERS_AFTER)
+            stop = 1'b1;
+          if (posted < after.size()) begin
+            if (posted % 2 == 0) begin
+              header_fence();
+              receives.push_back(send_post(context_of(SLOT), after[posted].source(), after[posted].tag(), 1'b0, 1'b0,
+                                           1'b1));
+            end
+            posted++;
+          end else
+            @(posedge core_clk);
+        end
+      end
+    join
+
+    progress("read the slot word");
+    fences();
+    op = send_config_read(SLOT);
+    wait_evidence(op);
+    check_slot_record(watch_read, MODE_STRICT, MODE_OFF, 1'b0, "read after the flush-done record");
+    wait_quiet();
+
+    // every receive found its header in the strict engine
+    foreach (receives[i])
+      if (!receive_engine.exists(receives[i].id))
+        model.fail($sformatf("no match result for %s, which entered after the flush-done record", receives[i].describe()));
+      else if (receive_engine[receives[i].id] != 1'b1)
+        model.fail($sformatf("match result for %s is not from the strict engine", receives[i].describe()));
+    $display("test switch: %0d headers and %0d receives after the flush-done record at %0.1f ns, %0d matched",
+             after.size(), receives.size(), switch_time, receive_engine.num());
+    watch_slot = -1;
+  endtask
+
   // random mix of everything, with slot ownership kept between the links
   task automatic run_random();
     int slot_list[8];
@@ -1707,7 +1908,7 @@ module tme_tb;
     tme_op fence_header;
     tme_op fence_host;
     int reset_step;
-    deadline = 120000.0;
+    deadline = $realtime + 120000.0;
     fence_header = null;
     fence_host = null;
     start_run();
@@ -1798,9 +1999,13 @@ module tme_tb;
         int stable;
         int leaving;
         bit [7:0] bin;
-        if (model.mode_of(slot) == MODE_STRICT && model.pool_in_use() > 400)
+        bit [1:0] mode;
+
+        // an operation of a draining slot may enter after the switch, so check the bin or pool of its next mode
+        mode = model.draining(slot) ? model.next_of(slot) : model.mode_of(slot);
+        if (mode == MODE_STRICT && model.pool_in_use() > 400)
           continue;
-        if (model.mode_of(slot) == MODE_RELAXED) begin
+        if (mode == MODE_RELAXED) begin
           bin = bin_of(key.context_id, key.source, key.tag, model.salt_of(slot));
           model.bin_use(from_host ? 0 : 1, bin, stable, leaving);
           if (stable < WAYS && stable + leaving >= WAYS - 1)
@@ -1879,38 +2084,66 @@ module tme_tb;
     end
     deadline = 0.0;
     next_id = 1000;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    watch_slot = -1;
+    switch_time = 0.0;
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
     trace = $test$plusargs("trace");
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.30;
     $timeformat(-9, 2, "", 0);
-    random_state = 32'h9e3779b9 ^ (seed * 32'h85ebca6b);
-    if (random_state == 0)
-      random_state = 1;
     model = new(WAYS, core_period);
-    $display("test %s: seed %0d, core_clk %0.3f ns, host_clk %0.3f ns, %0d ways", test_name, seed, core_period,
-             HOST_PERIOD, WAYS);
-    case (test_name)
-      "workload": run_workload();
-      "idle": run_idle();
-      "latency": run_latency();
-      "strict": run_strict();
-      "full": run_full();
-      "modes": run_modes();
-      "backpressure": run_backpressure();
-      "resets": run_resets();
-      "wake": run_wake();
-      "random": run_random();
-      default: begin
-        $display("ERROR: unknown test %s", test_name);
-        $display("BENCH FAIL");
-        $finish;
-      end
-    endcase
-    finish_run();
+
+    // run the tests of a comma-separated list one after the other, each from both resets and its own random start
+    begin
+      int first;
+      first = 0;
+      for (int position = 0; position <= test_list.len(); position++)
+        if (position == test_list.len() || test_list.getc(position) == ",") begin
+          tests.push_back(test_list.substr(first, position - 1));
+          first = position + 1;
+        end
+    end
+    foreach (tests[t]) begin
+      test_name = tests[t];
+      random_state = 32'h9e3779b9 ^ (seed * 32'h85ebca6b);
+      if (random_state == 0)
+        random_state = 1;
+      header_gap_max = 0;
+      host_gap_max = 0;
+      match_ready_percent = 100;
+      exc_ready_percent = 100;
+      $display("test %s: seed %0d, core_clk %0.3f ns, host_clk %0.3f ns, %0d ways", test_name, seed, core_period,
+               HOST_PERIOD, WAYS);
+      case (test_name)
+        "workload": run_workload();
+        "idle": run_idle();
+        "latency": run_latency();
+        "strict": run_strict();
+        "full": run_full();
+        "modes": run_modes();
+        "switch": run_switch();
+        "backpressure": run_backpressure();
+        "resets": run_resets();
+        "wake": run_wake();
+        "random": run_random();
+        default: begin
+          $display("ERROR: unknown test %s", test_name);
+          $display("BENCH FAIL");
+          $finish;
+        end
+      endcase
+      finish_test();
+    end
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("test %s: %0d errors", test_list, model.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
   end
 
 endmodule
