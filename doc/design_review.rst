@@ -93,10 +93,14 @@ medium when it costs throughput or leaves a step of the plan undefined, and low 
      - A relaxed slot holding receive R1 is switched to strict. The flush sends R1 to firmware and header M1 follows
        it there. A new wildcard receive R2 in hardware then takes a later M2 instead of M1, which firmware cannot undo.
      - high
-     - Each flush ends with the slot off and a flush-done record, and firmware enables a mode only when it holds no
-       entry of the communicator (see also 2.3).
-     - ``modes`` run, every mode change with traffic in flight, the slot off with its firmware flag set after each
-       flush-done record
+     - Each flush ends with a flush-done record that follows every record of the drain, and the slot then takes the
+       mode after the drain. Firmware posts the receives that it holds again, in sequence order, ahead of newer ones,
+       and posts a newer receive only if none of its held unexpected messages matches it (Interface of the
+       tag-matching slice, section Draining and flushes; see also 2.3).
+     - ``modes`` run, every mode change with traffic in flight, the slot in its mode after the drain with its firmware
+       flag set after each flush-done record, and no record of the drain after it; ``switch`` test (in the ``modes``
+       run), steady headers of a relaxed slot switched to strict, whose headers and receives after record 5 are matched
+       in hardware; message model (``make model``) with firmware following both rules
    * - 1.10
      - A unit whose clock gate is closed gets no edge during a synchronous reset. The FIFO read pointer, the free map
        and the output valid flags keep random values after power-up.
@@ -159,8 +163,8 @@ medium when it costs throughput or leaves a step of the plan undefined, and low 
        matches the later header, against MPI order, although firmware followed the rule.
      - high
      - A firmware flag in the slot word (bit 60) is set by everything sent to firmware. Firmware clears it with a write
-       of mode 0 and bit 18, waits for that write's record 7, checks that it holds nothing, then enables. An enabling
-       write is refused while the flag is set, and bit 18 acts only in a write of mode 0 (Interface of the
+       of mode 0 and bit 18, waits for that write's record 7, then enables, and applies the rules of 1.9 to what it
+       holds. An enabling write is refused while the flag is set, and bit 18 acts only in a write of mode 0 (Interface of the
        tag-matching slice, section Configuration).
      - ``modes`` and ``random`` runs, the enable sequence with a firmware-bound operation between the clear and the
        enabling write, and enabling writes with bit 18 behind a firmware-bound receive, which must be refused
@@ -202,11 +206,11 @@ medium when it costs throughput or leaves a step of the plan undefined, and low 
        is stored after record 5. The specification had the flush-done record end the slot's drain records and did not
        allow for this one.
      - low
-     - The specification now allows records with reason 1 of operations that issued before the flush ended to follow
-       record 5, in arrival order (Interface of the tag-matching slice, section Draining and flushes). Matching is not
-       affected, because H is the newest operation of the slot.
-     - message model (``make model``) with firmware taking such a record as it comes; no bench run provokes this
-       timing yet
+     - The decide of the walker's closing write-back makes record 5, so every operation that issued before it has its
+       record stored ahead of record 5, and H, issued after it, decides in the mode after the drain (section Strict
+       engine, Flush through the queue).
+     - reference model of every bench run, which fails on a record of the drain after record 5; message model
+       (``make model``)
    * - 4.1
      - A relaxed flush scans bins 10 and 11, each holding two entries of the slot, back to back, and the links then
        take every issue slot. If the result of bin 11 replaced the go-back bin set by bin 10, bin 10 would never be

@@ -469,8 +469,8 @@ scan_en and test_mode are 1 and both clocks run at 10 ns (100 MHz), with 300 ps 
 hold. The longest chain then shifts in 957 cycles, 9.57 us. test_mode opens all clock gates and bypasses the reset
 synchronizers, so each reset port acts directly on its domain. Hold both resets high while you shift. The testbench
 changes test_mode only while both resets are asserted. In the functional mode scan_en and test_mode must be 0 and
-static. The scan shift simulation through all 16 chains of the base's final database passed in release-1. It has not
-been run on the raise's database. The sign-off timed the shift mode at SS, TT and FF, with a worst setup slack of
+static. ``make signoff`` runs the scan shift simulation through all 16 chains of the base's final database and of the
+raise's round 2 database. The sign-off timed the shift mode at SS, TT and FF, with a worst setup slack of
 3.99 ns at SS and a worst hold slack of 6.9 ps at FF (release-1, base). The Liberty views do not model the shift
 mode, so time it at your level from the netlist and SPEF with ``constraints/tme_shift.sdc``.
 
@@ -647,8 +647,7 @@ Open items
 * Each SRAM figure is an estimate until the macros have Liberty views for all corners and measured power data.
 * No DRC or LVS of slices placed side by side and no top-level analysis of the static drop has been run. The
   top-level timing of run top-read-2 used one slice, no clock tree and no neighbours.
-* The ECO databases ``tme_eco1`` and ``tme_raise_eco1`` are not signed off yet (run eco1-stage). Release 2.0 waits
-  for them.
+* Functional ECO 1 is not part of this release (section Functional ECO 1).
 * The Liberty views of release 1.0 and 1.1 are at nominal delay and declare the supplies as signal pins. Take the
   views of release 1.2, which the liberty step corrected.
 
@@ -683,81 +682,15 @@ of its inputs changes.
 Do not build the 800 Gb/s views with ``CORE_PERIOD_PS=1250``. That runs the whole flow again at 1.25 ns and gives a
 different database from the frozen base. The raise is the ECO on the base, and ``make raise raise_views`` builds it.
 
-Functional ECO 1: the arrival counter and spare cells
------------------------------------------------------
+Functional ECO 1
+----------------
 
-Functional ECO 1, which release 2.0 is to carry, adds one field for firmware. A configuration read (record 6) now returns the arrival counter in bits
-119:104, the number that the next header or posted receive accepted after the read will take (Interface of the
-tag-matching slice, section Sequence numbers, revision 2). Firmware that takes a communicator over can read the slot
-word and the counter in one record and so tell which operations the slice accepted before that point. Every other
-record, match result, port and pin is as in release 1.3.
-
-The change is made by functional ECO on the routed databases, so two new databases carry it. Neither is signed off
-yet (run eco1-stage), so take no view from them until release 2.0.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 14 34 36
-
-   * - database
-     - core_clk
-     - folder
-     - sign-off configuration
-   * - ``tme_eco1``
-     - 1.30 ns
-     - ``build/tme/eco1``
-     - ``signoff/tme_eco1.toml``
-   * - ``tme_raise_eco1``
-     - 1.25 ns
-     - ``build/tme/raise/round2/eco1``
-     - ``signoff/tme_raise_eco1.toml``
-
-Each folder holds the same views as the released databases (section Databases and views) and ``spares.txt``, the
-list of the spare groups. ``make handoff`` builds and lists them with the views of ``tme`` and ``tme_raise``. The ECO
-keeps the outline, the pins, the macros, the clock tree and the place of every cell of its start, so the LEF and the
-pin positions equal release 1.3's, and the top's floorplan needs no change. The Liberty views carry the same arcs, with
-the small timing differences of the six new cells and the rerouted nets (section Port budgets applies unchanged).
-Take the ECO databases for a part whose firmware reads the counter, and the release 1.3 databases for one that
-does not. The six-way derivative ``tme_w6`` does not have the counter yet: its bits 119:104 of record 6 stay 0.
-
-Spare cells
-~~~~~~~~~~~
-
-Both ECO databases hold 70 spare groups on a grid of about 30 um, so that every register lies within 21 um of a
-group. A group holds two inverters, a NAND2, a NOR2, an AOI22, an OAI22, an XOR2, a BUFx12f able to drive a long
-wire, two SDFHx1 flops (the registers' own master) and four TIELOx1 cells. All inputs are tied low, outputs are
-open, and the flops' clock, scan enable and scan input are tied, so they are on no scan chain and no clock tree. A
-later fix can therefore be made in the metal layers alone: disconnect a spare's inputs from its tie cell, connect
-them and its output to the nets of the fix, and route the changed nets. A spare flop needs a clock from the nearest
-leaf net of the tree and its scan pins tied inactive. The groups are named ``spare_<column>_<row>`` (cells
-``spare_<column>_<row>_<cell>``), and ``spares.txt`` gives each group's position and cell count:
-
-the first line of the file names its columns. The map ``doc/spares.png`` (``make spares_picture``) shows the groups
-on the layout of ``tme_eco1``, each with a circle of 25 um.
-
-Rebuilding the ECO databases
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 66
-
-   * - command
-     - builds
-   * - ``make eco1_src eco1_synth``
-     - the patched copy of the RTL, model and testbench in ``build/eco1/src``, and its netlist
-       ``build/eco1/synth/synth.v``, which both ECO sign-offs compare against
-   * - ``make tme_eco1 tme_eco1_views``
-     - the ECO database on the base and its views
-   * - ``make tme_raise_eco1 tme_raise_eco1_views``
-     - the ECO database on the raised database and its views
-   * - ``make tme_eco1_checks``, ``make tme_raise_eco1_checks``
-     - the own checks of each ECO database, its spare check and its top read
-   * - ``make eco1_diff``
-     - the register difference of the release and patched netlists (run eco1-diff)
-
-The frozen RTL, testbench and model are never edited: ``eco/eco1/rtl.patch`` and ``eco/eco1/test.patch`` are applied
-to a copy. ``make signoff`` builds and signs off both ECO databases after the released ones.
+Functional ECO 1 is to give firmware the arrival counter in record 6 (Interface of the tag-matching slice, section
+Sequence numbers, revision 2) and to add spare cells, for release 2.0. It was made on the release 1.3 databases at
+commit 818858f (runs eco1-bench-0, eco1-diff, eco1-neg and eco1-stage) and not signed off. Its scripts in
+``eco/eco1`` name cells of the release 1.3 netlists, so they stay in the tree outside the build and CI, and run at
+that commit. The ECO will be made again on the databases that carry the mode-switch repair. No part of this release
+carries the counter, and bits 119:104 of record 6 are 0.
 
 Six-way derivative
 ------------------

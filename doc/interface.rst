@@ -191,7 +191,8 @@ The slice counts every header and every posted receive that it accepts in one 16
 record of it carries the number.
 Two numbers are compared modulo 2^16, so firmware must never let 32,768 operations of one communicator be outstanding.
 
-Revision 2 (the databases ``tme_eco1`` and ``tme_raise_eco1``) lets firmware read the counter. Record 6 carries it in
+Revision 2 (the databases ``tme_eco1`` and ``tme_raise_eco1`` of functional ECO 1, which are not built yet) lets firmware
+read the counter. Record 6 carries it in
 bits 119:104, the field that holds the sequence number in records 1 to 4. The value is the number that the next header
 or posted receive accepted after the read will take, that is, the count modulo 2^16 of the headers and posted receives
 accepted before the read. A configuration read takes no number, so two reads with no header or posted receive between
@@ -222,7 +223,9 @@ A communicator uses the slot given by bits 7:0 of its context. Each slot has a 6
      - relaxed entries held (count)
    * - 60
      - firmware flag: an operation or entry of this slot went to firmware since the flag was last cleared
-   * - 63:61
+   * - 62:61
+     - mode after the drain, while the slot drains (0 otherwise)
+   * - 63
      - zero
 
 Which pool entry numbers the list pointers hold is free; only their valid bits, and whether head and tail are
@@ -294,19 +297,19 @@ A configuration write returns record 7 with the slot word that results:
      - refused, word unchanged
    * - relaxed or strict
      - any
-     - accepted (refused bit 0) and the slot starts to drain; the requested mode, the salt and bit 18 are not
-       applied
+     - accepted (refused bit 0) and the slot starts to drain: mode 3, the salt written, the requested mode kept in
+       bits 62:61 as the mode after the drain (mode 3 counts as 0); bit 18 is not applied
    * - draining
      - any
      - refused, word unchanged
 
 Bit 18 acts only in a write of mode 0. An operation sent to firmware (records 1 and 2, refused ones included), a
-flushed entry and a flush-done record each set the slot's firmware flag. To enable a hardware mode, firmware clears the
-flag with a write of mode 0 and bit 18 set, waits for that write's record 7, then checks that it holds nothing of the
-communicator, and only then writes the mode. If anything went to firmware after the clearing write, the flag is set
-again and the enabling write is refused, so no operation can be in hardware while an older one of the same
-communicator is in firmware. Firmware must not judge what it holds before the clearing write's record 7 arrives,
-because records of operations that entered before the clearing write can still be on their way until then.
+flushed entry and a flush-done record each set the slot's firmware flag. To enable an off slot, firmware clears the
+flag with a write of mode 0 and bit 18 set, waits for that write's record 7, then writes the mode. If anything went to
+firmware after the clearing write, the flag is set again and the enabling write is refused, so no operation can be in
+hardware while an older one of the same communicator is on its way to firmware. Once the clearing write's record 7 has
+arrived, firmware holds every record of the communicator's older operations, and it treats what it holds as after a
+flush (below).
 
 Draining and flushes
 ~~~~~~~~~~~~~~~~~~~~
@@ -315,16 +318,32 @@ A slot drains after a full bin, a full pool or a configuration write in a hardwa
 operation of the slot goes to firmware with reason 1, in order behind any older operation of the slot that is still
 waiting in the slice. The slice then flushes the slot's stored entries to firmware as records 3 and 4: a relaxed slot
 by scanning all 256 bins, a strict slot by walking its posted-receive list and then its unexpected list, each in list
-order. A flush-done record (5) ends it, and the slot is then off with its firmware flag set. Flushes run one slot at a
-time, normally lowest slot first.
+order. A flush-done record (5) ends it. The slot then takes the mode after the drain: the mode that the configuration
+write asked for, or its own mode after a full bin or pool. Its firmware flag is set, its relaxed count is 0 and its
+lists are empty. Flushes run one slot at a time, normally lowest slot first.
+
+The flush-done record marks the switch in the slot's arrival order. Every record of an operation that entered before
+the switch comes ahead of it, and every operation that enters after the switch is handled in the new mode. Match
+results of those operations can reach receive DMA before the flush-done record reaches firmware.
 
 Until the flush-done record of a slot arrives, firmware must hold the slot's records and order them by sequence
 number. The window opens with the slot's first record that shows the drain: a record 1 or 2 with reason 1 or 2, a
 flushed entry, or a record 6 or 7 with mode 3. The records of one slot can arrive out of arrival order only in that
 window. Outside the window they keep arrival order, whichever engine sends them, except that a record with reason 3 can
-pass records of older operations of the slot that wait for the strict walker. A record with reason 1 can still
-follow the flush-done record of its slot, for an operation that entered just before the slot turned off. It is newer
-than every flushed entry, so firmware takes it as it comes.
+pass records of older operations of the slot that wait for the strict walker.
+
+After the flush-done record, firmware holds the communicator's flushed entries and the operations sent to it during
+the drain, and has matched them among themselves. Each of them is older than anything that the slice holds of the
+communicator. Firmware keeps MPI order and loses no match with two rules:
+
+* It posts the receives that it holds to the slice again, in sequence order, ahead of any newer receive of the
+  communicator.
+* Before it posts a newer receive of the communicator, it looks for a match among the unexpected messages that it
+  holds, oldest first, and posts the receive only if none matches.
+
+Receives posted again this way pair with the headers that the slice has stored meanwhile exactly as they would have
+paired with them in hardware, because every held receive is older than every stored header. A communicator whose
+firmware holds a wildcard receive must not be switched to relaxed mode, because a relaxed slot refuses it.
 
 Where requests meet
 -------------------

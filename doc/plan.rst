@@ -380,7 +380,8 @@ reported. Without a match, the operation is appended to the other list.
 The RAMs have no write mask. The walker therefore keeps the last link words that it read, so that an unmasked rewrite
 keeps the sequence number of the predecessor or of the old tail. An append takes the lowest free entry, which the free
 map registers a cycle ahead. When the pool is full, the operation goes to firmware with reason 2, the slot's drain flag
-is set and the write-back puts the slot into draining mode with its firmware flag set.
+is set and the write-back puts the slot into draining mode with its firmware flag set, keeping strict as the mode
+after the drain.
 
 Without stalls, the walker takes the following number of cycles from one dequeue to the next.
 
@@ -459,13 +460,12 @@ first, to firmware, because the drain flag is set. Later operations read drainin
 
 The walker walks the PRQ (records 4) and then the UMQ (records 3) in list order and frees their entries. It pushes a
 flush record at most every other cycle and only when the exception queue has a free place that no operation has
-reserved. It then posts a write-back that empties both lists, sets mode off and sets the firmware flag. Once issue has
-accepted that write-back, the walker pushes the flush-done record (record 5, engine 1) and clears the drain flag. The
-flush-done record also waits for a free place that no operation has reserved.
-
-An operation of the slot that issued up to 2 cycles before that write-back reads the slot before the write-back lands,
-finds it draining, and its record with reason 1 can follow the flush-done record. Interface of the tag-matching slice,
-section Draining and flushes, allows this (section Protocol models, As-built counterexample).
+reserved. It then posts a closing write-back that empties both lists and sets the firmware flag, and returns to idle
+once issue has accepted it. Issue takes the closing write-back only with two free exception places and reserves one,
+because its decide makes the flush-done record (record 5, engine 1). That decide also sets the mode after the drain,
+clears the relaxed count and clears the drain flag. Every operation of the slot that issued before the write-back has
+its record pushed ahead of record 5, and every later one decides in the new mode, so the flush-done record marks the
+switch in the slot's arrival order.
 
 Reservations
 ------------
@@ -501,8 +501,8 @@ Drain and flush
 ---------------
 
 tme_scan keeps a drain flag and a kind (relaxed or strict) for each of the 256 slots in flops. Decide sets the flag on a
-full bin and on a configuration write to a relaxed or strict slot, and the walker sets it on a full pool. The flag is
-cleared when the flush of its slot ends. Flushes run one at a time. The lowest flagged slot is found over three
+full bin and on a configuration write to a relaxed or strict slot, and the walker sets it on a full pool. Decide
+clears it at the end of the flush, for a relaxed flush at FLUSH_END and for a strict flush at the closing write-back. Flushes run one at a time. The lowest flagged slot is found over three
 registered steps, so a slot flagged in the last two cycles can wait behind a higher one picked at that moment.
 
 A relaxed flush issues SCAN operations for the bins from 0 to 255. A scan operation reads the bin in both tables and
@@ -513,7 +513,8 @@ bin. tme_scan then goes back to the lowest bin that reported more entries, so th
 itself and the reporting bin. A later result for a higher bin does not move it up again, because that bin is issued
 again as the scan moves on. A bin that holds n entries of the slot is therefore scanned n times, and bins issued after
 it in the meantime are scanned again. Once the next bin has passed 255 and no scan is outstanding, a FLUSH_END operation
-writes mode off, count 0 and the firmware flag, and emits the flush-done record (record 5, engine 0). Operations that
+writes the mode after the drain, count 0 and the firmware flag, clears the drain flag and emits the flush-done record
+(record 5, engine 0). Operations that
 decided before the flag was set have written their ways before the first scan reads, and no stored entry escapes the
 scan.
 
@@ -521,9 +522,13 @@ A strict flush passes through the strict queue as described in section Strict en
 
 Flush operations take issue slots that no header or host word claims, and one slot after 256 cycles without one. With
 both links saturated a flush operation therefore issues at least once every 256 cycles, relaxed throughput stays above
-99% of the full rate, and a relaxed flush of a slot with few entries ends within about 66,000 cycles. A flush always
-leaves its slot off with the firmware flag set. Firmware enables a hardware mode again by the sequence in Interface of
-the tag-matching slice, section Configuration.
+99% of the full rate, and a relaxed flush of a slot with few entries ends within about 66,000 cycles.
+
+The slot word keeps the mode after the drain in bits 62:61 while the slot drains. A configuration write to a relaxed or
+strict slot writes the requested mode there (mode 3 as off) and its salt into the salt field, which neither flush
+reads. A full bin or pool writes the slot's own mode. A flush ends with the slot in that mode and its firmware flag
+set, so a communicator comes back to hardware when its flush ends, under steady traffic too. What firmware then holds
+of the communicator is handled by the rules in Interface of the tag-matching slice, section Draining and flushes.
 
 Posted-receive FIFO
 -------------------
@@ -1404,6 +1409,10 @@ period_core_clk_ns at most 1.25.
 Functional ECO 1
 ----------------
 
+This section describes the ECO as it was made at commit 818858f on the release 1.3 databases. Its scripts name
+cells of those netlists, so they are outside the build and CI, and the ECO will be made again on the databases that
+carry the mode-switch repair.
+
 Release 2.0 gives firmware the arrival counter in record 6 (Interface of the tag-matching slice, section Sequence
 numbers, revision 2). Firmware that takes a communicator over orders the records that it handles by arrival, and it
 needs the counter to tell which operations the slice accepted before a given point. The change is made as a late
@@ -1520,22 +1529,9 @@ checks (run eco1-stage, try 9). Their full sign-offs are still open.
 Schedule of the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` now also builds both ECO databases, signs them off and runs their own checks, and ``make signoff_w6``
-is unchanged. Each ECO stage takes three memory slots like a raise round, each ECO sign-off two, and each ECO
-database's views sessions, Liberty steps and idle power check one. The negative equivalence (run eco1-neg) and the
-register difference (run eco1-diff) are not part of ``make signoff``.
-
-The projection counts slot time from release 1.3's stage times (run release-1.3) and the ECO stage's time alone (run
-eco1-stage, 1,821 s for try 3). From the base's first ECO stage on, release 1.3 used about 820 slot-minutes in 3 hours 42 minutes, on
-average 3.7 of the 5 slots. The two ECO stages (about 35 minutes each, three slots) and the two ECO sign-offs (about
-50 minutes each, two slots) add about 410 slot-minutes, and the three-slot stages, which run only one at a time,
-grow from 1 hour 53 minutes to about 3 hours 3 minutes in a chain. At the same use of the slots, the side-by-side run
-ends about 5 hours 50 minutes after its start, which leaves about 10 minutes of the six-hour window, less than the
-45 minutes that release 1.3's overrun of 28 minutes asks for. ``make signoff_w6`` therefore runs in a window of its
-own at the release commit. Alone, ``make signoff`` is projected at about 4 hours 10 minutes (the base's final
-database at 1 hour 12 minutes, then round 1, round 2 and the two ECO stages in a chain of about 2 hours, and the raised
-ECO database's sign-off of about 50 minutes), and ``make signoff_w6`` at about 3 hours 10 minutes. The measurement of
-the whole run before the release run is still open.
+``make signoff`` builds and signs off ``tme`` and ``tme_raise``, and ``make signoff_w6`` the derivative. Both run side
+by side on one build folder and share its memory slots (section Clock raise of the derivative). Release 1.3 measured 4 hours 43 minutes
+for the two together (run release-1.3).
 
 Protocol models
 ---------------
