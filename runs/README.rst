@@ -346,6 +346,17 @@ global route and detailed route.
      - no congestion report written
      - 0
      - 29,022 um2, 47%
+   * - switch-1
+     - ffea2b8
+     - 1.30 ns
+     - RTL simulation: the mode-switch test fails on the release 1.3 RTL and passes on the repair; bench, coverage
+       and mutants pass on both slices
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 The records below give the cause and the fix of each run that changed the design.
 
@@ -392,3 +403,4 @@ The records below give the cause and the fix of each run that changed the design
    eco1-diff
    eco1-neg
    eco1-stage
+   switch-1
