@@ -1544,6 +1544,40 @@ module tme_tb;
     void'(send_config_read(46));
     void'(send_config_read(47));
     void'(send_config_write(46, MODE_OFF, 8'h00, 1'b0));
+    drains_behind_flush();
+  endtask
+
+  // Start the drain of slot 147 a different number of cycles after that of slot 146 in each round, relaxed and strict
+  // in turn. The flush of 147 waits for the relaxed flush of 146, so it starts at a different distance from its drain
+  // flag each time, and each engine's flush kind is checked at several distances.
+  task automatic drains_behind_flush();
+    localparam int FIRST = 146;
+    localparam int SECOND = 147;
+    tme_op op;
+    progress("drains of slot 147 behind the flush of slot 146, in each engine");
+    for (int round = 0; round < 8; round++) begin
+      bit [1:0] mode;
+      mode = round % 2 == 0 ? MODE_RELAXED : MODE_STRICT;
+      enable_slot(FIRST, MODE_RELAXED, 8'h46);
+      enable_slot(SECOND, mode, 8'h47);
+
+      // store receives and messages in both slots
+      for (int i = 0; i < 3; i++) begin
+        void'(send_post(context_of(FIRST), 24'(i), spread_tag(context_of(FIRST), 24'(i), 8'h46, i)));
+        void'(send_post(context_of(SECOND), 24'(i + 20), spread_tag(context_of(SECOND), 24'(i + 20), 8'h47, i)));
+      end
+      host_fence();
+      for (int i = 0; i < 2; i++)
+        void'(send_header(context_of(SECOND), 24'(i + 40), spread_tag(context_of(SECOND), 24'(i + 40), 8'h47, i + 8)));
+      header_fence();
+
+      // drain both, the second a few cycles later each round
+      op = send_config_write(FIRST, MODE_OFF, 8'h00, 1'b0);
+      wait_accepted(op);
+      cycles(round);
+      void'(send_config_write(SECOND, MODE_OFF, 8'h00, 1'b0));
+      wait_quiet(20000);
+    end
   endtask
 
   // long output stalls during firmware-bound traffic
