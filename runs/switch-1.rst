@@ -48,3 +48,11 @@ The four surviving mutants are ``post_fifo_active`` stuck at 1 (``rtl/tme.sv``),
 gate (``rtl/tme_icg.sv``), ``wb_valid`` stuck at 0 in the strict engine's busy term (``rtl/tme_strict.sv``) and the
 decide's drain kind inverted (``rtl/tme_scan.sv``). The six-way slice's bench was not run on the release 1.3 RTL, and
 no gate-level run was made for this record.
+
+Commit 9528791 adds a test for the fourth survivor: the ``modes,switch`` run drains slot 147 eight times behind the
+relaxed flush of slot 146, in both engines and at starts 0 to 7 cycles apart, and the mutant then sends a flush-done
+record of the wrong engine. The sign-off's mutant step then caught 27 of 30, controls 20 of 20, with bench and coverage
+passed (lines 99.0%, branches 98.3%), and the six-way bench passed. Of the three survivors, the clock gate held open and
+the write-back left out of the busy term gave port traces equal cycle for cycle to the unmutated design in all twelve
+runs (the sign-off's own proofs ran out of time), and the FIFO clock left on moves the first host word after an idle
+time one core cycle earlier, which the interface allows.

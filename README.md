@@ -62,9 +62,11 @@ Open:
 - Functional ECO 1 (arrival counter in record 6, spare cells) and release 2.0. The ECO was made on the release 1.3
   databases and not signed off (run eco1-stage); its scripts in `eco/eco1` name cells of those netlists, so they are
   outside the build and CI and run at commit 818858f. It will be made again on the databases of release 1.4.
-- Four mutants of the repaired RTL's draw survive (run switch-1): `post_fifo_active` stuck at 1, test_mode stuck at 1
-  at a clock gate, the strict engine's `wb_valid` stuck at 0 in its busy term, and the decide's drain kind inverted.
-  The bench passes the bar (26 of 30), but these have no test that kills them yet.
+- Three mutants of the repaired RTL's draw survive (27 of 30 caught at 9528791, run switch-1). Two change only clock
+  gating (a clock gate held open by test_mode, and a pending write-back left out of the strict engine's busy term),
+  and a trace comparison of all twelve runs showed no port difference; no proof of it has run. The third keeps the
+  posted-receive FIFO's read-side clock on, which lets the first host word after an idle time leave one core cycle
+  earlier, a latency that the interface does not bound.
 - The release run takes 4 hours 43 minutes (run release-1.3). The five memory slots keep rounds apart, but the own
   checks, Liberty steps and a sign-off's routing subprocesses take no slot, so memory reached 46.7 GB of 47 GB with
   11.3 GB in swap for about an hour. Give the machine at least 20 GB of swap.
