@@ -313,7 +313,7 @@ module tme_relaxed
       end
       MODE_RELAXED, MODE_STRICT: begin
         config_word.mode = MODE_DRAINING;
-        config_word.next = op3.config_mode == MODE_DRAINING ? MODE_OFF : op3.config_mode;
+        config_word.next = mode_t'(op3.config_mode == MODE_DRAINING ? MODE_OFF : op3.config_mode);
         config_word.salt = op3.config_salt;
         config_drain = 1'b1;
       end
