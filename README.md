@@ -17,7 +17,7 @@ west zone and the FIFO RAMs in the north-west corner, under the M8 (blue) and M9
 The RTL carries the mode-switch repair since commit ffea2b8: a slot that drains takes the mode after the drain when its
 flush ends, so a communicator comes back to hardware under steady traffic. Its bench passes on both slices with
 coverage and mutants (run switch-1), and the new test fails on the release 1.3 RTL. The four databases `tme`,
-`tme_raise`, `tme_w6` and `tme_w6_raise` are being laid out again from this RTL by run release-1.4; until its figures
+`tme_raise`, `tme_w6` and `tme_w6_raise` are being laid out again from this RTL by run repair-1; until its figures
 land, **no database of the repaired RTL is signed off**.
 
 The table gives release 1.3 (commit a34c766), which signed off all four databases of the previous RTL, whose mode
@@ -56,12 +56,12 @@ hand-off views and top read of release 1.3. `make signoff` again depends on the 
 hand-off, and its raise checks include the scan shift simulation of the raised database.
 
 Open:
-- Run release-1.4: the four databases of the repaired RTL through `make signoff` and `make signoff_w6`, with their
+- Run repair-1: the four databases of the repaired RTL through `make signoff` and `make signoff_w6`, with their
   sign-offs, own checks and hand-off. Until it lands, no database of the repaired RTL is signed off, and the scan shift
   of a raised database has not run.
 - Functional ECO 1 (arrival counter in record 6, spare cells) and release 2.0. The ECO was made on the release 1.3
   databases and not signed off (run eco1-stage); its scripts in `eco/eco1` name cells of those netlists, so they are
-  outside the build and CI and run at commit 818858f. It will be made again on the databases of release 1.4.
+  outside the build and CI and run at commit 818858f. It will be made again on the databases of the repaired RTL.
 - Three mutants of the repaired RTL's draw survive (27 of 30 caught at 9528791, run switch-1). Two change only clock
   gating (a clock gate held open by test_mode, and a pending write-back left out of the strict engine's busy term),
   and a trace comparison of all twelve runs showed no port difference; no proof of it has run. The third keeps the
