@@ -340,10 +340,19 @@ communicator. Firmware keeps MPI order and loses no match with two rules:
   communicator.
 * Before it posts a newer receive of the communicator, it looks for a match among the unexpected messages that it
   holds, oldest first, and posts the receive only if none matches.
+* It posts no receive of the communicator while one of its configuration writes of the slot is on its way, nor from
+  the first sign of a drain until it has posted its held receives again.
+* A receive that it posted again and that comes back to it in a later drain keeps its old place among the receives
+  that it holds.
 
 Receives posted again this way pair with the headers that the slice has stored meanwhile exactly as they would have
 paired with them in hardware, because every held receive is older than every stored header. A communicator whose
 firmware holds a wildcard receive must not be switched to relaxed mode, because a relaxed slot refuses it.
+
+A drain that firmware did not ask for (a full bin or pool) ends in the same way, so a receive that the host posted
+before firmware saw the drain can still decide after the switch. In a strict slot it can then take a newer header
+while an older one that it matches is held by firmware, against MPI order. This revision has no guard against that
+case.
 
 Where requests meet
 -------------------

@@ -1537,7 +1537,10 @@ Protocol models
 ---------------
 
 MPI matching order and the read-then-write of table state in the relaxed pipeline are model-checked in Murphi. Two
-models are kept in ``model/murphi``, and both follow the RTL as built. ``tme_messages.m`` checks the messages that pass
+models are kept in ``model/murphi``. The pipeline model follows the RTL as built. The message model follows it with
+one exception: its flush engine starts a flush only once the drain is confirmed by a configuration write of the slot
+(section Counterexample of the repair without confirmation). The RTL as built does not have that rule yet, and the
+message model with the rule taken out (planted bug 11) finds an order fault. ``tme_messages.m`` checks the messages that pass
 between the network, the host, the slice and firmware, with each operation of the slice taken as one atomic step.
 ``tme_pipeline.m`` checks the relaxed pipeline cycle by cycle against the same tables updated atomically. Taken
 together, they show that the pipeline behaves like the atomic slice and that the atomic slice, with firmware, keeps MPI
@@ -1548,52 +1551,79 @@ You run them with ``make model``, which calls ``model/murphi/run.sh``. The scrip
 300 s per run. It fails on an error, a timeout, a missing tool or a verifier that does not report a clean finish. The
 models run outside CI. Work files go to ``build/model/murphi``.
 
-``run.sh --plant N`` plants bug N (1 to 6) in every run, and the run must then fail. ``run.sh --plants`` plants each
-bug in turn and passes only if every one is found. Each planted bug takes one rule of the design out again, so that
-each check is seen to fail on a bad design.
+``run.sh --plant MODEL N`` plants bug N of one model (messages 1 to 11, pipeline 1 to 6) in every run of that model,
+and the runs must then fail. ``run.sh --plants`` plants each bug in turn and passes only if every one is found. Each
+planted bug takes one rule of the design out again, so that each check is seen to fail on a bad design.
 
 Message model
 ~~~~~~~~~~~~~
 
 The message model holds one communicator in one slot, with the following agents and channels:
 
-* The network offers headers on the header link. The host posts receives into the posted-receive FIFO, and firmware
-  writes configuration words into the same FIFO.
+* The network sends headers on the header link. The host posts receives into the posted-receive FIFO through
+  firmware, and firmware writes configuration words and receives that it posts again into the same FIFO.
 * Issue takes a header or the FIFO head after reserving its output places, stamps its sequence number and decides it
-  at once against the slot word (mode and firmware flag), the drain flag, the relaxed bin and the strict lists. A
-  configuration word waits at the FIFO head until the strict queue is empty, the walker is idle and no write-back is
-  outstanding. Headers and strict flushes wait behind it.
+  at once against the slot word (mode, next mode and firmware flag), the drain flag, the relaxed bin and the strict
+  lists. A configuration word waits at the FIFO head until the strict queue is empty, the walker is idle and no
+  write-back is outstanding. Headers and strict flushes wait behind it.
+* A configuration write to a relaxed or strict slot drains it and keeps the requested mode as the next mode. A full
+  bin or a full pool drains the slot with its own mode as the next mode.
 * Strict operations wait in the strict queue with their reservations. The walker matches, appends, or sends them to
-  firmware. Its write-backs (draining, off, firmware flag) go to one request register, which merges requests until
-  issue accepts one. An accepted write-back lands behind at most 3 operations that were already in the pipeline. A
-  host word decides ahead of a write-back only if it was in the FIFO when the walker asked for that write-back.
-* The flush engine runs a relaxed flush as scan operations and a flush end. A scan operation flushes one entry,
-  posted receives first, and the scan returns to the bin while entries remain. A strict flush is a strict-flush
-  operation through the strict queue, which issues once no write-back is outstanding. The walker reports flush done
-  after issue has accepted its write-back of off mode and an exception place is free.
+  firmware. Its write-backs (draining, firmware flag, end of flush) go to one request register, which merges requests
+  until issue accepts one. An accepted write-back lands behind at most 3 operations that were already in the pipeline.
+  A host word decides ahead of a write-back only if it was in the FIFO when the walker asked for that write-back. The
+  write-back that ends a flush reserves an exception place, and issue takes it only while two places are free. The
+  walker is free again once issue has taken it.
+* The flush engine takes a draining slot only once the drain is confirmed, that is, once a configuration write of
+  the slot has issued since the drain began. A write that starts the drain confirms it at once. A relaxed flush runs as
+  scan operations and a flush end. A scan operation flushes one entry, posted receives first, and the scan returns to
+  the bin while entries remain. A strict flush is a strict-flush operation through the strict queue, which issues once
+  no write-back is outstanding, and it ends with the walker's write-back.
+* The flush end and the end-of-flush write-back each decide in operation order. The slot takes its next mode, the
+  next mode returns to 0, the counts and lists are empty, the firmware flag is set, the drain flag is cleared and
+  record 5 is sent.
 * Receive DMA takes match results, and firmware takes exception records in order.
-* Firmware matches in software in arrival order. It holds every record from the first sign of a drain until flush
-  done, then takes them in sequence order. It enables a hardware mode with a clearing write (mode 0, bit 18 set), waits
-  for the record 7 of that write, checks that it holds nothing, and then writes the mode with bit 18 either set or
-  clear. It can also turn an enabled slot off.
+
+Firmware follows these rules:
+
+* It holds every record of the slot from the first sign of a drain until record 5, then takes them in sequence order.
+  A receive that it posted again and that comes back takes its old place among firmware's receives, ahead of the
+  other held records.
+* It learns the next mode from the record 7 of its own configuration write, or keeps its own mode after a full bin or
+  pool.
+* After a record 2 with reason 2 it sends a fence, a configuration write of the slot's own mode. The slot is draining,
+  so the write is refused and only confirms the drain.
+* Once the slot is in a hardware mode again, it posts its held receives again, in sequence order, before any newer
+  receive. It matches every new receive against the unexpected messages that it holds, oldest first, and posts the
+  receive only if none matches.
+* From the first sign of a drain until it has posted its held receives again, and while one of its configuration
+  writes is on its way, it posts no new receive.
+* It enables an off slot with a clearing write (mode 0, bit 18 set), waits for the record 7 of that write, and then
+  writes the mode with bit 18 either set or clear. It may hold records of the communicator when it does so.
+* It can switch an enabled slot to the other hardware mode or turn it off.
 
 Each run starts from core reset with the communicator declared either strict, in which case firmware enables only
-strict mode and the host may post ANY_SOURCE, or relaxed, in which case firmware may enable either mode and no wildcard
-is posted. A message that a state does not expect is an error. Examples are a flush-done record outside a drain, a
-flushed entry before the slot started to drain, a record of an off slot after firmware enabled it, a refused clearing
-write, a disabling write whose record 7 shows the slot off before flush done, a write-back that ends a flush that is not
-running, and a strict flush without a strict drain.
+strict mode and the host may post ANY_SOURCE, or relaxed, in which case firmware may enable and switch to either mode
+and no wildcard is posted. A message that a state does not expect is an error. Examples are a flush-done record outside
+a drain, a flushed entry or a record with reason 1 outside a drain (so none can follow record 5), a record of an off
+slot while firmware expects a hardware mode, a full bin or pool of a slot that firmware owns, a refused clearing write,
+and a switching write that finds the slot off.
 
-The model keeps a ghost reference matcher that takes every header and posted receive at its sequence stamp and gives
-the partner that MPI order requires. The checks are:
+The model keeps a ghost reference matcher that takes every header and posted receive of a strict communicator at its
+first sequence stamp, and a receive that firmware matches when it is posted at that moment. A receive that firmware
+posts again keeps its place. The checks are:
 
 * Ownership. Every stamped operation is in exactly one place: the relaxed bin, a strict list, the strict queue, the
-  exception queue, firmware's held records, firmware's own lists, or matched.
+  posted-receive FIFO, the exception queue, firmware's held records, firmware's own lists, or matched.
 * Order and data. Every match pairs a header and a receive with compatible keys, neither matched before, and for a
   strict communicator exactly the partner of the reference matcher, whether hardware or firmware makes the match.
   Firmware never takes an operation out of arrival order outside a drain.
 * No lost match. When the slice is at rest, no compatible header and receive are both left unmatched.
 * Reservations. The output queues never hold more than their places, counting reservations.
+* Return to hardware. After a record 5 into a hardware mode, which firmware knows from record 7 or from its own mode,
+  a record with reason 0 or 1 is an error until the next drain begins. Every later operation is therefore matched or
+  stored in hardware, whatever the traffic. Two covers require that a relaxed slot and a strict slot each match in
+  hardware after a drain (with the firmware flag that the flush end set still set), and both are reached.
 * Deadlock. A state with no enabled step is an error, and the slice can always come to rest (liveness).
 
 Pipeline model
@@ -1614,8 +1644,9 @@ register. The registers and RAM accesses are those of the RTL:
      - operation in the issue register
    * - 1
      - bin
-     - bin registered from the key and a salt: the requested salt of a relaxed configuration write of the slot issued
-       2 cycles earlier, else the salt of the table write that lands at this edge, else the flop copy of the salts
+     - bin registered from the key and a salt: the requested salt of a configuration write of mode 1 to the slot
+       issued 2 cycles earlier, else the salt of the table write that lands at this edge, else the flop copy of the
+       salts
    * - 2
      - read
      - communicator table and way RAMs read
@@ -1636,22 +1667,26 @@ An operation issues 2, 4, or 5 or more cycles after the previous one, never 1 or
 edge 5 then never meet, and only the previous operation's writes can be in flight at a read.
 
 Operations are headers and posted receives of either slot and either source, configuration writes of slot 0 (mode 0
-or 1, either salt, and bit 18 only in a write of mode 0), scan operations and flush ends. Flush control takes any slot
-whose drain flag is set, at any time, and issues scans of bins 0 and 1. It returns to a bin whose scan reported more
-entries of the slot and issues the flush end once every scan result is back. Every run starts with slot 1 relaxed, and
-with slot 0 relaxed, off, or off with its firmware flag set.
+or 1, either salt, and bit 18 only in a write of mode 0), scan operations and flush ends. A write to a relaxed slot
+drains it, writes the requested salt and keeps the requested mode as the next mode. A full bin drains its slot with
+relaxed as the next mode, and the flush end gives the slot its next mode, so a slot can leave a flush relaxed with a
+new salt. Flush control takes any slot whose drain flag is set, at any time, and issues scans of bins 0 and 1. It
+returns to a bin whose scan reported more entries of the slot and issues the flush end once every scan result is back.
+Slot 1 starts relaxed. Slot 0 starts relaxed in one run, and off or off with its firmware flag set in a second run,
+because the three start states together do not fit in one run.
 
 At each decide the model checks the inputs against the atomic tables, which are updated at decide in issue order. The
 checks are:
 
 * RAM access. No RAM is read and written at one edge.
-* Data. The slot word that decide uses equals the atomic slot word (mode, salt, relaxed count, firmware flag), and its
-  drain flag equals the atomic flag. The way data that decide uses, the forwarded way included, equals the atomic bin.
-  An operation that decide sends to the relaxed tables has the bin of its key with the atomic salt.
+* Data. The slot word that decide uses equals the atomic slot word (mode, next mode, salt, relaxed count, firmware
+  flag), and its drain flag equals the atomic flag. The way data that decide uses, the forwarded way included, equals
+  the atomic bin. An operation that decide sends to the relaxed tables has the bin of its key with the atomic salt.
 * Flush. A flush end finds no entry of its slot stored, and every flush can end (liveness).
 * At rest, the RAMs, the salt copy and the drain flags equal the atomic tables.
 * Ownership. A stored entry is in exactly one way, and each match pairs one header and one receive of one key. The
-  relaxed count of a relaxed slot equals its entries, and a slot has its drain flag exactly while it is draining.
+  relaxed count of a relaxed slot equals its entries, a slot has its drain flag exactly while it is draining, and its
+  next mode is 0 whenever it is not draining.
 
 Results
 ~~~~~~~
@@ -1667,21 +1702,35 @@ Results
    * - messages
      - 3 headers, 2 receives, 5 configuration writes, 1 way, pool of 1, FIFO 2, match queue 2, exception queue 3,
        strict queue 2, 2 write-backs
-     - 5,804,027
-     - 16,523,469
-     - 121 s
-   * - pipeline, 1 way
+     - 8,977,912
+     - 20,979,073
+     - 261 s
+   * - pipeline, 1 way, slot 0 relaxed
      - 3 headers or receives of any key, 2 configuration writes, 2 bins
-     - 2,858,506
-     - 5,839,346
-     - 79 s
-   * - pipeline, 2 ways
-     - as above, 2 ways per bin
-     - 1,897,474
-     - 3,827,072
+     - 5,830,367
+     - 11,518,991
+     - 235 s
+   * - pipeline, 1 way, slot 0 off
+     - as above
+     - 2,075,804
+     - 3,774,060
      - 45 s
+   * - pipeline, 2 ways, slot 0 relaxed
+     - as above, 2 ways per bin
+     - 4,519,879
+     - 9,003,131
+     - 173 s
+   * - pipeline, 2 ways, slot 0 off
+     - as above, 2 ways per bin
+     - 1,363,748
+     - 2,462,548
+     - 32 s
 
-All three runs pass. Each planted bug is found:
+The 5 configuration writes of the message model count firmware's clearing, enabling and switching writes. Fences and
+a write that turns the slot off while held receives are still to be posted again are not counted. Both covers are
+reached (relaxed 4,452 times, strict 12,170 times).
+
+All five runs pass. Each planted bug is found:
 
 .. list-table::
    :header-rows: 1
@@ -1690,26 +1739,41 @@ All three runs pass. Each planted bug is found:
      - planted bug
      - found as
    * - messages
-     - 1: firmware sends the enabling write right behind the clearing write
-     - no match is lost at rest (failed)
+     - 1: the walker sends record 5 itself when issue takes its write-back, ahead of that write-back's decide
+     - record of a draining slot outside a drain
    * - messages
-     - 2: bit 18 clears the firmware flag in an enabling write
-     - no match is lost at rest (failed)
+     - 2: the flush end leaves the slot off
+     - record of an off slot after firmware enabled it
    * - messages
      - 3: the walker ignores the drain flag at dequeue
      - match breaks the arrival order
    * - messages
-     - 4: the strict flush starts ahead of older queued operations of its slot
-     - no match is lost at rest (failed)
+     - 4: firmware takes the records of a draining slot as they come
+     - firmware takes an operation out of arrival order
    * - messages
      - 5: the relaxed flush does not return to a bin that still holds entries
-     - hardware mode enabled over stored entries
+     - flush ends with entries of its slot stored
    * - messages
-     - 6: configuration words do not wait for the strict engine
-     - disabling write found the slot off while firmware had it enabled
+     - 6: firmware posts a new receive without looking at the unexpected messages that it holds
+     - no match is lost at rest (failed)
+   * - messages
+     - 7: firmware posts a new receive before its held receives
+     - match breaks the arrival order
+   * - messages
+     - 8: firmware posts receives during a drain or while a configuration write is on its way
+     - no match is lost at rest (failed)
+   * - messages
+     - 9: firmware sends no fence after a full bin or pool
+     - deadlock
+   * - messages
+     - 10: firmware takes a receive that it posted again and that came back as a new one
+     - match breaks the arrival order
+   * - messages
+     - 11: a flush starts without confirmation
+     - match breaks the arrival order
    * - pipeline
      - 1: operations issue 1 or 3 cycles apart
-     - communicator table read and written at one edge
+     - decide sees a stale bin
    * - pipeline
      - 2: decide does not merge the table write that lands at capture
      - decide sees a stale slot word
@@ -1718,46 +1782,56 @@ All three runs pass. Each planted bug is found:
      - decide sees a stale bin
    * - pipeline
      - 4: the bin stage ignores the salt of a relaxed configuration write 2 cycles ahead
-     - bin computed with a stale salt
+     - bin computed with a stale salt (slot 0 off only)
    * - pipeline
      - 5: flush control does not return to a bin that still holds entries
      - flush ends with entries of its slot stored (2 ways only)
    * - pipeline
      - 6: the bin stage ignores the table write that lands at the bin edge
-     - bin computed with a stale salt
+     - bin computed with a stale salt (slot 0 off only)
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The message model has one slot, so the order of flushes of two slots and the strict queue shared by two slots are not
-checked. The strict lists belong to the walker, so list pointers never go stale, and the holding entries that keep the
+checked. With one slot the strict queue is always empty when the write-back that ends a flush waits for two free
+exception places. In the RTL other slots' queued operations can hold at most 8 of the 32 places meanwhile. The strict lists belong to the walker, so list pointers never go stale, and the holding entries that keep the
 pointer copies fresh are not modelled. The wait of a configuration word is modelled as an empty strict queue, an idle
 walker and no outstanding write-back, without the timers of the holding entries. The request register holds one
 waiting write-back and one accepted write-back that has not landed, and the walker waits for a third. A strict flush
-decides only when no write-back is outstanding. Configuration reads, refused header opcodes, invalid host words,
-sequence number wrap and the initialization sweep are left out. Relaxed ways hold one bin, so every key shares it. The
-walker and firmware take any time for a step, so the model also contains orders that the RTL excludes by its timing.
+decides only when no write-back is outstanding. The fence is a refused configuration write, and a configuration read
+is not tried as one. Configuration reads, refused header opcodes, invalid host words, sequence number wrap and the
+initialization sweep are left out, and so are the salt and a requested mode 3. Relaxed
+ways hold one bin, so every key shares it. The walker and firmware take any time for a step, so the model also
+contains orders that the RTL excludes by its timing. Only a relaxed communicator, which posts no wildcard, is switched
+to relaxed mode, so the rule that a communicator whose firmware holds a wildcard receive stays out of relaxed mode is
+never tested. A header issues in the step in which the network sends it, because a header waiting on the link
+changes nothing.
 
 The pipeline model has no strict mode. The strict queue, write-backs, pointer copies and the wait of configuration words
-for the strict engine are therefore not checked here, and the message model covers the wait. Wildcard receives, refused
-headers, invalid host words, configuration reads, reset and the initialization sweep are left out. The output queues
-are not modelled: an issue wait for reservations looks like an idle edge, which the model already takes at will. Flush
-control may take any flagged slot at any time, which covers the lowest-slot choice and the settle time of the RTL.
-Configuration writes go to slot 0 only.
+for the strict engine are therefore not checked here, and the message model covers the wait. Configuration writes
+request mode 0 or 1 only, so a slot never leaves a flush strict, and the decode of a requested mode 3 is not checked.
+Wildcard receives, refused headers, invalid host words, configuration reads, reset and the initialization sweep are
+left out. The output queues are not modelled: an issue wait for reservations looks like an idle edge, which the model
+already takes at will. Flush control may take any flagged slot at any time, which covers the lowest-slot choice and
+the settle time of the RTL. Configuration writes go to slot 0 only.
 
-Both models were cut to stay under 300 s. A message run with 3 posted receives and a pool of 2 passed with 29,556,270
-states in 777 s. The liveness check takes most of the pipeline run time (16 s without it at 1 way). Larger pipeline runs
-passed at 1 way: 4 operations with slot 1 traffic from source 0 only and the salt written only by enabling writes
-(6,997,419 states, 228 s), 3 configuration writes (8,782,894 states, 246 s), and configuration writes to both slots
-(10,386,568 states, 392 s). None of these larger runs is part of ``make model``.
+Every run stays within 300 s, but the message run and the pipeline run at 1 way from slot 0 relaxed come close. The
+message model fits only because it keeps the reference matcher for a strict communicator alone (a relaxed one is not
+held to it), treats the two sources as symmetric, and issues a header in the step in which the network sends it.
+Before those changes it took 23,918,651 states and 716 s. The pipeline model fits only with its start states split
+over two runs and without requested modes 3. From all three start states with modes 3 it took 8,651,575 states and
+387 s at 1 way. The liveness checks take more than half of the longest runs (132 s of the message run and 188 s of
+the pipeline run at 1 way from slot 0 relaxed).
 
 Decisions taken for the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The route (relaxed, strict or firmware) and the firmware reason are taken at decide from the merged word. The bin
-  stage needs only the salt. It takes the requested salt of a relaxed configuration write 2 cycles ahead even if that
-  write will be refused. The bin is then wrong, but it is used only when decide finds the slot relaxed, which follows
-  only from an accepted write. The model checks the bin wherever it is used.
+  stage needs only the salt. It takes the requested salt of a configuration write of mode 1 two cycles ahead even if
+  that write will be refused or will drain the slot. The bin is then wrong, but it is used only when decide finds the
+  slot relaxed, which follows only from an accepted enabling write or a flush end, and a flush end keeps the salt that
+  the table already holds. The model checks the bin wherever it is used.
 * Decide replaces the table word by the write that lands at the capture edge when the slots are equal. Every write
   carries the whole word after its operation, so no field-by-field merge is needed. The spacing rule leaves no other
   write in flight.
@@ -1767,39 +1841,43 @@ Decisions taken for the models
 * Bit 18 acts only in a write of mode 0, so an enabling write may carry it without effect.
 * Firmware treats a record with reason 3 as an error that it returns to the application, and does not hold it, because
   a relaxed communicator has promised to post no wildcards.
-* While firmware holds the records of a slot, it treats reasons 0 and 1 alike. A record with reason 0 before flush
-  done appears in the model only because its walker may be slower than the RTL's, which registers record 5 in the
-  cycle after issue accepts the write-back of off mode.
 * A strict communicator is checked for exact MPI order. A relaxed communicator is checked only for key equality and for
   no lost match, because overtaking is allowed there.
-* The walker reports a strict flush done only after issue has accepted its write-back of off mode. With that rule
-  taken out, the message model still passes (6,583,482 states), because configuration words wait for the strict
-  engine, which stays busy until flush done. The wait of configuration words is the rule that the model needs
-  (planted bug 6).
+* A record 5 always comes after the record 7 of every configuration write that firmware sent before it, because the
+  flush waits for its confirmation. Firmware would otherwise have to go on holding records past record 5 while a
+  write was on its way, and the model keeps that branch only for planted bug 11.
+* With the firmware rules above, four earlier planted bugs pass and were replaced: firmware that sends the enabling
+  write right behind the clearing write (10,339,245 states), bit 18 clearing the flag in an enabling write (8,986,209
+  states), a strict flush that starts at once instead of passing through the strict queue (8,776,841 states), and
+  configuration words that do not wait for the strict engine (18,313,302 states). Firmware posts its held receives
+  again and matches new receives against its messages, so an enabling write no longer has to find firmware empty. A
+  drain is confirmed only by a configuration write, which waits for the strict engine, so no operation of the slot is
+  queued when its strict flush starts. The rules stay in the design. The wait of configuration words also makes a
+  configuration read show every earlier list change, which the model leaves out.
+* A receive that firmware posts again and that fills the bin or pool once more drains the slot again. Firmware that
+  has no limit on such drains might never bring the slot to rest, so firmware may turn the slot off instead, and that
+  write is not counted.
 
-As-built counterexample
-~~~~~~~~~~~~~~~~~~~~~~~
+Counterexample of the repair without confirmation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both models pass on the design as built. With firmware that treats a record of a slot after its flush-done record as
-unexpected, the message model finds one more case, which Interface of the tag-matching slice, section Draining and
-flushes, therefore allows: after the flush-done record of a strict flush, a record of the slot with reason 1 can still
-arrive.
+With a flush that starts as soon as the slot drains, as the repair first had it, the message model breaks MPI order
+for a strict communicator (planted bug 11).
 
-#. A strict slot is enabled, and firmware turns it off. The configuration write drains the slot, the strict flush
-   passes through the queue and finds no entries, and the walker asks for its write-back of off mode.
-#. Header H of the slot is already in the pipeline. Issue accepts the write-back, and the walker reports flush done.
-#. H decides ahead of the write-back, finds the slot draining, and its record 1 with reason 1 arrives after record 5.
+#. A strict slot is enabled, with a pool of one. Header H1 is stored, and header H2 (same source) finds the pool full.
+   H2 goes to firmware with reason 2 and the slot drains with strict as its next mode.
+#. Firmware has not taken that record yet and posts receive R (same source), which waits in the FIFO.
+#. The strict flush runs at once. H1 is flushed, and the write-back that ends the flush lands, so the slot is strict
+   again and record 5 is sent.
+#. Header H3 (same source) arrives and is stored. R then issues and matches H3. MPI order gives H1 to R.
 
-In the RTL, the write-back of off mode issues at edge w. tme_strict raises flush_done as soon as wb_valid has fallen
-at w, registers record 5 (engine 1) at w + 1, and tme_exc_out stores it at w + 2. H can issue at w - 2 when the walker
-raised wb_valid at edge w - 2 or w - 1. H reads the slot at edge w, before the write-back lands at w + 5, its decide
-registers the record with reason 1 at w + 2, and tme_exc_out stores it at w + 3. An operation issued at w - 4 is
-stored before record 5, and one issued after w finds the slot off.
-
-Matching is not affected. H is the newest operation of the slot, so the record is still in arrival order, and the
-message model with firmware taking it like a record of an off slot finds no lost match and no order fault. No bench run
-provokes this timing yet. It needs headers of the slot offered on every cycle of the last step of a strict flush, so
-that one issues 2 cycles before the write-back of off mode.
+R was posted before firmware could know of the drain, and it decides after the flush end, so neither the slice nor
+firmware can route it. A fence that firmware sends later starts another drain at best, but a match made in hardware
+cannot be undone. In the RTL, R waits through a strict walk or a relaxed scan while match_ready is low, because a
+posted receive needs a free match place and the walker, the scans and the end-of-flush write-back do not. The rule that
+came of it is the confirmation: a flush starts only once a configuration write of the slot has issued since the drain
+began. Every receive that firmware posted before it saw the drain is ahead of its fence in the FIFO, so it decides
+while the slot drains and comes back with reason 1.
 
 Counterexamples and the rules they became
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1828,7 +1906,9 @@ follow an enabling write with a new salt directly and fill one bin of that salt.
 
 **Salt of the landing write** (pipeline, bug 6). The enabling write issues at edge 0 and writes the table and the salt
 copy at edge 5. Header H issues at edge 4 and registers its bin at edge 5 from the old copy unless the landing write is
-forwarded. Bench: the same modes sequence, whose later receives issue 4 cycles and more after the write.
+forwarded. Bench: the same modes sequence, whose later receives issue 4 cycles and more after the write. Bugs 4 and 6
+are found only in the runs that start with slot 0 off, because a write of mode 1 to a relaxed slot now drains it, so
+the bin of the header behind it is never used, and a flush end keeps the salt.
 
 **A bin with two entries of the flushed slot** (pipeline, bug 5, 2 ways). Headers H1, H2 and H3 of slot 0 with one key
 issue at edges 0, 2 and 4. H1 and H2 are stored in both ways of bin 0, and H3 finds the bin full and drains slot 0. The
@@ -1838,42 +1918,50 @@ the bin either never meets a receive that went to firmware, or is still stored w
 Bench: the full run fills bins of receives and of headers and drains their slots, and the reference model requires
 every entry as record 3 or 4 before record 5 and a count of 0 after it.
 
-**Firmware enables before the record of its clearing write** (messages, bug 1). The slot is off. Receive R1 goes to
-firmware (record 2, reason 0) and sets the flag. Firmware, still holding nothing, writes the clearing word and the
-enabling word back to back. The clearing write clears the flag, firmware takes R1's record, and the enabling write is
-accepted. Header H2 with R1's key is then stored in hardware, and R1 in firmware and H2 never meet. Rule: Interface of
-the tag-matching slice, section Configuration. Firmware waits for the record 7 of its clearing write before it judges
-what it holds. This is a rule of firmware, and the slice accepts such an enabling write, as the modes run checks.
-
-**Bit 18 in an enabling write** (messages, bug 2). The clearing write issues, and receive R1 then goes to firmware and
-sets the flag again. Firmware takes the record 7 of the clearing write while R1's record is still behind it, holds
-nothing, and sends an enabling write with bit 18 set. If bit 18 cleared the flag there, the write would be accepted and
-header H2 with R1's key would be stored in hardware. Rule: bit 18 acts only in a write of mode 0. Bench: the modes and
-random runs send enabling writes with bit 18 set behind firmware-bound receives, and each must be refused with the word
-unchanged.
-
 **Drain flag at strict dequeue** (messages, bug 3). With a pool of one, the slot holds header H1, and header H2 finds
 the pool full and goes to firmware with reason 2. Receive R3, header H4 and receive R5 were already in the pipeline and
 enter the strict queue ahead of the draining write-back. R3 matches H1. If the walker ignores the drain flag, H4 is
 appended and R5 matches H4 instead of the older H2. Bench: the full run fills the pool and queues same-slot traffic
 behind the operation that finds it full, and the reference model checks the order of every match.
 
-**Strict flush ahead of older operations** (messages, bug 4). With a pool of one, the slot holds receive R1, and receive
-R2 finds the pool full. Header H3 was already in the pipeline and waits in the strict queue. If the flush starts at once
-instead of passing through the queue, it flushes R1 and clears the drain flag, and H3 is then appended to a slot that is
-off, where nothing will meet it. Bench: the modes run turns a strict slot off while its header waits behind a long walk
-of another slot.
+**Record 5 from the walker** (messages, bug 1). Firmware turns a strict slot off, and the walker asks for the
+write-back that ends the flush. Header H is already in the pipeline when issue takes that write-back, so H decides
+while the slot still drains. If the walker sends record 5 when issue takes the write-back, H's record with reason 1
+follows record 5, and firmware, which has ended its hold, sees a draining slot outside a drain. Rule: the end-of-flush
+write-back sends record 5 and clears the drain flag at its own decide, in operation order.
 
-**Configuration word during a strict flush end** (messages, bug 6). Firmware has enabled a strict slot, and the slot
-drains itself when the pool is full. Firmware, before it takes that record, sends a disabling write. The strict flush
-runs, and the write-back of off mode lands. If the configuration word does not wait for the strict engine, it can decide
-before the walker pushes record 5, and firmware sees its disabling write find the slot off while it still treats the
-slot as enabled. Without the wait only timing would prevent this in the RTL, because record 5 is stored 2 cycles after
-issue accepts the write-back, and a configuration word that issues after it decides 4 cycles later. Rule:
-configuration words wait until the strict queue is empty and the walker and its write-back request are idle, and
-headers and strict flushes wait behind them. Bench: the strict run reads slots right behind queued strict traffic and
-checks that the read shows every earlier list change. A disabling write that reaches the FIFO head during the end of a
-flush of its own slot is not provoked by any run yet.
+**Slot left off** (messages, bug 2). A relaxed slot is switched to strict. After record 5 firmware expects strict mode,
+and the next header goes to firmware as a record of an off slot. Rule: the flush end gives the slot its next mode.
+
+**Records taken during a drain** (messages, bug 4). Receive R4 is stored in a relaxed slot when firmware turns the
+slot off. Header H5 finds the slot draining, and its record with reason 1 arrives before the flushed-entry record of
+R4. Firmware that takes the records as they come takes an operation out of arrival order. Rule: firmware holds the
+records from the first sign of a drain until record 5.
+
+**Receive posted past firmware's messages** (messages, bug 6). Header H1 went to firmware while the slot was off.
+Firmware enables relaxed mode and posts receive R with H1's key. Without a look at its own messages, R is stored in
+hardware and never meets H1. Rule: firmware matches every new receive against the unexpected messages that it holds.
+
+**New receive ahead of a held one** (messages, bug 7). Receive R1 went to firmware while the slot was off. Firmware
+enables strict mode, header H2 with R1's key is stored, and firmware posts receive R3 with the same key before R1. R3
+takes H2, which MPI order gives to R1. Rule: firmware posts its held receives again before any newer receive.
+
+**Receive posted while a write is on its way** (messages, bug 8). Header H1 went to firmware while the slot was off.
+Firmware sends the enabling write and, before its record 7, posts receive R with H1's key as if the slot were still
+off. R decides after the enabling write and is stored in hardware, and H1 and R never meet. Rule: firmware posts no
+receive while one of its configuration writes is on its way, nor from the first sign of a drain until it has posted
+its held receives again.
+
+**No fence** (messages, bug 9). A relaxed bin fills and the slot drains. Without a configuration write the flush never
+starts, and the slice stops. Rule: firmware sends a fence after a record with reason 2.
+
+**Receive posted again taken as new** (messages, bug 10). Receives R1 and R2 with one key went to firmware while the
+slot was off. Firmware enables strict mode, posts R1 again and then turns the slot off. Header H3 with the same key
+finds the slot draining, and R1 is flushed. If firmware takes R1 as a new receive, behind R2, H3 matches R2, but MPI
+order gives H3 to R1. Rule: a receive that firmware posted again and that comes back takes its old place.
+
+**Flush without confirmation** (messages, bug 11). See the counterexample above. Rule: a flush starts only once a
+configuration write of the slot has issued since the drain began.
 
 Verification plan
 -----------------
@@ -1945,12 +2033,13 @@ waits only while another term keeps the gate open. A proof covers it (``make pro
 reads the whole RTL with test_mode low, both clocks free in phase, the core clock toggling at every solver step and
 either reset asserting at any time for at least four edges of each clock. The RAM outputs and the sweep counter are
 left free, which only adds behaviour. Under these assumptions abc pdr proves that a pending write-back always has
-another term of the strict enable or pipe_active beside it, and that tme_issue then picks the write-back. Two lemmas
-are proved with them: the strict engine and its queue are quiet while the table sweep runs, and its state is a legal
-code. A bounded search (abc bmc3) on the same model then reaches a write-back that waits for an issue slot, to show
+another term of the strict enable or pipe_active beside it, and that tme_issue then picks no other operation. It
+picks the write-back itself unless the write-back ends a strict flush and waits for two exception places, and the
+walker then holds in FLUSH_DONE. Two lemmas are proved with them: the strict engine and its queue are quiet while the
+table sweep runs, and its state is a legal code. A bounded search (abc bmc3) on the same model then reaches a write-back that waits for an issue slot, to show
 that the assumptions leave that case open. The enable registers of the strict, scan and output-queue gates sample
 strict_busy only ORed with pipe_active, and tme_issue uses it only in its choice of the next operation, which a
-pending write-back always wins. A design without the write-back term therefore behaves identically in functional mode. The proof
+pending write-back always takes ahead of every other operation. A design without the write-back term therefore behaves identically in functional mode. The proof
 leaves out the shift mode, in which test_mode opens every gate.
 
 The idle power check (``make idle_power DB=...``) simulates the

@@ -358,6 +358,18 @@ global route and detailed route.
      - not run
      - not run
 
+   * - repair-checks-1
+     - ab12c10
+     - 1.30 ns
+     - proofs at four and six ways pass on the repair; the message model finds an order fault of the repair after a
+       full pool, and passes only with a flush confirmation that the RTL lacks
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+
 The records below give the cause and the fix of each run that changed the design.
 
 .. toctree::
@@ -404,3 +416,4 @@ The records below give the cause and the fix of each run that changed the design
    eco1-neg
    eco1-stage
    switch-1
+   repair-checks-1

@@ -3,19 +3,26 @@
 
 set -u
 
+declare -A plants=([messages]=11 [pipeline]=6)
+
 usage() {
-  echo "usage: run.sh [--plant N | --plants]"
-  echo "  (none)     check the message model and the pipeline model at 1 and 2 ways"
-  echo "  --plant N  plant bug N (1 to $plants) in every run, which must then fail"
-  echo "  --plants   plant each bug in turn and fail unless every one is found"
+  echo "usage: run.sh [--plant MODEL N | --plants]"
+  echo "  (none)           check the message model, and the pipeline model at 1 and 2 ways from each start"
+  echo "  --plant MODEL N  plant bug N of MODEL (messages 1 to ${plants[messages]}, pipeline 1 to ${plants[pipeline]})"
+  echo "                   in every run of that model, which must then fail"
+  echo "  --plants         plant each bug in turn and fail unless every one is found"
 }
 
-plants=6
+plant_model=""
 plant=0
 sweep=0
 case "${1:-}" in
   "") ;;
-  --plant) plant="${2:-}"; [[ "$plant" =~ ^[1-9]$ ]] && (( plant <= plants )) || { usage; exit 2; } ;;
+  --plant)
+    plant_model="${2:-}"
+    plant="${3:-}"
+    [[ -n "$plant_model" && -n "${plants[$plant_model]:-}" && "$plant" =~ ^[1-9][0-9]?$ ]] \
+      && (( plant <= plants[$plant_model] )) || { usage; exit 2; } ;;
   --plants) sweep=1 ;;
   *) usage; exit 2 ;;
 esac
@@ -92,7 +99,11 @@ check() {
     return 0
   fi
   if grep -q 'error(s) found' "$log"; then
-    echo "[$name] ERROR: $(grep -A 2 'error trace for' "$log" | sed -n 3p | sed 's/^[[:space:]]*//')"
+    if grep -q 'error trace for' "$log"; then
+      echo "[$name] ERROR: $(grep -A 2 'error trace for' "$log" | sed -n 3p | sed 's/^[[:space:]]*//')"
+    else
+      echo "[$name] ERROR: $(grep 'not hit' "$log" | head -n 1 | sed 's/^[[:space:]]*//')"
+    fi
     echo "[$name]   $summary; trace in $log"
     return 1
   fi
@@ -103,17 +114,37 @@ check() {
 # check both models, with the pipeline at 1 and 2 ways per bin
 check_all() {
   local result=0
-  check messages tme_messages.m "PLANT=$1" || result=1
-  check pipeline_1way tme_pipeline.m "PLANT=$1" WAYS=1 || result=1
-  check pipeline_2way tme_pipeline.m "PLANT=$1" WAYS=2 || result=1
+  if [[ -z "$plant_model" || "$plant_model" == messages ]]; then
+    check messages tme_messages.m "PLANT=$plant" || result=1
+  fi
+  if [[ -z "$plant_model" || "$plant_model" == pipeline ]]; then
+    for ways in 1 2; do
+      check_pipeline "$ways" "$plant" || result=1
+    done
+  fi
   return $result
+}
+
+# check the pipeline in two runs, slot 0 relaxed and slot 0 off, to keep each run in the limit
+check_pipeline() {
+  local ways=$1 bug=$2 name=pipeline_${1}way
+  (( bug != 0 )) && name=${name}_plant$bug
+  local first second
+  check "${name}_relaxed" tme_pipeline.m "PLANT=$bug" "WAYS=$ways" FIRST_START=0 LAST_START=0
+  first=$?
+  (( first == 1 && bug != 0 )) && return 1
+  check "${name}_off" tme_pipeline.m "PLANT=$bug" "WAYS=$ways" FIRST_START=1 LAST_START=2
+  second=$?
+  (( first == 1 || second == 1 )) && return 1
+  (( first == 2 || second == 2 )) && return 2
+  return 0
 }
 
 if (( sweep == 0 )); then
   if (( plant != 0 )); then
-    echo "planting bug $plant; the checks below must fail"
+    echo "planting bug $plant of the $plant_model model; the checks below must fail"
   fi
-  if check_all "$plant"; then
+  if check_all; then
     echo "PASS: protocol models"
     exit 0
   fi
@@ -124,7 +155,7 @@ fi
 # plant each bug and require that some run of its model finds it
 missed=0
 for model in messages pipeline; do
-  for (( bug = 1; bug <= plants; bug++ )); do
+  for (( bug = 1; bug <= plants[$model]; bug++ )); do
     echo "planting bug $bug in the $model model"
     found=0
     if [[ $model == messages ]]; then
@@ -132,7 +163,7 @@ for model in messages pipeline; do
       (( $? == 1 )) && found=1
     else
       for ways in 1 2; do
-        check "pipeline_${ways}way_plant$bug" tme_pipeline.m "PLANT=$bug" "WAYS=$ways"
+        check_pipeline "$ways" "$bug"
         if (( $? == 1 )); then
           found=1
           break

@@ -22,17 +22,18 @@ const
 type
   OpId: 1..OPS;
   OpRef: 0..OPS;
-  Source: 0..1;
+  Source: scalarset(2);
   OpKind: enum { HEADER, RECEIVE };
   Mode: enum { OFF, RELAXED, STRICT, DRAINING };
 
-  -- ghost view of one operation
+  -- ghost view of one operation; reposted is known to firmware from the handle
   Op: record
     kind: OpKind;
     source: Source;
     any: boolean;
     reference: OpRef;
     partner: OpRef;
+    reposted: boolean;
   end;
 
   OpList: record
@@ -40,9 +41,11 @@ type
     item: array [1..OPS] of OpId;
   end;
 
+  -- a receive word carries the operation of a receive that firmware posts again, else 0
   HostKind: enum { HOST_RECEIVE, HOST_CONFIG };
   HostWord: record
     kind: HostKind;
+    id: OpRef;
     source: Source;
     any: boolean;
     mode: Mode;
@@ -57,6 +60,7 @@ type
     id: OpRef;
     reason: Reason;
     mode: Mode;
+    next: Mode;
     firmware: boolean;
     refused: boolean;
   end;
@@ -68,28 +72,29 @@ type
 
   Writeback: record
     draining: boolean;
-    off: boolean;
+    flushEnd: boolean;
     firmware: boolean;
     accepted: boolean;
     hostAhead: 0..FIFO_PLACES;
   end;
 
   FlushState: enum { FLUSH_IDLE, FLUSH_SCAN, FLUSH_END, FLUSH_WAIT_MODE, FLUSH_STRICT };
-  Pending: enum { PENDING_NONE, PENDING_CLEAR, PENDING_CLEAR_ENABLE, PENDING_ENABLE, PENDING_DISABLE };
+  Pending: enum { PENDING_NONE, PENDING_CLEAR, PENDING_ENABLE, PENDING_SWITCH };
 
 var
   -- traffic sources
   declaredStrict: boolean;
   headersSent: 0..HEADERS;
   receivesSent: 0..RECEIVES;
-  headerPort: record valid: boolean; source: Source; end;
   fifo: record count: 0..FIFO_PLACES; word: array [1..FIFO_PLACES] of HostWord; end;
 
   -- slot word and drain state
   mode: Mode;
+  next: Mode;
   firmwareFlag: boolean;
   drainFlag: boolean;
   drainStrict: boolean;
+  drainConfirmed: boolean;
   flushState: FlushState;
   issued: 0..OPS;
 
@@ -112,9 +117,10 @@ var
   reservedMatch: 0..MATCH_PLACES;
   reservedException: 0..EXCEPTION_PLACES;
 
-  -- firmware
-  firmwareEnabled: boolean;
+  -- firmware; its mode is the one it expects once the current drain ends
+  firmwareMode: Mode;
   firmwareHolding: boolean;
+  firmwareFenceDue: boolean;
   firmwarePending: Pending;
   firmwareCleared: boolean;
   firmwareRequest: Mode;
@@ -148,6 +154,44 @@ begin
   list.count := list.count - 1;
 end;
 
+-- insert in arrival order, which is the order of operation numbers
+procedure listInsert(var list: OpList; id: OpId);
+var
+  position: 1..OPS;
+  found: boolean;
+begin
+  assert list.count < OPS "list overflow";
+  position := list.count + 1;
+  found := false;
+  for i: 1..OPS do
+    if !found & i <= list.count then
+      if list.item[i] > id then
+        position := i;
+        found := true;
+      end;
+    end;
+  end;
+  for k: 1..OPS-1 do
+    if OPS - k >= position & OPS - k <= list.count then
+      list.item[OPS - k + 1] := list.item[OPS - k];
+    end;
+  end;
+  list.item[position] := id;
+  list.count := list.count + 1;
+end;
+
+function keyMatch(kind: OpKind; source: Source; any: boolean; b: OpId): boolean;
+begin
+  if kind = ops[b].kind then
+    return false;
+  end;
+  if kind = RECEIVE then
+    return any | source = ops[b].source;
+  end;
+  return ops[b].any | source = ops[b].source;
+end;
+
+-- A wildcard receive has no source.
 function compatible(a: OpId; b: OpId): boolean;
 begin
   if ops[a].kind = ops[b].kind then
@@ -190,6 +234,11 @@ begin
   return count;
 end;
 
+function hardwareMode(m: Mode): boolean;
+begin
+  return m = RELAXED | m = STRICT;
+end;
+
 -- ghost checks
 
 procedure reportMatch(a: OpId; b: OpId);
@@ -203,10 +252,14 @@ begin
   ops[b].partner := a;
 end;
 
+-- Only a strict communicator is held to the reference.
 procedure referenceArrive(id: OpId);
 var
   position: OpRef;
 begin
+  if !declaredStrict then
+    return;
+  end;
   position := listFind(referencePending, id);
   if position = 0 then
     listAppend(referencePending, id);
@@ -230,6 +283,13 @@ begin
   for w: 0..WAYS-1 do
     if receiveWay[w] = id then count := count + 1; end;
     if messageWay[w] = id then count := count + 1; end;
+  end;
+  for i: 1..FIFO_PLACES do
+    if i <= fifo.count then
+      if fifo.word[i].kind = HOST_RECEIVE then
+        if fifo.word[i].id = id then count := count + 1; end;
+      end;
+    end;
   end;
   for i: 1..STRICT_PLACES do
     if i <= strictQueue.count then
@@ -273,6 +333,7 @@ begin
   end;
   if recordType = REC_CONFIG then
     exceptions.entry[exceptions.count].mode := mode;
+    exceptions.entry[exceptions.count].next := next;
     exceptions.entry[exceptions.count].firmware := firmwareFlag;
     exceptions.entry[exceptions.count].refused := refused;
   end;
@@ -282,6 +343,13 @@ procedure pushMatch();
 begin
   assert matches < MATCH_PLACES "match queue overflow";
   matches := matches + 1;
+
+  -- A slot in a hardware mode has its firmware flag set only after a flush end.
+  if firmwareFlag & mode = RELAXED then
+    cover "relaxed slot matches in hardware after a drain" true;
+  elsif firmwareFlag & mode = STRICT then
+    cover "strict slot matches in hardware after a drain" true;
+  end;
 end;
 
 procedure toFirmware(id: OpId; reason: Reason);
@@ -304,29 +372,35 @@ begin
 end;
 
 -- A request that issue has not accepted yet takes the new flags, because the walker has one request register.
-procedure postWriteback(draining: boolean; off: boolean; firmware: boolean);
+procedure postWriteback(draining: boolean; flushEnd: boolean; firmware: boolean);
 var
   last: 1..WRITEBACK_PLACES;
 begin
   if writebackWaiting() then
     last := writebacks.count;
     writebacks.entry[last].draining := writebacks.entry[last].draining | draining;
-    writebacks.entry[last].off := writebacks.entry[last].off | off;
+    writebacks.entry[last].flushEnd := writebacks.entry[last].flushEnd | flushEnd;
     writebacks.entry[last].firmware := writebacks.entry[last].firmware | firmware;
   else
     assert writebacks.count < WRITEBACK_PLACES "write-back overflow";
     writebacks.count := writebacks.count + 1;
     writebacks.entry[writebacks.count].draining := draining;
-    writebacks.entry[writebacks.count].off := off;
+    writebacks.entry[writebacks.count].flushEnd := flushEnd;
     writebacks.entry[writebacks.count].firmware := firmware;
     writebacks.entry[writebacks.count].accepted := false;
     writebacks.entry[writebacks.count].hostAhead := fifo.count;
   end;
 end;
 
-procedure startDrain(strict: boolean);
+-- A drain that a configuration write starts is confirmed at once.
+procedure startDrain(strict: boolean; confirmed: boolean);
 begin
   assert !drainFlag | drainStrict = strict "drain of both engines";
+  if !drainFlag then
+    drainConfirmed := confirmed;
+  elsif confirmed then
+    drainConfirmed := true;
+  end;
   drainFlag := true;
   drainStrict := strict;
 end;
@@ -335,6 +409,26 @@ function hardwareEmpty(): boolean;
 begin
   return receiveList.count = 0 & messageList.count = 0
        & forall w: 0..WAYS-1 do receiveWay[w] = 0 & messageWay[w] = 0 end;
+end;
+
+-- The slot takes its next mode, and the flush-done record follows every record of the drain.
+procedure endFlush();
+begin
+  assert mode = DRAINING "flush end of a slot that is not draining";
+  assert hardwareEmpty() "flush ends with entries of its slot stored";
+  if PLANT = 2 then
+    -- planted: the slot is left off
+    mode := OFF;
+  else
+    mode := next;
+  end;
+  next := OFF;
+  firmwareFlag := true;
+  pushException(REC_FLUSH_DONE, 0, 0, false);
+  drainFlag := false;
+  drainStrict := false;
+  drainConfirmed := false;
+  flushState := FLUSH_IDLE;
 end;
 
 -- decide of a relaxed operation, atomic at this level
@@ -378,7 +472,8 @@ begin
   else
     toFirmware(id, 2);
     mode := DRAINING;
-    startDrain(false);
+    next := RELAXED;
+    startDrain(false, false);
   end;
 end;
 
@@ -404,7 +499,8 @@ begin
   end;
 end;
 
--- Bit 18 clears the firmware flag only in a write of mode 0.
+-- A write to a hardware slot drains it and keeps the requested mode for the flush end. Bit 18 clears the firmware
+-- flag only in a write of mode 0.
 procedure decideConfig(word: HostWord);
 var
   refused: boolean;
@@ -413,7 +509,7 @@ begin
   if mode = OFF then
     if word.mode = OFF then
       if word.clearFlag then firmwareFlag := false; end;
-    elsif !firmwareFlag | (PLANT = 2 & word.clearFlag) then
+    elsif !firmwareFlag then
       assert hardwareEmpty() "hardware mode enabled over stored entries";
       mode := word.mode;
       firmwareFlag := false;
@@ -422,9 +518,17 @@ begin
     end;
   elsif mode = DRAINING then
     refused := true;
+    if drainFlag then
+      drainConfirmed := true;
+    end;
   else
-    startDrain(mode = STRICT);
+    startDrain(mode = STRICT, true);
     mode := DRAINING;
+    if word.mode = DRAINING then
+      next := OFF;
+    else
+      next := word.mode;
+    end;
   end;
   pushException(REC_CONFIG, 0, 0, refused);
 end;
@@ -448,7 +552,7 @@ end;
 
 function canIssueConfig(): boolean;
 begin
-  return issueOpen() & exceptionFree() >= 2 & (strictQuiet() | PLANT = 6);
+  return issueOpen() & exceptionFree() >= 2 & strictQuiet();
 end;
 
 -- While a configuration word waits, headers and strict flushes wait behind it.
@@ -457,7 +561,7 @@ begin
   if fifo.count = 0 then
     return false;
   end;
-  return fifo.word[1].kind = HOST_CONFIG & !strictQuiet() & PLANT != 6;
+  return fifo.word[1].kind = HOST_CONFIG & !strictQuiet();
 end;
 
 procedure passWriteback();
@@ -467,17 +571,29 @@ begin
   end;
 end;
 
-procedure stamp(kind: OpKind; source: Source; any: boolean);
+-- The caller gives the source of a header or of a receive that is not a wildcard.
+procedure newOp(kind: OpKind; any: boolean);
 begin
-  passWriteback();
   issued := issued + 1;
   ops[issued].kind := kind;
-  ops[issued].source := source;
   ops[issued].any := any;
   ops[issued].reference := 0;
   ops[issued].partner := 0;
+  ops[issued].reposted := false;
+end;
+
+procedure stamp();
+begin
+  passWriteback();
   referenceArrive(issued);
   decideTraffic(issued);
+end;
+
+-- A receive that firmware posts again keeps its place in arrival order.
+procedure stampAgain(id: OpId);
+begin
+  passWriteback();
+  decideTraffic(id);
 end;
 
 -- firmware matching in software, in arrival order
@@ -506,6 +622,83 @@ begin
   end;
 end;
 
+-- A receive that firmware posted again and that came back takes its old place among firmware's receives.
+procedure firmwareTakeBack(id: OpId);
+var
+  position: OpRef;
+begin
+  position := listFind(firmwareMessages, id);
+  if position = 0 then
+    listInsert(firmwareReceives, id);
+  else
+    reportMatch(id, firmwareMessages.item[position]);
+    listRemove(firmwareMessages, position);
+  end;
+end;
+
+-- planted: a receive posted again that comes back is taken like a new one, behind firmware's older receives
+procedure firmwareTakeAsNew(id: OpId);
+var
+  position: OpRef;
+begin
+  position := listFind(firmwareMessages, id);
+  if position = 0 then
+    listAppend(firmwareReceives, id);
+  else
+    reportMatch(id, firmwareMessages.item[position]);
+    listRemove(firmwareMessages, position);
+  end;
+end;
+
+procedure firmwareTake(id: OpId);
+begin
+  if !ops[id].reposted then
+    firmwareArrive(id);
+  elsif PLANT = 10 then
+    firmwareTakeAsNew(id);
+  else
+    firmwareTakeBack(id);
+  end;
+end;
+
+-- Firmware takes a record of a draining slot when the drain ends, or at once when bug 4 is planted.
+procedure firmwareHold(id: OpId);
+begin
+  if PLANT = 4 then
+    firmwareTake(id);
+  else
+    firmwareHeld[id] := true;
+  end;
+end;
+
+-- Receives posted again come first, as they are older than every other record held. The others keep their first
+-- stamp, so operation numbers give their sequence order.
+procedure firmwareEndHold();
+begin
+  if PLANT != 10 then
+    for i: OpId do
+      if firmwareHeld[i] & ops[i].reposted then
+        firmwareHeld[i] := false;
+        firmwareTakeBack(i);
+      end;
+    end;
+  end;
+  for i: OpId do
+    if firmwareHeld[i] & !ops[i].reposted then
+      firmwareHeld[i] := false;
+      firmwareArrive(i);
+    end;
+  end;
+  -- take planted bug 10's receives last
+  for i: OpId do
+    if firmwareHeld[i] then
+      firmwareHeld[i] := false;
+      firmwareTakeAsNew(i);
+    end;
+  end;
+  firmwareHolding := false;
+end;
+
 procedure pushHost(kind: HostKind; mode: Mode; clearFlag: boolean);
 begin
   assert fifo.count < FIFO_PLACES "host FIFO overflow";
@@ -515,12 +708,41 @@ begin
   fifo.word[fifo.count].clearFlag := clearFlag;
 end;
 
+function holdsWildcard(): boolean;
+var
+  found: boolean;
+begin
+  found := false;
+  for i: 1..OPS do
+    if i <= firmwareReceives.count then
+      if ops[firmwareReceives.item[i]].any then
+        found := true;
+      end;
+    end;
+  end;
+  return found;
+end;
+
+-- Firmware posts its held receives again before any newer receive once the slot is in a hardware mode.
+function repostDue(): boolean;
+begin
+  return hardwareMode(firmwareMode) & !firmwareHolding & firmwareReceives.count > 0;
+end;
+
+-- From the first sign of a drain, and while a configuration write is on its way, new receives wait in software.
+function canPost(): boolean;
+begin
+  return (PLANT = 8 | (!firmwareHolding & !firmwareFenceDue
+                       & (firmwarePending = PENDING_NONE | firmwarePending = PENDING_CLEAR)))
+       & (PLANT = 7 | !repostDue());
+end;
+
 function quiet(): boolean;
 begin
-  return !headerPort.valid & fifo.count = 0 & strictQueue.count = 0 & !walkerFlushing & !walkerEnding
+  return fifo.count = 0 & strictQueue.count = 0 & !walkerFlushing & !walkerEnding
        & writebacks.count = 0
        & flushState = FLUSH_IDLE & !drainFlag & matches = 0 & exceptions.count = 0
-       & firmwarePending = PENDING_NONE & !firmwareHolding;
+       & firmwarePending = PENDING_NONE & !firmwareHolding & !firmwareFenceDue & !repostDue();
 end;
 
 procedure reset(strict: boolean);
@@ -528,12 +750,13 @@ begin
   declaredStrict := strict;
   headersSent := 0;
   receivesSent := 0;
-  headerPort.valid := false;
   fifo.count := 0;
   mode := OFF;
+  next := OFF;
   firmwareFlag := false;
   drainFlag := false;
   drainStrict := false;
+  drainConfirmed := false;
   flushState := FLUSH_IDLE;
   issued := 0;
   for w: 0..WAYS-1 do
@@ -551,8 +774,9 @@ begin
   exceptions.count := 0;
   reservedMatch := 0;
   reservedException := 0;
-  firmwareEnabled := false;
+  firmwareMode := OFF;
   firmwareHolding := false;
+  firmwareFenceDue := false;
   firmwarePending := PENDING_NONE;
   firmwareCleared := false;
   for i: OpId do
@@ -575,26 +799,54 @@ end;
 
 -- network and host
 
+-- A header waiting on the link changes nothing until it issues, so the network's offer and the issue are one step.
 ruleset source: Source do
-  rule "network offers a header"
-    !headerPort.valid & headersSent < HEADERS
+  rule "issue a header"
+    headersSent < HEADERS & canIssueTraffic() & !configWaiting()
   ==>
   begin
-    headerPort.valid := true;
-    headerPort.source := source;
     headersSent := headersSent + 1;
+    newOp(HEADER, false);
+    ops[issued].source := source;
+    stamp();
   end;
 
+  -- In a hardware mode, firmware first looks for the oldest unexpected message that it holds.
   ruleset any: boolean do
     rule "host posts a receive"
-      fifo.count < FIFO_PLACES & receivesSent < RECEIVES & (declaredStrict | !any) & (any -> source = 0)
+      fifo.count < FIFO_PLACES & receivesSent < RECEIVES & (declaredStrict | !any) & canPost()
     ==>
+    var
+      position: OpRef;
     begin
-      fifo.count := fifo.count + 1;
-      fifo.word[fifo.count].kind := HOST_RECEIVE;
-      fifo.word[fifo.count].source := source;
-      fifo.word[fifo.count].any := any;
       receivesSent := receivesSent + 1;
+      position := 0;
+      if hardwareMode(firmwareMode) & !firmwareHolding & PLANT != 6 then
+        for i: 1..OPS do
+          if position = 0 & i <= firmwareMessages.count then
+            if keyMatch(RECEIVE, source, any, firmwareMessages.item[i]) then
+              position := i;
+            end;
+          end;
+        end;
+      end;
+      if position != 0 then
+        newOp(RECEIVE, any);
+        if !any then
+          ops[issued].source := source;
+        end;
+        referenceArrive(issued);
+        reportMatch(issued, firmwareMessages.item[position]);
+        listRemove(firmwareMessages, position);
+      else
+        fifo.count := fifo.count + 1;
+        fifo.word[fifo.count].kind := HOST_RECEIVE;
+        fifo.word[fifo.count].id := 0;
+        if !any then
+          fifo.word[fifo.count].source := source;
+        end;
+        fifo.word[fifo.count].any := any;
+      end;
     end;
   end;
 end;
@@ -607,15 +859,6 @@ begin
 end;
 
 -- issue and decide
-
-rule "issue a header"
-  headerPort.valid & canIssueTraffic() & !configWaiting()
-==>
-begin
-  headerPort.valid := false;
-  stamp(HEADER, headerPort.source, false);
-  undefine headerPort.source;
-end;
 
 -- A host word that decides ahead of a write-back was already in the FIFO when the walker asked for it.
 rule "issue a host word"
@@ -640,19 +883,40 @@ begin
   fifo.count := fifo.count - 1;
 
   if word.kind = HOST_RECEIVE then
-    stamp(RECEIVE, word.source, word.any);
+    if word.id = 0 then
+      newOp(RECEIVE, word.any);
+      if !word.any then
+        ops[issued].source := word.source;
+      end;
+      stamp();
+    else
+      stampAgain(word.id);
+    end;
   else
     passWriteback();
     decideConfig(word);
   end;
 end;
 
--- Issue takes a write-back ahead of every other operation.
+-- Issue takes a write-back ahead of every other operation. The one that ends a flush reserves a place for its record.
 rule "issue accepts a write-back"
-  writebackWaiting()
+  writebackWaiting() & (!writebacks.entry[writebacks.count].flushEnd | exceptionFree() >= 2)
 ==>
 begin
   writebacks.entry[writebacks.count].accepted := true;
+  if writebacks.entry[writebacks.count].flushEnd then
+    walkerEnding := false;
+    if PLANT = 1 then
+      -- planted: the walker reports flush done itself once issue has taken the write-back
+      pushException(REC_FLUSH_DONE, 0, 0, false);
+      drainFlag := false;
+      drainStrict := false;
+      drainConfirmed := false;
+      flushState := FLUSH_IDLE;
+    else
+      reservedException := reservedException + 1;
+    end;
+  end;
 end;
 
 -- A write-back lands behind at most the operations that were already in the pipeline.
@@ -674,21 +938,33 @@ begin
 
   if writeback.draining then
     assert mode = STRICT | mode = DRAINING "write-back drains a slot that is not strict";
-    mode := DRAINING;
+    if mode = STRICT then
+      mode := DRAINING;
+      next := STRICT;
+    end;
   end;
   if writeback.firmware then
     firmwareFlag := true;
   end;
-  if writeback.off then
-    assert mode = DRAINING "write-back ends a flush that is not running";
-    mode := OFF;
+  if writeback.flushEnd then
+    if PLANT = 1 then
+      assert mode = DRAINING "write-back ends a flush that is not running";
+      mode := next;
+      next := OFF;
+      firmwareFlag := true;
+    else
+      reservedException := reservedException - 1;
+      endFlush();
+    end;
   end;
 end;
 
 -- flush engine
 
+-- A flush starts only once a configuration write of the slot has issued since the drain began. Every receive that
+-- firmware posted before it saw the drain has then decided, so none can reach the slot after the flush end.
 rule "flush engine takes the drain flag"
-  flushState = FLUSH_IDLE & drainFlag
+  flushState = FLUSH_IDLE & drainFlag & (drainConfirmed | PLANT = 11)
 ==>
 begin
   if drainStrict then
@@ -745,31 +1021,20 @@ rule "issue the flush end"
 ==>
 begin
   passWriteback();
-  assert mode = DRAINING "flush end of a slot that is not draining";
-  mode := OFF;
-  firmwareFlag := true;
-  pushException(REC_FLUSH_DONE, 0, 0, false);
-  drainFlag := false;
-  flushState := FLUSH_IDLE;
+  endFlush();
 end;
 
 -- The strict flush issues once the draining write-back has issued, so it decides after that write-back lands.
 rule "issue the strict flush"
   flushState = FLUSH_WAIT_MODE & writebacks.count = 0 & canIssueTraffic() & !configWaiting()
-  & (PLANT != 4 | (!walkerFlushing & !walkerEnding))
 ==>
 begin
   passWriteback();
   flushState := FLUSH_STRICT;
-  if PLANT = 4 then
-    -- planted: the flush starts at once, ahead of older operations of its slot
-    walkerFlushing := true;
-  else
-    reservedMatch := reservedMatch + 1;
-    reservedException := reservedException + 1;
-    strictQueue.count := strictQueue.count + 1;
-    strictQueue.entry[strictQueue.count].flush := true;
-  end;
+  reservedMatch := reservedMatch + 1;
+  reservedException := reservedException + 1;
+  strictQueue.count := strictQueue.count + 1;
+  strictQueue.entry[strictQueue.count].flush := true;
 end;
 
 -- strict walker
@@ -824,7 +1089,7 @@ begin
         end;
       else
         pushException(REC_OP, id, 2, false);
-        startDrain(true);
+        startDrain(true, false);
         postWriteback(true, false, true);
       end;
     end;
@@ -845,8 +1110,10 @@ begin
   end;
 end;
 
+-- The flush ends at the decide of this write-back, in operation order, and the walker is free once issue takes it.
 rule "walker ends the flush"
   walkerFlushing & receiveList.count + messageList.count = 0 & canPostWriteback()
+  & (PLANT != 1 | exceptionFree() >= 1)
 ==>
 begin
   postWriteback(false, true, true);
@@ -854,23 +1121,11 @@ begin
   walkerEnding := true;
 end;
 
--- Flush done waits until issue has taken the write-back of off mode, so no later host word can find the slot still
--- draining. Operations that issued before that write-back can still decide, and report draining, after flush done.
-rule "walker reports flush done"
-  walkerEnding & !writebackWaiting() & exceptionFree() >= 1
-==>
-begin
-  pushException(REC_FLUSH_DONE, 0, 0, false);
-  drainFlag := false;
-  flushState := FLUSH_IDLE;
-  walkerEnding := false;
-end;
-
 -- firmware
 
 rule "firmware clears the flag"
-  firmwarePending = PENDING_NONE & !firmwareEnabled & !firmwareHolding & !firmwareCleared
-  & configWrites < CONFIG_WRITES & fifo.count < FIFO_PLACES & PLANT != 1
+  firmwarePending = PENDING_NONE & firmwareMode = OFF & !firmwareHolding & !firmwareCleared
+  & configWrites < CONFIG_WRITES & fifo.count < FIFO_PLACES
 ==>
 begin
   pushHost(HOST_CONFIG, OFF, true);
@@ -881,9 +1136,8 @@ end;
 -- Bit 18 of the enabling write has no effect, so firmware may set it or not.
 ruleset request: Mode; clearFlag: boolean do
   rule "firmware enables a hardware mode"
-    (request = STRICT | (request = RELAXED & !declaredStrict))
-    & firmwarePending = PENDING_NONE & firmwareCleared & !firmwareEnabled
-    & firmwareReceives.count = 0 & firmwareMessages.count = 0
+    (request = STRICT | (request = RELAXED & !declaredStrict & !holdsWildcard()))
+    & firmwarePending = PENDING_NONE & firmwareCleared & firmwareMode = OFF & !firmwareHolding
     & configWrites < CONFIG_WRITES & fifo.count < FIFO_PLACES
   ==>
   begin
@@ -893,31 +1147,51 @@ ruleset request: Mode; clearFlag: boolean do
     firmwarePending := PENDING_ENABLE;
     firmwareCleared := false;
   end;
+end;
 
-  -- planted: enables right behind the clearing write, before its result arrives
-  rule "firmware clears and enables at once"
-    PLANT = 1 & !clearFlag & (request = STRICT | (request = RELAXED & !declaredStrict))
-    & firmwarePending = PENDING_NONE & !firmwareEnabled & !firmwareHolding
-    & firmwareReceives.count = 0 & firmwareMessages.count = 0
-    & configWrites + 2 <= CONFIG_WRITES & fifo.count + 2 <= FIFO_PLACES
+-- Turning the slot off before the held receives are posted again is not counted, so that firmware can always leave
+-- a slot that its receives fill again.
+ruleset request: Mode do
+  rule "firmware switches the slot"
+    request != DRAINING & request != firmwareMode & (request != RELAXED | (!declaredStrict & !holdsWildcard()))
+    & firmwarePending = PENDING_NONE & hardwareMode(firmwareMode) & !firmwareHolding
+    & ((request = OFF & repostDue()) | configWrites < CONFIG_WRITES) & fifo.count < FIFO_PLACES
   ==>
   begin
-    pushHost(HOST_CONFIG, OFF, true);
     pushHost(HOST_CONFIG, request, false);
-    configWrites := configWrites + 2;
+    if request != OFF | !repostDue() then
+      configWrites := configWrites + 1;
+    end;
     firmwareRequest := request;
-    firmwarePending := PENDING_CLEAR_ENABLE;
+    firmwarePending := PENDING_SWITCH;
   end;
 end;
 
-rule "firmware disables the slot"
-  firmwarePending = PENDING_NONE & firmwareEnabled & !firmwareHolding
-  & configWrites < CONFIG_WRITES & fifo.count < FIFO_PLACES
+-- The slot is draining, so the fence is refused and only confirms the drain. It requests the slot's own mode, which
+-- matters only if it comes after the flush end (bug 11).
+rule "firmware sends a fence"
+  firmwareFenceDue & fifo.count < FIFO_PLACES
 ==>
 begin
-  pushHost(HOST_CONFIG, OFF, false);
-  configWrites := configWrites + 1;
-  firmwarePending := PENDING_DISABLE;
+  pushHost(HOST_CONFIG, firmwareMode, false);
+  firmwareRequest := firmwareMode;
+  firmwarePending := PENDING_SWITCH;
+  firmwareFenceDue := false;
+end;
+
+rule "firmware posts a held receive again"
+  repostDue() & !firmwareFenceDue & firmwarePending = PENDING_NONE & fifo.count < FIFO_PLACES
+==>
+var
+  id: OpId;
+begin
+  id := firmwareReceives.item[1];
+  assert firmwareMode = STRICT | !ops[id].any "wildcard receive posted again to a relaxed slot";
+  listRemove(firmwareReceives, 1);
+  ops[id].reposted := true;
+  fifo.count := fifo.count + 1;
+  fifo.word[fifo.count].kind := HOST_RECEIVE;
+  fifo.word[fifo.count].id := id;
 end;
 
 rule "firmware takes a record"
@@ -937,41 +1211,49 @@ begin
 
   switch taken.recordType
   case REC_OP:
-    if taken.reason = 3 then
-      error "refused operation, but no wildcard is posted to a relaxed slot";
-    elsif firmwareHolding then
-      firmwareHeld[taken.id] := true;
-    elsif firmwareEnabled then
-      if taken.reason = 0 then
+    switch taken.reason
+    case 0:
+      if firmwareHolding then
+        error "record of an off slot during a drain";
+      elsif hardwareMode(firmwareMode) then
         error "record of an off slot after firmware enabled it";
       end;
-      firmwareHolding := true;
-      firmwareHeld[taken.id] := true;
-    else
-      if taken.reason = 2 then
-        error "full bin or pool reported for a slot that firmware owns";
+      firmwareTake(taken.id);
+    case 1:
+      if !firmwareHolding then
+        error "record of a draining slot outside a drain";
       end;
-      firmwareArrive(taken.id);
+      firmwareHold(taken.id);
+    case 2:
+      if !firmwareHolding then
+        if !hardwareMode(firmwareMode) then
+          error "full bin or pool reported for a slot that firmware owns";
+        end;
+        firmwareHolding := true;
+        if firmwarePending = PENDING_NONE & PLANT != 9 then
+          firmwareFenceDue := true;
+        end;
+      end;
+      firmwareHold(taken.id);
+    else
+      error "refused operation, but no wildcard is posted to a relaxed slot";
     end;
 
   case REC_FLUSHED:
     if !firmwareHolding then
       error "flushed entry before its slot started to drain";
     end;
-    firmwareHeld[taken.id] := true;
+    firmwareHold(taken.id);
 
+  -- Without the confirmation (bug 11), a fence can come after the flush end and start another drain, so the hold
+  -- goes on until its record.
   case REC_FLUSH_DONE:
     if !firmwareHolding then
       error "flush done without a flush";
     end;
-    for i: OpId do
-      if firmwareHeld[i] then
-        firmwareHeld[i] := false;
-        firmwareArrive(i);
-      end;
+    if firmwarePending = PENDING_NONE & !firmwareFenceDue then
+      firmwareEndHold();
     end;
-    firmwareHolding := false;
-    firmwareEnabled := false;
 
   case REC_CONFIG:
     switch firmwarePending
@@ -980,30 +1262,27 @@ begin
         error "clearing write found the slot in a hardware mode";
       end;
       firmwareCleared := true;
-      firmwarePending := PENDING_NONE;
-    case PENDING_CLEAR_ENABLE:
-      if taken.refused | taken.mode != OFF then
-        error "clearing write found the slot in a hardware mode";
-      end;
-      firmwarePending := PENDING_ENABLE;
     case PENDING_ENABLE:
       if !taken.refused then
         assert taken.mode = firmwareRequest "enabling write applied another mode";
-        firmwareEnabled := true;
+        firmwareMode := firmwareRequest;
       else
         assert taken.firmware "enabling write refused with the flag clear";
       end;
-      firmwarePending := PENDING_NONE;
-    case PENDING_DISABLE:
-      if taken.mode = DRAINING then
-        firmwareHolding := true;
-      else
-        assert !firmwareEnabled "disabling write found the slot off while firmware had it enabled";
+    case PENDING_SWITCH:
+      if taken.mode != DRAINING then
+        error "switching write found the slot off while firmware had it enabled";
       end;
-      firmwarePending := PENDING_NONE;
+      if !taken.refused then
+        assert taken.next = firmwareRequest "switching write kept another mode";
+      end;
+      firmwareMode := taken.next;
+      firmwareHolding := true;
     else
       error "configuration result without a write";
     end;
+    firmwarePending := PENDING_NONE;
+    undefine firmwareRequest;
   end;
 end;
 
@@ -1030,9 +1309,11 @@ invariant "no match is lost at rest"
 invariant "reservations fit the queues"
   matches + reservedMatch <= MATCH_PLACES & exceptions.count + reservedException <= EXCEPTION_PLACES;
 
--- The write-back of off mode can land before flush done finds a free exception place.
 invariant "strict drain only of a strict slot"
-  drainFlag & drainStrict -> mode = STRICT | mode = DRAINING | (mode = OFF & walkerEnding);
+  drainFlag & drainStrict -> mode = STRICT | mode = DRAINING;
+
+invariant "next mode only while draining"
+  mode != DRAINING -> next = OFF;
 
 liveness "the slice can always come to rest"
   quiet();

@@ -5,6 +5,10 @@ const
   CONFIGS: 2;
   WAYS: 1;
 
+  -- Start states checked: 0 slot 0 relaxed, 1 off, 2 off with its firmware flag set. run.sh splits them over runs.
+  FIRST_START: 0;
+  LAST_START: 2;
+
   -- Set to a nonzero value by run.sh --plant to check that the model fails.
   PLANT: 0;
 
@@ -30,6 +34,7 @@ type
 
   Word: record
     mode: Mode;
+    next: Mode;
     salt: Salt;
     count: Count;
     firmware: boolean;
@@ -170,6 +175,8 @@ begin
     end;
   elsif w.mode = RELAXED then
     result.mode := DRAINING;
+    result.salt := op.salt;
+    result.next := op.mode;
   end;
   return result;
 end;
@@ -355,6 +362,7 @@ begin
         d.table := true;
         d.word.firmware := true;
         d.word.mode := DRAINING;
+        d.word.next := RELAXED;
         d.drainSet := true;
       end;
     end;
@@ -411,7 +419,8 @@ begin
   case FLUSH_END:
     assert entriesOf(c.op.slot) = 0 "flush ends with entries of its slot stored";
     d.table := true;
-    d.word.mode := OFF;
+    d.word.mode := w.next;
+    d.word.next := OFF;
     d.word.count := 0;
     d.word.firmware := true;
     d.drainClear := true;
@@ -626,7 +635,7 @@ begin
   return s;
 end;
 
-ruleset start: 0..2 do
+ruleset start: FIRST_START..LAST_START do
   startstate "reset"
   begin
     issueAge := 5;
@@ -644,6 +653,7 @@ ruleset start: 0..2 do
     undefine lastWord;
     for s: Slot do
       table[s].mode := RELAXED;
+      table[s].next := OFF;
       table[s].salt := s;
       table[s].count := 0;
       table[s].firmware := false;
@@ -788,6 +798,11 @@ invariant "relaxed count equals the entries held"
 invariant "a slot has its drain flag exactly while it is draining"
   forall s: Slot do
     ghostDrain[s] = (ghostTable[s].mode = DRAINING)
+  end;
+
+invariant "next mode only while draining"
+  forall s: Slot do
+    ghostTable[s].mode != DRAINING -> ghostTable[s].next = OFF
   end;
 
 liveness "every flush can end"

@@ -52,8 +52,8 @@ for task in ${PROOF_TASKS:-prove reach}; do
     prove)
       [ "$result" = PASS ] || fail "task prove returned $result"
       proved=$(grep -c "engine_0: Proved output" "$work/prove.log")
-      [ "$proved" -eq 4 ] || fail "task prove reported $proved proved assertions, not 4"
-      echo "proof: prove: the four assertions hold in every reachable state";;
+      [ "$proved" -eq 6 ] || fail "task prove reported $proved proved assertions, not 6"
+      echo "proof: prove: the six assertions hold in every reachable state";;
     reach)
       [ "$result" = FAIL ] || fail "task reach returned $result, so no waiting write-back was reached"
       frame=$(sed -n 's/^.*Output 0 of miter .* was asserted in frame \([0-9]*\)\..*$/\1/p' "$work/reach.log")

@@ -52,7 +52,7 @@ for task in ${PROOF_TASKS:-prove reach}; do
     prove)
       [ "$result" = PASS ] || fail "task prove returned $result"
       proved=$(grep -c "engine_0: Proved output" "$work/prove.log")
-      [ "$proved" -eq 19 ] || fail "task prove reported $proved proved assertions, not 19"
+      [ "$proved" -eq 20 ] || fail "task prove reported $proved proved assertions, not 20"
       echo "walker proof: prove: the firmware bit of mutant 95 equals the design's at every finish";;
     reach)
       [ "$result" = FAIL ] || fail "task reach returned $result, so no finish behind a write-back was reached"

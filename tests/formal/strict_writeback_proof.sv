@@ -127,20 +127,24 @@ module strict_writeback_proof #(
   assign strict_other_busy = dut.u_strict.enq_valid || dut.u_strict.state != 4'd0 || dut.u_strict.head_valid
                              || dut.u_strict.holding || dut.u_strict.place_free || dut.u_strict.release_match
                              || dut.u_strict.release_exc || dut.u_strict.match_valid || dut.u_strict.exc_valid
-                             || dut.u_strict.drain_set_valid || dut.u_strict.flush_done_valid || dut.pipe_active;
+                             || dut.u_strict.drain_set_valid || dut.pipe_active;
 
 `ifndef REACH
   // Check the write-back term is never the only one
   // The strict engine and its queue are quiet while the table sweep runs, and its state is a legal code. These two
   // lemmas hold from reset on, and the proof needs them to rule out states that no reset reaches. strict_busy also
-  // gates configuration words in tme_issue, which a pending write-back overrides, so the last check states that.
+  // gates configuration words in tme_issue, which a pending write-back overrides, so the last checks state that. A
+  // write-back that ends a flush waits for two exception places while the walker holds in FLUSH_DONE, and nothing
+  // else issues meanwhile.
   always_ff @(posedge core_clk) begin
     if (powered_up) begin
       assert (dut.u_strict.state <= 4'd11);
       assert (dut.sweep_done || !dut.u_strict.wb_valid && dut.u_strict.state == 4'd0
               && dut.u_strict.u_queue.count == 4'd0 && !dut.u_strict.holding);
       assert (!dut.u_strict.wb_valid || strict_other_busy);
-      assert (!dut.u_strict.wb_valid || dut.u_issue.pick_wb);
+      assert (!(dut.u_strict.wb_valid && dut.u_strict.wb.flush_end) || dut.u_strict.state == 4'd11);
+      assert (!dut.u_strict.wb_valid || dut.u_issue.pick_wb || dut.u_strict.wb.flush_end);
+      assert (!dut.u_strict.wb_valid || !(dut.u_issue.pick_scan || dut.u_issue.pick_header || dut.u_issue.pick_host));
     end
   end
 `else

@@ -177,9 +177,12 @@ module walker_firmware_proof #(
       assert (!(state == 4'd2 || state == 4'd4) || !odd_cycle);
 
       // Check that a write-back issues within two cycles and is gone before the walk
+      // A write-back that ends a flush can wait longer for exception places, but the walker then holds in FLUSH_DONE.
       assert (dut.sweep_done || !dut.u_strict.wb_valid);
       assert (!in_walk || !dut.u_strict.wb_valid);
-      assert (!(strict_reset_off && dut.u_strict.wb_valid && !wb_fresh) || dut.u_strict.wb_accept);
+      assert (!(dut.u_strict.wb_valid && dut.u_strict.wb.flush_end) || state == 4'd11);
+      assert (!(strict_reset_off && dut.u_strict.wb_valid && !wb_fresh) || dut.u_strict.wb_accept
+              || dut.u_strict.wb.flush_end);
       assert (!(state == 4'd1 && dut.u_strict.wb_valid) || !wb_fresh);
       assert (!(strict_reset_off && (dut.u_strict.wb_valid || state != 4'd0)) || dut.strict_active);
     end
