@@ -100,7 +100,9 @@ medium when it costs throughput or leaves a step of the plan undefined, and low 
      - ``modes`` run, every mode change with traffic in flight, the slot in its mode after the drain with its firmware
        flag set after each flush-done record, and no record of the drain after it; ``switch`` test (in the ``modes``
        run), steady headers of a relaxed slot switched to strict, whose headers and receives after record 5 are matched
-       in hardware; message model (``make model``) with firmware following both rules
+       in hardware; message model (``make model``) with firmware following both rules, which finds an order fault
+       after a full pool unless a flush waits for a configuration write of the slot, a rule that the RTL lacks (run
+       repair-checks-1)
    * - 1.10
      - A unit whose clock gate is closed gets no edge during a synchronous reset. The FIFO read pointer, the free map
        and the output valid flags keep random values after power-up.

@@ -50,12 +50,17 @@ for setup and 8 ps for hold.
 
 ## Closed and open
 
-Closed: the specification, plan, review and protocol models, the RTL with the mode-switch repair (ffea2b8) and its
-reference model and testbench, the constraints of both modes, the flow to GDS with 16 stitched scan chains, and the
+Closed: the specification, plan and review, the RTL with the first part of the mode-switch repair (ffea2b8, ab12c10)
+and its reference model and testbench, the proofs (run repair-checks-1), the constraints of both modes, the flow to GDS with 16 stitched scan chains, and the
 hand-off views and top read of release 1.3. `make signoff` again depends on the flow's status, so it builds the
 hand-off, and its raise checks include the scan shift simulation of the raised database.
 
 Open:
+- The repair keeps MPI order only for a switch that firmware asks for. After a full pool, a receive that the host
+  posted just before firmware saw the drain can decide after the switch and take a newer header, while the older one
+  that it matches went to firmware (message model, run repair-checks-1). The model passes when a flush waits for a
+  configuration write of the slot, which the RTL, the interface and the bench do not have yet. So the mode-switch
+  repair is not complete, and a layout of its final RTL is still to come.
 - Run repair-1: the four databases of the repaired RTL through `make signoff` and `make signoff_w6`, with their
   sign-offs, own checks and hand-off. Until it lands, no database of the repaired RTL is signed off, and the scan shift
   of a raised database has not run.
