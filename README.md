@@ -59,8 +59,10 @@ Open:
 - The repair keeps MPI order only for a switch that firmware asks for. After a full pool, a receive that the host
   posted just before firmware saw the drain can decide after the switch and take a newer header, while the older one
   that it matches went to firmware (message model, run repair-checks-1). The model passes when a flush waits for a
-  configuration write of the slot, which the RTL, the interface and the bench do not have yet. So the mode-switch
-  repair is not complete, and a layout of its final RTL is still to come.
+  configuration write of the slot. That rule, with its bench (run confirm-1: it passes on both slices and fails on the
+  RTL without the rule), interface text and review row, is on branch `confirm` (commit 844e3b9 and its run record),
+  and joins this branch after run repair-1, which lays out the RTL of ab12c10. So the mode-switch repair on this branch
+  is not complete, and a layout of its final RTL is still to come.
 - Run repair-1: the four databases of the repaired RTL through `make signoff` and `make signoff_w6`, with their
   sign-offs, own checks and hand-off. Until it lands, no database of the repaired RTL is signed off, and the scan shift
   of a raised database has not run.
