@@ -60,7 +60,7 @@ Open:
   posted just before firmware saw the drain can decide after the switch and take a newer header, while the older one
   that it matches went to firmware (message model, run repair-checks-1). The model passes when a flush waits for a
   configuration write of the slot. That rule, with its bench (run confirm-1: it passes on both slices and fails on the
-  RTL without the rule), interface text and review row, is on branch `confirm` (commit 844e3b9 and its run record),
+  RTL without the rule), interface text and review row, is on branch `confirm` (commit 9e30342),
   and joins this branch after run repair-1, which lays out the RTL of ab12c10. So the mode-switch repair on this branch
   is not complete, and a layout of its final RTL is still to come.
 - Run repair-1: the four databases of the repaired RTL through `make signoff` and `make signoff_w6`, with their
