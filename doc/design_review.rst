@@ -95,14 +95,15 @@ medium when it costs throughput or leaves a step of the plan undefined, and low 
      - high
      - Each flush ends with a flush-done record that follows every record of the drain, and the slot then takes the
        mode after the drain. Firmware posts the receives that it holds again, in sequence order, ahead of newer ones,
-       and posts a newer receive only if none of its held unexpected messages matches it (Interface of the
-       tag-matching slice, section Draining and flushes; see also 2.3).
+       and posts a newer receive only if none of its held unexpected messages matches it. A drain after a full bin or
+       pool is flushed only after firmware's next configuration write of the slot, so every receive posted before
+       firmware saw the drain goes to firmware first (Interface of the tag-matching slice, section Draining and
+       flushes; see also 2.3).
      - ``modes`` run, every mode change with traffic in flight, the slot in its mode after the drain with its firmware
        flag set after each flush-done record, and no record of the drain after it; ``switch`` test (in the ``modes``
        run), steady headers of a relaxed slot switched to strict, whose headers and receives after record 5 are matched
-       in hardware; message model (``make model``) with firmware following both rules, which finds an order fault
-       after a full pool unless a flush waits for a configuration write of the slot, a rule that the RTL lacks (run
-       repair-checks-1)
+       in hardware; message model (``make model``) with firmware following both rules and the flush waiting for a
+       configuration write of the slot (run repair-checks-1); bench runs with a full pool and no confirming write
    * - 1.10
      - A unit whose clock gate is closed gets no edge during a synchronous reset. The FIFO read pointer, the free map
        and the output valid flags keep random values after power-up.

@@ -316,7 +316,12 @@ Draining and flushes
 
 A slot drains after a full bin, a full pool or a configuration write in a hardware mode. From that point on, every
 operation of the slot goes to firmware with reason 1, in order behind any older operation of the slot that is still
-waiting in the slice. The slice then flushes the slot's stored entries to firmware as records 3 and 4: a relaxed slot
+waiting in the slice. The slice flushes the slot once the drain is confirmed by a configuration write of the slot: the
+write that starts the drain confirms it at once, and after a full bin or pool (a record 1 or 2 with reason 2) firmware
+must send one, for example a write of the slot's own mode, which the draining slot refuses. Until then the slot's
+entries stay stored. Every receive that the host posted before firmware saw the drain is ahead of that write in the
+FIFO, so it decides while the slot drains and comes back with reason 1. The flush sends the slot's stored entries to
+firmware as records 3 and 4: a relaxed slot
 by scanning all 256 bins, a strict slot by walking its posted-receive list and then its unexpected list, each in list
 order. A flush-done record (5) ends it. The slot then takes the mode after the drain: the mode that the configuration
 write asked for, or its own mode after a full bin or pool. Its firmware flag is set, its relaxed count is 0 and its
@@ -348,11 +353,6 @@ communicator. Firmware keeps MPI order and loses no match with two rules:
 Receives posted again this way pair with the headers that the slice has stored meanwhile exactly as they would have
 paired with them in hardware, because every held receive is older than every stored header. A communicator whose
 firmware holds a wildcard receive must not be switched to relaxed mode, because a relaxed slot refuses it.
-
-A drain that firmware did not ask for (a full bin or pool) ends in the same way, so a receive that the host posted
-before firmware saw the drain can still decide after the switch. In a strict slot it can then take a newer header
-while an older one that it matches is held by firmware, against MPI order. This revision has no guard against that
-case.
 
 Where requests meet
 -------------------

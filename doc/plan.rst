@@ -502,7 +502,11 @@ Drain and flush
 
 tme_scan keeps a drain flag and a kind (relaxed or strict) for each of the 256 slots in flops. Decide sets the flag on a
 full bin and on a configuration write to a relaxed or strict slot, and the walker sets it on a full pool. Decide
-clears it at the end of the flush, for a relaxed flush at FLUSH_END and for a strict flush at the closing write-back. Flushes run one at a time. The lowest flagged slot is found over three
+clears it at the end of the flush, for a relaxed flush at FLUSH_END and for a strict flush at the closing write-back.
+A second bit per slot confirms the drain. Decide sets it for every configuration write of a relaxed, strict or
+draining slot, so the write that starts a drain confirms it at once, and a drain after a full bin or pool waits for
+firmware's next write of the slot. Flush control picks only confirmed slots, and the unit's clock request counts only
+them, so a drain that waits for firmware lets the clock stop. Flushes run one at a time. The lowest flagged slot is found over three
 registered steps, so a slot flagged in the last two cycles can wait behind a higher one picked at that moment.
 
 A relaxed flush issues SCAN operations for the bins from 0 to 255. A scan operation reads the bin in both tables and
@@ -1537,10 +1541,7 @@ Protocol models
 ---------------
 
 MPI matching order and the read-then-write of table state in the relaxed pipeline are model-checked in Murphi. Two
-models are kept in ``model/murphi``. The pipeline model follows the RTL as built. The message model follows it with
-one exception: its flush engine starts a flush only once the drain is confirmed by a configuration write of the slot
-(section Counterexample of the repair without confirmation). The RTL as built does not have that rule yet, and the
-message model with the rule taken out (planted bug 11) finds an order fault. ``tme_messages.m`` checks the messages that pass
+models are kept in ``model/murphi``, and both follow the RTL as built. ``tme_messages.m`` checks the messages that pass
 between the network, the host, the slice and firmware, with each operation of the slice taken as one atomic step.
 ``tme_pipeline.m`` checks the relaxed pipeline cycle by cycle against the same tables updated atomically. Taken
 together, they show that the pipeline behaves like the atomic slice and that the atomic slice, with firmware, keeps MPI

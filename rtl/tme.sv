@@ -215,6 +215,7 @@ module tme
   strict_op_t   strict_enq_op;
   logic         drain_set_valid;
   logic [7:0]   drain_set_slot;
+  logic         drain_confirm_valid;
   logic         drain_set_strict;
   logic         drain_clear_valid;
   logic [7:0]   drain_clear_slot;
@@ -250,6 +251,7 @@ module tme
     .strict_enq_op     (strict_enq_op),
     .drain_set_valid   (drain_set_valid),
     .drain_set_slot    (drain_set_slot),
+    .drain_confirm_valid (drain_confirm_valid),
     .drain_set_strict  (drain_set_strict),
     .drain_clear_valid (drain_clear_valid),
     .drain_clear_slot  (drain_clear_slot),
@@ -280,6 +282,7 @@ module tme
     .decide_drain_set_slot    (drain_set_slot),
     .decide_drain_set_strict  (drain_set_strict),
     .decide_drain_clear_valid (drain_clear_valid),
+    .decide_drain_confirm_valid (drain_confirm_valid),
     .decide_drain_clear_slot  (drain_clear_slot),
     .scan_done                (scan_done),
     .scan_more                (scan_more),

@@ -45,6 +45,7 @@ module tme_relaxed
   // drain flags and flush progress
   output logic        drain_set_valid,
   output logic [7:0]  drain_set_slot,
+  output logic        drain_confirm_valid,
   output logic        drain_set_strict,
   output logic        drain_clear_valid,
   output logic [7:0]  drain_clear_slot,
@@ -521,6 +522,10 @@ module tme_relaxed
   end
 
   logic d_strict_enq;
+  logic d_drain_confirm;
+
+  // Confirm a drain by any configuration write of a draining slot, or by the write that starts it
+  assign d_drain_confirm = op3.kind == OP_CONFIG_WRITE && stage3_word.mode != MODE_OFF;
 
   assign d_strict_enq = (d_strict && (op3.kind == OP_HEADER || op3.kind == OP_POST)) || op3.kind == OP_STRICT_FLUSH;
 
@@ -535,6 +540,7 @@ module tme_relaxed
       release_strict <= 1'b0;
       strict_enq_valid <= 1'b0;
       drain_set_valid <= 1'b0;
+      drain_confirm_valid <= 1'b0;
       drain_clear_valid <= 1'b0;
       scan_done <= 1'b0;
       post_write <= '0;
@@ -548,6 +554,7 @@ module tme_relaxed
       release_strict <= 1'b0;
       strict_enq_valid <= 1'b0;
       drain_set_valid <= 1'b0;
+      drain_confirm_valid <= 1'b0;
       drain_clear_valid <= 1'b0;
       scan_done <= 1'b0;
       post_write <= '1;
@@ -561,6 +568,7 @@ module tme_relaxed
       release_strict <= valid3 && d_release_strict;
       strict_enq_valid <= valid3 && d_strict_enq;
       drain_set_valid <= valid3 && d_drain_set;
+      drain_confirm_valid <= valid3 && d_drain_confirm;
       drain_clear_valid <= valid3 && d_drain_clear;
       scan_done <= valid3 && d_scan;
       post_write <= (valid3 && d_post_write) ? d_way : '0;

@@ -22,6 +22,7 @@ module tme_scan
   input  logic [7:0]  decide_drain_set_slot,
   input  logic        decide_drain_set_strict,
   input  logic        decide_drain_clear_valid,
+  input  logic        decide_drain_confirm_valid,
   input  logic [7:0]  decide_drain_clear_slot,
   input  logic        scan_done,
   input  logic        scan_more,
@@ -88,14 +89,36 @@ module tme_scan
     end
   end
 
+  // Hold a confirmation for every draining slot
+  // A drain that a full bin or pool started is flushed only after a configuration write of its slot, so that every
+  // receive posted before firmware saw the drain has left the FIFO and gone to firmware first.
+  logic [255:0] confirmed;
+  logic [255:0] ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      confirmed <= '0;
+    end else begin
+      for (int i = 0; i < 256; i++) begin
+        if (decide_drain_clear_valid && decide_drain_clear_slot == i[7:0]) begin
+          confirmed[i] <= 1'b0;
+        end else if (decide_drain_confirm_valid && decide_drain_set_slot == i[7:0]) begin
+          confirmed[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign ready = drain & confirmed;
+
   // Look up flags, with the decide update that lands at the next edge
   assign lookup_flag = (drain[lookup_slot] || (decide_drain_set_valid && decide_drain_set_slot == lookup_slot))
                     && !(decide_drain_clear_valid && decide_drain_clear_slot == lookup_slot);
   assign drain_query_flag = drain[drain_query_slot];
 
-  // Find the lowest flagged slot over three cycles
+  // Find the lowest confirmed slot over three cycles
   // Group flags and the lowest group are registered first. A group that has emptied since is skipped by the member
-  // check, so a picked slot is always flagged.
+  // check, so a picked slot is always confirmed.
   logic [15:0] group_any;
   logic [3:0]  group_low;
   logic [15:0] group_flags;
@@ -108,7 +131,7 @@ module tme_scan
       group_any <= '0;
     end else begin
       for (int g = 0; g < 16; g++) begin
-        group_any[g] <= |drain[g*16 +: 16];
+        group_any[g] <= |ready[g*16 +: 16];
       end
     end
   end
@@ -123,7 +146,7 @@ module tme_scan
   end
 
   always_comb begin
-    group_flags = drain[group_low*16 +: 16];
+    group_flags = ready[group_low*16 +: 16];
     member_low = '0;
     for (int m = 15; m >= 0; m--) begin
       if (group_flags[m]) begin
@@ -272,7 +295,7 @@ module tme_scan
   assign request_slot = slot;
   assign request_bin = bin_next[7:0];
 
-  assign busy = !sweep_done || state != FLUSH_IDLE || !idle_seen || drain != '0;
+  assign busy = !sweep_done || state != FLUSH_IDLE || !idle_seen || ready != '0;
 
   // Check the scan bookkeeping
   always_ff @(posedge clk) begin
