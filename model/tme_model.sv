@@ -303,6 +303,13 @@ package tme_model_pkg;
     int       flush_records;
     int       flush_records_seen;
     realtime  start_time;
+
+    // A drain after a full bin or pool flushes nothing until a configuration write of its slot confirms it. Until
+    // then the slot word keeps its count and lists.
+    bit       confirmed;
+    int       count;
+    int       prq_length;
+    int       umq_length;
   endclass
 
   class tme_slot;
@@ -491,6 +498,11 @@ package tme_model_pkg;
       else
         epoch_headers.push_back(op);
       slot_index = op.slot();
+
+      // a fence has one outcome whatever its order against headers of its slot, so it takes no place in that order
+      if (slot_index >= 0 && op.kind == KIND_CONFIG_WRITE && slots[slot_index].window != null
+          && !slots[slot_index].window.confirmed)
+        slot_index = -1;
       if (slot_index >= 0) begin
         if (!op.unordered && !slot_free_for(slot_index, op.from_host)
             && !slots[slot_index].last_op.unordered)
@@ -590,6 +602,10 @@ package tme_model_pkg;
       tme_slot s;
       tme_record_expect expect_item;
       s = slots[op.slot()];
+      if (op.kind == KIND_CONFIG_WRITE && s.window != null && !s.window.confirmed) begin
+        confirm_drain(op);
+        return;
+      end
       if (op.unordered)
         bench_fail($sformatf("%s has no known order against the flush end of slot %0d", op.describe(), op.slot()));
       case (op.kind)
@@ -613,6 +629,36 @@ package tme_model_pkg;
       take_snapshot(op);
       s.held.push_back(op);
       open_ops.push_back(op);
+    endfunction
+
+    // The first configuration write of a slot that drains after a full bin or pool is refused and confirms the drain.
+    // Every held word of the host stream entered ahead of it, so it and every operation held before it go to firmware
+    // before the flush end. Headers held after the last such word keep an open order against the write.
+    function void confirm_drain(tme_op op);
+      tme_slot s;
+      tme_record_expect expect_item;
+      int last_host;
+      s = slots[op.slot()];
+      expect_item = add_record(EXP_CONFIG_WRITE, op.slot(), REC_CONFIG_WRITE, op);
+      expect_item.views.push_back(view_of(s));
+      expect_item.refused_allowed = 2'b10;
+      s.window.confirmed = 1;
+      s.window.start_time = op.accept_time;
+      if (trace)
+        $display("%t model: %s confirms the drain of slot %0d (window %0d)", $realtime, op.describe(), op.slot(),
+                 s.window_id);
+      last_host = -1;
+      foreach (s.held[i])
+        if (s.held[i].from_host)
+          last_host = i;
+      for (int i = 0; i <= last_host; i++) begin
+        tme_op w;
+        w = s.held[i];
+        if (!w.undecided)
+          continue;
+        w.conditional.conditional = 0;
+        decide_before_switch(w);
+      end
     endfunction
 
     // Note the shared state that a held operation would find in the new mode, as it stands at its arrival, because
@@ -770,7 +816,7 @@ package tme_model_pkg;
         bench_fail($sformatf("bin %0d holds entries of a draining slot or may get some of held operations, so it may or may not be full for %s",
                              bin_index, op.describe()));
       if (stable >= ways) begin
-        start_drain(op.slot(), op, MODE_RELAXED);
+        start_drain(op.slot(), op, MODE_RELAXED, 1'b0);
         to_firmware(op, 4'b0100);
         return;
       end
@@ -842,7 +888,7 @@ package tme_model_pkg;
         bench_fail($sformatf("the pool holds entries of a draining slot or may get some of held operations, so it may or may not be full for %s",
                              op.describe()));
       if (used >= POOL_ENTRIES) begin
-        start_drain(op.slot(), op, MODE_STRICT);
+        start_drain(op.slot(), op, MODE_STRICT, 1'b0);
         to_firmware(op, 4'b0100);
         return;
       end
@@ -890,7 +936,7 @@ package tme_model_pkg;
     endfunction
 
     // start draining a slot and queue its flush
-    function void start_drain(int drain_slot, tme_op cause, bit [1:0] next_mode);
+    function void start_drain(int drain_slot, tme_op cause, bit [1:0] next_mode, bit confirmed);
       tme_slot s;
       tme_window w;
       tme_record_expect expect_item;
@@ -900,6 +946,10 @@ package tme_model_pkg;
       w.slot = drain_slot;
       w.engine = s.mode == MODE_STRICT;
       w.start_time = cause.accept_time;
+      w.confirmed = confirmed;
+      w.count = s.count;
+      w.prq_length = s.prq.size();
+      w.umq_length = s.umq.size();
       window_count++;
       windows[window_count] = w;
       s.window = w;
@@ -908,8 +958,8 @@ package tme_model_pkg;
       s.mode = MODE_DRAINING;
       s.next = next_mode;
       if (trace)
-        $display("%t model: slot %0d drains into mode %0d (window %0d) after %s", $realtime, drain_slot, next_mode,
-                 window_count, cause.describe());
+        $display("%t model: slot %0d drains into mode %0d (window %0d%s) after %s", $realtime, drain_slot, next_mode,
+                 window_count, confirmed ? "" : ", waits for a fence", cause.describe());
       if (!w.engine) begin
         for (int t = 0; t < 2; t++)
           for (int b = 0; b < BINS; b++)
@@ -963,10 +1013,16 @@ package tme_model_pkg;
 
       // Mid-flush the count, the lists and a clear flag are open. A held header or receive sets the flag if this
       // word is read before the flush end, because it then went to firmware too.
-      if (s.draining) begin
+      if (s.draining && s.window != null && !s.window.confirmed) begin
+        v.count = s.window.count;
+        v.prq_length = s.window.prq_length;
+        v.umq_length = s.window.umq_length;
+      end else if (s.draining) begin
         v.count = -1;
         v.prq_length = -1;
         v.umq_length = -1;
+      end
+      if (s.draining) begin
         v.flag_known = s.flag && !s.flag_unknown;
         foreach (s.held[i])
           if ((s.held[i].kind == KIND_HEADER || s.held[i].kind == KIND_POST) && !s.held[i].optional)
@@ -1043,7 +1099,7 @@ package tme_model_pkg;
       // leaves bit 18 unapplied
       v = view_of(s);
       s.salt = new_salt;
-      start_drain(op.slot(), op, new_mode == MODE_DRAINING ? MODE_OFF : new_mode);
+      start_drain(op.slot(), op, new_mode == MODE_DRAINING ? MODE_OFF : new_mode, 1'b1);
       v.mode = MODE_DRAINING;
       v.next = s.next;
       v.salt = new_salt;
@@ -1169,6 +1225,8 @@ package tme_model_pkg;
       if (e.window == 0)
         return 1;
       w = windows[e.window];
+      if (!w.confirmed && (e.kind == EXP_FLUSH_STRICT || e.kind == EXP_FLUSH_RELAXED || e.kind == EXP_FLUSH_DONE))
+        return 0;
       if (e.kind == EXP_FLUSH_STRICT)
         return e.flush_order == w.flush_records_seen;
       if (e.kind == EXP_FLUSH_DONE)
@@ -1798,6 +1856,10 @@ package tme_model_pkg;
 
     function bit draining(int slot);
       return slots[slot].draining;
+    endfunction
+
+    function bit waits_for_fence(int slot);
+      return slots[slot].window != null && !slots[slot].window.confirmed;
     endfunction
 
     function bit [1:0] next_of(int slot);

@@ -134,6 +134,17 @@ module tme_tb;
   bit [127:0]   watch_read;
   bit           receive_engine[int];
 
+  // firmware fences and the records that show a flush
+  bit           firmware_fences;
+  int           flush_records_of[256];
+  realtime      first_flush_time[256];
+  bit [127:0]   last_read[256];
+  bit [127:0]   last_write[256];
+  int           fences_sent;
+  int           fence_delay_max;
+  int           fence_slots[$];
+  longint       fence_due[$];
+
   // generator view of slot ownership
   int           pushed_stream[256];
   int           pushed_index[256];
@@ -205,8 +216,10 @@ module tme_tb;
         last_output_cycle = core_cycle;
         watch_record(exc_data);
         model.check_record(exc_data);
+        firmware_record(exc_data);
       end
     end
+    send_fences();
 
     // header link
     if (hdr_valid && hdr_ready) begin
@@ -370,6 +383,55 @@ module tme_tb;
                                record, watch_slot));
       end
     endcase
+  endfunction
+
+  // Answer a full bin or pool with a fence, a write of the slot's own mode, after a random reaction time. The slot
+  // flushes nothing until a configuration write of it has issued, so the delay shows a flush that starts too early.
+  function automatic void firmware_record(bit [127:0] record);
+    int slot;
+    slot = int'(record[7:0]);
+    case (record[127:124])
+      4'd3, 4'd4, 4'd5: begin
+        flush_records_of[slot]++;
+        if (first_flush_time[slot] == 0.0)
+          first_flush_time[slot] = $realtime;
+      end
+      4'd6:
+        last_read[slot] = record;
+      4'd7:
+        last_write[slot] = record;
+      default:
+        ;
+    endcase
+    if (!firmware_fences || (record[127:124] != 4'd1 && record[127:124] != 4'd2) || record[123:122] != 2'd2)
+      return;
+    fence_slots.push_back(slot);
+    fence_due.push_back(core_cycle + pick(0, fence_delay_max));
+  endfunction
+
+  // send the fences that are due, unless a reset or a write of the slot has made them needless
+  function automatic void send_fences();
+    int slot;
+    bit queued;
+    while (fence_due.size() > 0 && fence_due[0] <= core_cycle) begin
+      slot = fence_slots.pop_front();
+      void'(fence_due.pop_front());
+      if (!firmware_fences || !core_rst_n || !model.waits_for_fence(slot))
+        continue;
+      queued = 1'b0;
+      foreach (host_queue[i])
+        if (host_queue[i].kind == KIND_CONFIG_WRITE && host_queue[i].slot() == slot)
+          queued = 1'b1;
+      if (host_busy)
+        if (host_current.kind == KIND_CONFIG_WRITE && host_current.slot() == slot)
+          queued = 1'b1;
+      if (queued)
+        continue;
+      if (trace)
+        $display("%t firmware fence for slot %0d", $realtime, slot);
+      void'(send_config_write(slot, model.next_of(slot), model.salt_of(slot), 1'b0));
+      fences_sent++;
+    end
   endfunction
 
   // mode, mode after the drain and refused bit of a record 6 or 7
@@ -675,8 +737,8 @@ module tme_tb;
     wait_quiet(20000, 600);
     model.settle_optional();
     model.check_sequence();
-    $display("test %s: %0d matches and %0d records checked, %0d core cycles", test_name, model.matches_seen,
-             model.records_seen, core_cycle);
+    $display("test %s: %0d matches and %0d records checked, %0d fences after full bins or pools, %0d core cycles",
+             test_name, model.matches_seen, model.records_seen, fences_sent, core_cycle);
   endtask
 
   task automatic progress(string text);
@@ -811,7 +873,7 @@ module tme_tb;
     real per_entry;
     tme_op header;
     tme_op post;
-    deadline = $realtime + 40000.0;
+    deadline = $realtime + 70000.0;
     start_run();
 
     // walk of known length
@@ -1025,6 +1087,128 @@ module tme_tb;
       void'(send_config_write(slot, MODE_OFF, 8'h00, 1'b0));
     wait_quiet();
     for (int slot = 10; slot < 40; slot++)
+      void'(send_config_read(slot));
+    flush_waits_for_fence();
+  endtask
+
+  // Drain a strict slot by a full pool and a relaxed slot by a full bin, and hold the fences back. Neither slot may
+  // flush before its fence, and a receive posted right behind the header that found the pool full, before firmware
+  // could react, must go to firmware with reason 1 and never match in hardware.
+  task automatic flush_waits_for_fence();
+    localparam int STRICT_SLOT = 56;
+    localparam int FILL_SLOT = 57;
+    localparam int RELAXED_SLOT = 58;
+    localparam int WAIT_CYCLES = 3000;
+    bit [7:0] bin;
+    int fill;
+    int strict_flushed;
+    int relaxed_flushed;
+    tme_op op;
+    tme_op late_receive;
+    tme_op late_header;
+    tme_op late_post;
+    tme_op strict_fence;
+    tme_op relaxed_fence;
+    bit [127:0] strict_before;
+    bit [127:0] relaxed_before;
+    wait_quiet();
+    firmware_fences = 1'b0;
+    progress("full pool and full bin with the fences held back");
+    enable_slot(STRICT_SLOT, MODE_STRICT, 8'h00);
+    enable_slot(FILL_SLOT, MODE_STRICT, 8'h00);
+    enable_slot(RELAXED_SLOT, MODE_RELAXED, 8'h5e);
+
+    // store three receives and two messages in the strict slot, and a full bin and two more receives in the relaxed one
+    bin = 8'h6b;
+    for (int i = 0; i < 3; i++)
+      void'(send_post(context_of(STRICT_SLOT), 24'(i), 32'(i + 100)));
+    for (int i = 0; i < WAYS; i++)
+      void'(send_post(context_of(RELAXED_SLOT), 24'(i), tag_for_bin(context_of(RELAXED_SLOT), 24'(i), 24'h58, 8'h5e,
+                                                                        bin)));
+    for (int i = 0; i < 2; i++)
+      void'(send_post(context_of(RELAXED_SLOT), 24'(i + 50), spread_tag(context_of(RELAXED_SLOT), 24'(i + 50), 8'h5e, i)));
+    host_fence();
+    for (int i = 0; i < 2; i++)
+      void'(send_header(context_of(STRICT_SLOT), 24'(i + 10), 32'(i + 200)));
+    header_fence();
+
+    // fill the pool from another slot, then read both slots
+    fill = POOL_ENTRIES - model.pool_in_use();
+    for (int i = 0; i < fill; i++) begin
+      wait_host_queue(4);
+      void'(send_post(context_of(FILL_SLOT), 24'h57, 32'(i)));
+    end
+    void'(send_config_read(STRICT_SLOT));
+    op = send_config_read(RELAXED_SLOT);
+    wait_evidence(op);
+    strict_before = last_read[STRICT_SLOT];
+    relaxed_before = last_read[RELAXED_SLOT];
+    strict_flushed = flush_records_of[STRICT_SLOT];
+    relaxed_flushed = flush_records_of[RELAXED_SLOT];
+
+    // a header finds the pool full, a receive of its key follows once it has issued, then a newer header of that key
+    progress("header finds the pool full, receive and header of its key right behind");
+    void'(send_header(context_of(STRICT_SLOT), 24'h77, 32'h77));
+    header_fence();
+    late_receive = send_post(context_of(STRICT_SLOT), 24'h77, 32'h77);
+    wait_evidence(late_receive);
+    late_header = send_header(context_of(STRICT_SLOT), 24'h77, 32'h77);
+    wait_evidence(late_header);
+
+    // a receive finds the relaxed bin full, another receive right behind
+    void'(send_post(context_of(RELAXED_SLOT), 24'd9, tag_for_bin(context_of(RELAXED_SLOT), 24'd9, 24'h59, 8'h5e, bin)));
+    late_post = send_post(context_of(RELAXED_SLOT), 24'd60, 32'd60);
+    wait_evidence(late_post);
+
+    // nothing is flushed without a fence
+    progress($sformatf("%0d cycles without a fence", WAIT_CYCLES));
+    cycles(WAIT_CYCLES);
+    if (flush_records_of[STRICT_SLOT] != strict_flushed || flush_records_of[RELAXED_SLOT] != relaxed_flushed)
+      model.fail($sformatf("%0d strict and %0d relaxed flush records came before any fence",
+                           flush_records_of[STRICT_SLOT] - strict_flushed, flush_records_of[RELAXED_SLOT] - relaxed_flushed));
+    void'(send_config_read(STRICT_SLOT));
+    op = send_config_read(RELAXED_SLOT);
+    wait_evidence(op);
+    check_slot_record(last_read[STRICT_SLOT], MODE_DRAINING, MODE_STRICT, 1'b0, "read of the strict slot before its fence");
+    check_slot_record(last_read[RELAXED_SLOT], MODE_DRAINING, MODE_RELAXED, 1'b0,
+                      "read of the relaxed slot before its fence");
+    if (last_read[STRICT_SLOT][67:18] != strict_before[67:18])
+      model.fail($sformatf("strict lists changed before the fence: %h, before the drain %h", last_read[STRICT_SLOT],
+                           strict_before));
+    if (last_read[RELAXED_SLOT][67:18] != relaxed_before[67:18])
+      model.fail($sformatf("relaxed count changed before the fence: %h, before the drain %h", last_read[RELAXED_SLOT],
+                           relaxed_before));
+
+    // the fences are refused, show the unchanged words and start the flushes
+    progress("fences of both slots");
+    first_flush_time[STRICT_SLOT] = 0.0;
+    first_flush_time[RELAXED_SLOT] = 0.0;
+    strict_fence = send_config_write(STRICT_SLOT, MODE_STRICT, 8'h00, 1'b0);
+    relaxed_fence = send_config_write(RELAXED_SLOT, MODE_RELAXED, 8'h5e, 1'b0);
+    wait_evidence(strict_fence);
+    wait_evidence(relaxed_fence);
+    check_slot_record(last_write[STRICT_SLOT], MODE_DRAINING, MODE_STRICT, 1'b1, "fence of the strict slot");
+    check_slot_record(last_write[RELAXED_SLOT], MODE_DRAINING, MODE_RELAXED, 1'b1, "fence of the relaxed slot");
+    if (last_write[STRICT_SLOT][67:18] != strict_before[67:18] || last_write[RELAXED_SLOT][67:18] != relaxed_before[67:18])
+      model.fail("a fence record shows a slot word whose lists or count changed since the drain");
+    wait_quiet(20000);
+    if (flush_records_of[STRICT_SLOT] - strict_flushed != 6 || flush_records_of[RELAXED_SLOT] - relaxed_flushed != WAYS + 3)
+      model.fail($sformatf("%0d strict and %0d relaxed flush records after the fences, expected 6 and %0d",
+                           flush_records_of[STRICT_SLOT] - strict_flushed, flush_records_of[RELAXED_SLOT] - relaxed_flushed,
+                           WAYS + 3));
+    if (first_flush_time[STRICT_SLOT] < strict_fence.accept_time
+        || first_flush_time[RELAXED_SLOT] < relaxed_fence.accept_time)
+      model.fail("a flush record came before its fence was taken");
+    $display("test %s: flushes began %0.1f ns and %0.1f ns after the fences were taken", test_name,
+             first_flush_time[STRICT_SLOT] - strict_fence.accept_time,
+             first_flush_time[RELAXED_SLOT] - relaxed_fence.accept_time);
+    firmware_fences = 1'b1;
+
+    // empty the pool
+    for (int slot = STRICT_SLOT; slot <= RELAXED_SLOT; slot++)
+      void'(send_config_write(slot, MODE_OFF, 8'h00, 1'b0));
+    wait_quiet(20000);
+    for (int slot = STRICT_SLOT; slot <= RELAXED_SLOT; slot++)
       void'(send_config_read(slot));
   endtask
 
@@ -2115,7 +2299,10 @@ module tme_tb;
     for (int s = 0; s < 256; s++) begin
       pushed_stream[s] = -1;
       pushed_index[s] = 0;
+      flush_records_of[s] = 0;
+      first_flush_time[s] = 0.0;
     end
+    fences_sent = 0;
     deadline = 0.0;
     next_id = 1000;
     watch_slot = -1;
@@ -2149,6 +2336,8 @@ module tme_tb;
       host_gap_max = 0;
       match_ready_percent = 100;
       exc_ready_percent = 100;
+      firmware_fences = 1'b1;
+      fence_delay_max = 200;
       $display("test %s: seed %0d, core_clk %0.3f ns, host_clk %0.3f ns, %0d ways", test_name, seed, core_period,
                HOST_PERIOD, WAYS);
       case (test_name)
