@@ -370,6 +370,17 @@ global route and detailed route.
      - not run
      - not run
 
+   * - confirm-1
+     - 72f2a4f
+     - 1.30 ns
+     - RTL simulation: the bench with fences passes on both slices and fails on the RTL without the confirmation
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+
 The records below give the cause and the fix of each run that changed the design.
 
 .. toctree::
@@ -417,3 +428,4 @@ The records below give the cause and the fix of each run that changed the design
    eco1-stage
    switch-1
    repair-checks-1
+   confirm-1
