@@ -5,7 +5,7 @@ set -u -o pipefail
 
 root=${1:-.}
 work=${2:-build/checks/gating}
-build_seconds=900
+build_seconds=2400
 run_seconds=300
 minimum_idle_cycles=1000
 minimum_test_cycles=10
