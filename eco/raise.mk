@@ -8,20 +8,23 @@ export RAISE_DIR
 .PHONY: raise signoff_raise signoff_raise_round1 raise_views
 
 # Round 1: setup and hold repair at 1.25 ns, legalization and incremental routing, on 6 threads
+# eco/run_round.sh runs a round again with every signal net routed if its incremental route stops.
 $(BUILD_DIR)/raise.inputs: $(BUILD_DIR)/final.odb FORCE
-	$(call inputs,raise,flow/setup.tcl eco/raise_round1.tcl constraints/tme_func.sdc $(BUILD_DIR)/final.odb \
+	$(call inputs,raise,flow/setup.tcl eco/raise_round1.tcl eco/route_changed.tcl eco/run_round.sh \
+	  constraints/tme_func.sdc $(BUILD_DIR)/final.odb \
 	  $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef,)
 
 $(RAISE_DIR)/final.odb: $(BUILD_DIR)/raise.inputs
-	$(call run,raise,$(MEMORY_SLOTS) 3 -- $(OPENROAD) eco/raise_round1.tcl)
+	$(call run,raise,$(MEMORY_SLOTS) 3 -- bash eco/run_round.sh eco/raise_round1.tcl)
 
 # Round 2: the same repair with a wider setup margin, on the database of round 1
 $(BUILD_DIR)/raise2.inputs: $(RAISE_DIR)/final.odb FORCE
-	$(call inputs,raise2,flow/setup.tcl eco/raise_round2.tcl constraints/tme_func.sdc $(RAISE_DIR)/final.odb \
+	$(call inputs,raise2,flow/setup.tcl eco/raise_round2.tcl eco/route_changed.tcl eco/run_round.sh \
+	  constraints/tme_func.sdc $(RAISE_DIR)/final.odb \
 	  $(RAISE_DIR)/final_slow.spef $(RAISE_DIR)/final_fast.spef,)
 
 $(RAISE_DIR)/round2/final.odb: $(BUILD_DIR)/raise2.inputs
-	$(call run,raise2,$(MEMORY_SLOTS) 3 -- $(OPENROAD) eco/raise_round2.tcl)
+	$(call run,raise2,$(MEMORY_SLOTS) 3 -- bash eco/run_round.sh eco/raise_round2.tcl)
 
 $(RAISE_DIR)/round2/final.gds: $(RAISE_DIR)/round2/final.odb
 	$(call stream,raise_gds,$(RAISE_DIR)/round2)

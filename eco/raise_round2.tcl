@@ -133,8 +133,7 @@ foreach name [dict keys $changed] {
   }
 }
 puts "raise: [dict size $changed] nets changed, $destroyed wires removed"
-global_route -end_incremental -congestion_report_file $raise/congestion.rpt
-detailed_route -output_drc $raise/route_drc.rpt -verbose 1
+source eco/route_changed.tcl
 
 # Fill, and check placement, supplies, antennas and routing
 set fillers {}

@@ -19,7 +19,7 @@ W6_RAISE_OUTPUTS = final.odb final.def final.v final_slow.spef final_fast.spef
 
 define w6_raise_round
 	@rm -f $(addprefix $(3)/,$(W6_RAISE_OUTPUTS) final.gds)
-	$(call run,$(1),sh -c '$(MEMORY_SLOTS) 3 -- env CORE_PERIOD_PS=$(W6_RAISE_PERIOD_PS) $(OPENROAD) $(2) \
+	$(call run,$(1),sh -c '$(MEMORY_SLOTS) 3 -- env CORE_PERIOD_PS=$(W6_RAISE_PERIOD_PS) bash eco/run_round.sh $(2) \
 	  || { rm -f $(3)/final.odb; exit 1; }')
 	@for file in $(W6_RAISE_OUTPUTS); do \
 	  [ -s $(3)/$$file ] || { echo "$(1): FAILED, $(3)/$$file is missing"; rm -f $(3)/final.odb; exit 1; }; \
@@ -29,7 +29,8 @@ endef
 # Round 1 on the routed derivative
 $(BUILD_DIR)/w6_raise_round1.inputs: $(BUILD_DIR)/final.odb FORCE
 	$(call inputs,w6_raise_round1,flow/setup.tcl eco/w6_raise_open.tcl eco/w6_raise_round1.tcl eco/w6_raise_close.tcl \
-	  constraints/tme_func.sdc $(BUILD_DIR)/final.odb $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef,CORE_PERIOD_PS=$(W6_RAISE_PERIOD_PS))
+	  eco/route_changed.tcl eco/run_round.sh constraints/tme_func.sdc $(BUILD_DIR)/final.odb \
+	  $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef,CORE_PERIOD_PS=$(W6_RAISE_PERIOD_PS))
 
 $(W6_RAISE_DIR)/round1/final.odb: $(BUILD_DIR)/w6_raise_round1.inputs
 	$(call w6_raise_round,w6_raise_round1,eco/w6_raise_round1.tcl,$(@D))
