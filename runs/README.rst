@@ -380,6 +380,26 @@ global route and detailed route.
      - not run
      - not run
      - not run
+   * - repair-1, ``tme`` and ``tme_raise``
+     - RTL of ab12c10, in the working tree
+     - 1.30 and 1.25 ns
+     - make signoff: every part passed, both signed off; RTL without the flush confirmation
+     - +23.8 ps, +37.5 ps
+     - 0
+     - +8.0 ps, +8.0 ps
+     - not read
+     - 0
+     - 12,557 um2 of cells
+   * - repair-1, ``tme_w6``
+     - RTL of ab12c10, in the working tree
+     - 1.30 ns
+     - signed off; the raise's round 1 stopped on DRT-1231 in its incremental route, so make signoff_w6 failed
+     - +0.8 ps
+     - 0
+     - +5.0 ps
+     - not read
+     - 0
+     - 13,168 um2 of cells
 
 The records below give the cause and the fix of each run that changed the design.
 
@@ -429,3 +449,4 @@ The records below give the cause and the fix of each run that changed the design
    switch-1
    repair-checks-1
    confirm-1
+   repair-1
