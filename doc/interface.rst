@@ -318,8 +318,9 @@ A slot drains after a full bin, a full pool or a configuration write in a hardwa
 operation of the slot goes to firmware with reason 1, in order behind any older operation of the slot that is still
 waiting in the slice. The slice flushes the slot once the drain is confirmed by a configuration write of the slot: the
 write that starts the drain confirms it at once, and after a full bin or pool (a record 1 or 2 with reason 2) firmware
-must send one, for example a write of the slot's own mode, which the draining slot refuses. Until then the slot's
-entries stay stored. Every receive that the host posted before firmware saw the drain is ahead of that write in the
+must send one, for example a write of the slot's own mode, which the draining slot refuses. A core reset ends every
+drain, so firmware drops the confirming writes that it has not sent by then: one that reached the slot after the reset
+would find it off and enable it. Until the confirming write, the slot's entries stay stored. Every receive that the host posted before firmware saw the drain is ahead of that write in the
 FIFO, so it decides while the slot drains and comes back with reason 1. The flush sends the slot's stored entries to
 firmware as records 3 and 4: a relaxed slot
 by scanning all 256 bins, a strict slot by walking its posted-receive list and then its unexpected list, each in list

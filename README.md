@@ -14,11 +14,16 @@ west zone and the FIFO RAMs in the north-west corner, under the M8 (blue) and M9
 
 ## Targets and results
 
-The RTL carries the mode-switch repair since commit ffea2b8: a slot that drains takes the mode after the drain when its
-flush ends, so a communicator comes back to hardware under steady traffic. Its bench passes on both slices with
-coverage and mutants (run switch-1), and the new test fails on the release 1.3 RTL. The four databases `tme`,
-`tme_raise`, `tme_w6` and `tme_w6_raise` are being laid out again from this RTL by run repair-1; until its figures
-land, **no database of the repaired RTL is signed off**.
+The RTL carries the mode-switch repair (ffea2b8, ab12c10) and the flush confirmation (merge 5359862): a slot that
+drains takes the mode after the drain when its flush ends, so a communicator comes back to hardware under steady
+traffic, and a drain after a full bin or pool is flushed only after a configuration write of its slot confirms it, so
+MPI order holds. The bench passes on both slices with coverage and mutants (runs switch-1 and confirm-1), the new tests
+fail on the RTL before each change, and the proofs pass on the merged RTL (run
+merge-checks-1). **No database of this RTL is signed off yet.** Run release-1.4, `make signoff` and
+`make signoff_w6` from a fresh clone of 8f74fc0, lays out the four databases `tme`, `tme_raise`, `tme_w6` and
+`tme_w6_raise` from it. Run repair-1 laid out the repair without the confirmation: `make signoff` passed every part
+(flow, both sign-offs, the own checks and the raise's scan shift), and `make signoff_w6` stopped at the derivative
+raise's incremental route (DRT-1231), which 8f74fc0 mends.
 
 The table gives release 1.3 (commit a34c766), which signed off all four databases of the previous RTL, whose mode
 switch left a communicator in firmware. Every figure was made by run release-1.3 from a fresh clone with an empty
@@ -50,22 +55,20 @@ for setup and 8 ps for hold.
 
 ## Closed and open
 
-Closed: the specification, plan and review, the RTL with the first part of the mode-switch repair (ffea2b8, ab12c10)
-and its reference model and testbench, the proofs (run repair-checks-1), the constraints of both modes, the flow to GDS with 16 stitched scan chains, and the
-hand-off views and top read of release 1.3. `make signoff` again depends on the flow's status, so it builds the
-hand-off, and its raise checks include the scan shift simulation of the raised database.
+Closed: the specification, plan and review, the RTL with the mode-switch repair and the flush confirmation and its
+reference model and testbench, the proofs, the constraints of both modes, the flow to GDS with 16 stitched scan chains,
+and the hand-off views and top read of release 1.3. `make signoff` depends on the flow's status again, so it builds the
+hand-off, and its raise checks include the scan shift simulation of the raised database (both shown by run repair-1).
 
 Open:
-- The repair keeps MPI order only for a switch that firmware asks for. After a full pool, a receive that the host
-  posted just before firmware saw the drain can decide after the switch and take a newer header, while the older one
-  that it matches went to firmware (message model, run repair-checks-1). The model passes when a flush waits for a
-  configuration write of the slot. That rule, with its bench (run confirm-1: it passes on both slices and fails on the
-  RTL without the rule), interface text and review row, is on branch `confirm` (commit 9e30342),
-  and joins this branch after run repair-1, which lays out the RTL of ab12c10. So the mode-switch repair on this branch
-  is not complete, and a layout of its final RTL is still to come.
-- Run repair-1: the four databases of the repaired RTL through `make signoff` and `make signoff_w6`, with their
-  sign-offs, own checks and hand-off. Until it lands, no database of the repaired RTL is signed off, and the scan shift
-  of a raised database has not run.
+- Run release-1.4: the four databases of the final RTL through `make signoff` and `make signoff_w6`, with their
+  sign-offs, own checks and hand-off. Until it lands, no database of the final RTL is signed off, and the table above
+  is that of the previous RTL.
+- A fence (the configuration write that confirms a drain) that firmware sends after a core reset, for a drain from
+  before it, reaches the slot when it is off and enables it in the fence's mode. The interface (section Draining and
+  flushes) tells firmware to drop such fences; no bench run provokes the case (run confirm-1).
+- A round of a clock raise now routes every signal net again when its incremental route stops on a pin without an
+  access point (8f74fc0); that path has not run on a full database yet.
 - Functional ECO 1 (arrival counter in record 6, spare cells) and release 2.0. The ECO was made on the release 1.3
   databases and not signed off (run eco1-stage); its scripts in `eco/eco1` name cells of those netlists, so they are
   outside the build and CI and run at commit 818858f. It will be made again on the databases of the repaired RTL.
