@@ -380,6 +380,16 @@ global route and detailed route.
      - not run
      - not run
      - not run
+   * - merge-checks-1
+     - 5359862 to 8f74fc0
+     - 1.30 ns
+     - proofs at four and six ways and CI pass on the merged flush confirmation
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - repair-1, ``tme`` and ``tme_raise``
      - RTL of ab12c10, in the working tree
      - 1.30 and 1.25 ns
@@ -450,3 +460,4 @@ The records below give the cause and the fix of each run that changed the design
    repair-checks-1
    confirm-1
    repair-1
+   merge-checks-1
