@@ -133,6 +133,8 @@ foreach name [dict keys $changed] {
   }
 }
 puts "raise: [dict size $changed] nets changed, $destroyed wires removed"
+set congestion_file $raise/congestion.rpt
+set drc_file $raise/route_drc.rpt
 source eco/route_changed.tcl
 
 # Fill, and check placement, supplies, antennas and routing

@@ -109,6 +109,8 @@ foreach name [dict keys $changed] {
   }
 }
 puts "w6_raise $round: [dict size $changed] nets changed, $destroyed wires removed"
+set congestion_file $raise/congestion.rpt
+set drc_file $raise/route_drc.rpt
 source eco/route_changed.tcl
 
 # Fill, and check placement, supplies, antennas and routing

@@ -33,11 +33,13 @@ $(BUILD_DIR)/route.spef: $(BUILD_DIR)/route.odb
 	$(call run,extract,env EXTRACT_ODB=$(BUILD_DIR)/route.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
 
 $(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/route.spef FORCE
-	$(call inputs,eco,flow/setup.tcl flow/extract.tcl flow/eco.tcl constraints/tme_func.sdc $(BUILD_DIR)/route.odb,CORE_PERIOD_PS=$(CORE_PERIOD_PS))
+	$(call inputs,eco,flow/setup.tcl flow/extract.tcl flow/eco.tcl eco/route_changed.tcl eco/run_round.sh \
+	  constraints/tme_func.sdc $(BUILD_DIR)/route.odb,CORE_PERIOD_PS=$(CORE_PERIOD_PS))
 
-# The stage takes three memory slots, as a raise round does, since it needs about as much memory.
+# The stage takes three memory slots, as a raise round does, since it needs about as much memory. eco/run_round.sh runs
+# it again with every signal net routed if its incremental route stops.
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.inputs
-	$(call run,eco,$(MEMORY_SLOTS) 3 -- $(OPENROAD) flow/eco.tcl)
+	$(call run,eco,$(MEMORY_SLOTS) 3 -- bash eco/run_round.sh flow/eco.tcl)
 
 eco: $(BUILD_DIR)/eco.odb
 

@@ -157,11 +157,10 @@ foreach name [dict keys $changed] {
 set added [expr {[llength [$block getInsts]] - [dict size $instances_before]}]
 puts "eco: $added instances added, [dict size $changed] nets changed, $destroyed wires removed"
 
-# Route the changed nets again
-global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
-if {[dict size $changed] > 0} {
-  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
-}
+# Route the changed nets again (or every signal net, when eco/run_round.sh runs the stage again)
+set congestion_file $build/eco_congestion.rpt
+set drc_file $build/eco_drc.rpt
+source eco/route_changed.tcl
 
 # Report the repair on the parasitics that it estimated
 report_worst_slack -max
