@@ -410,6 +410,16 @@ global route and detailed route.
      - not read
      - 0
      - 13,168 um2 of cells
+   * - repair-2
+     - RTL of 5359862; clone of 8f74fc0, advanced to cc7f79b at the ECO stage
+     - 1.30 ns
+     - route of both slices with 0 markers; the base's ECO stage stopped on DRT-1231, resumed at cc7f79b
+     - +35.2 ps, -9.8 ps (estimated after the global-route repair)
+     - 0, -16.0 ps
+     - +4.5 ps, +7.0 ps
+     - not read
+     - 0
+     - not read
 
 The records below give the cause and the fix of each run that changed the design.
 
@@ -461,3 +471,4 @@ The records below give the cause and the fix of each run that changed the design
    confirm-1
    repair-1
    merge-checks-1
+   repair-2

@@ -24,7 +24,7 @@ later commit named here. On 29 December, in the repository's working tree:
      - WALKER PROOF PASS at both: the firmware bit of mutant 95 equals the design's at every finish; reach step 40;
        8 min
 
-``.ci/run`` then ran in a fresh clone of 8f74fc0 with an empty HOME, beside the two branches of run release-1.4,
+``.ci/run`` then ran in a fresh clone of 8f74fc0 with an empty HOME, beside the two branches of run repair-2,
 and passed in 24 min 32 s (``ci: 19 passed, 0 failed``). Its gating check built its testbench in about 23 minutes
 under that load, within the 2,400 s that 81b355d allows (CI's own run of the previous commit stopped at 900 s). The
 bench passed on both slices (16 of 16 items), with lines 98.8% and branches 98.1% on ``tme``. The sign-off's mutant
@@ -34,4 +34,4 @@ test enable held on, and a pending write-back left out of the strict engine's bu
 The lock check did not apply in the clone, which holds no lock.
 
 The message model was not run again: it models the protocol, not the RTL, and it passed with the confirmation in run
-repair-checks-1. Gate-level runs come with the sign-offs of run release-1.4.
+repair-checks-1. Gate-level runs come with the sign-offs of run repair-2.

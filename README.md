@@ -18,12 +18,14 @@ The RTL carries the mode-switch repair (ffea2b8, ab12c10) and the flush confirma
 drains takes the mode after the drain when its flush ends, so a communicator comes back to hardware under steady
 traffic, and a drain after a full bin or pool is flushed only after a configuration write of its slot confirms it, so
 MPI order holds. The bench passes on both slices with coverage and mutants (runs switch-1 and confirm-1), the new tests
-fail on the RTL before each change, and the proofs pass on the merged RTL (run
-merge-checks-1). **No database of this RTL is signed off yet.** Run release-1.4, `make signoff` and
-`make signoff_w6` from a fresh clone of 8f74fc0, lays out the four databases `tme`, `tme_raise`, `tme_w6` and
-`tme_w6_raise` from it. Run repair-1 laid out the repair without the confirmation: `make signoff` passed every part
-(flow, both sign-offs, the own checks and the raise's scan shift), and `make signoff_w6` stopped at the derivative
-raise's incremental route (DRT-1231), which 8f74fc0 mends.
+fail on the RTL before each change, and the proofs pass on the merged RTL (run merge-checks-1). **No database of this
+RTL is signed off yet.** Run repair-2 lays out the four databases `tme`, `tme_raise`, `tme_w6` and `tme_w6_raise` from
+it, with `make signoff` and `make signoff_w6` in a fresh clone of 8f74fc0. The base's ECO stage
+stopped there on a pin without an access point (DRT-1231) in its incremental route, so the clone was advanced to
+cc7f79b, which routes every signal net again on that stop, and both commands resumed from the ECO stage; repair-2 is
+therefore not a release run. Run repair-1 laid out the repair without the confirmation: `make signoff` passed every
+part (flow, both sign-offs, the own checks and the raise's scan shift), and `make signoff_w6` stopped at the derivative
+raise's incremental route on the same DRT-1231.
 
 The table gives release 1.3 (commit a34c766), which signed off all four databases of the previous RTL, whose mode
 switch left a communicator in firmware. Every figure was made by run release-1.3 from a fresh clone with an empty
@@ -61,14 +63,15 @@ and the hand-off views and top read of release 1.3. `make signoff` depends on th
 hand-off, and its raise checks include the scan shift simulation of the raised database (both shown by run repair-1).
 
 Open:
-- Run release-1.4: the four databases of the final RTL through `make signoff` and `make signoff_w6`, with their
+- Run repair-2: the four databases of the final RTL through `make signoff` and `make signoff_w6`, with their
   sign-offs, own checks and hand-off. Until it lands, no database of the final RTL is signed off, and the table above
-  is that of the previous RTL.
+  is that of the previous RTL. A release run (one fresh clone, unchanged during the run) of the final RTL is still to
+  come.
 - A fence (the configuration write that confirms a drain) that firmware sends after a core reset, for a drain from
   before it, reaches the slot when it is off and enables it in the fence's mode. The interface (section Draining and
   flushes) tells firmware to drop such fences; no bench run provokes the case (run confirm-1).
-- A round of a clock raise now routes every signal net again when its incremental route stops on a pin without an
-  access point (8f74fc0); that path has not run on a full database yet.
+- The flow's ECO stage and each raise round now route every signal net again when the incremental route stops on a
+  pin without an access point (8f74fc0, cc7f79b). Until run repair-2 lands, that path has not run on a full database.
 - Functional ECO 1 (arrival counter in record 6, spare cells) and release 2.0. The ECO was made on the release 1.3
   databases and not signed off (run eco1-stage); its scripts in `eco/eco1` name cells of those netlists, so they are
   outside the build and CI and run at commit 818858f. It will be made again on the databases of the repaired RTL.
