@@ -116,37 +116,64 @@ module tme_scan
                     && !(decide_drain_clear_valid && decide_drain_clear_slot == lookup_slot);
   assign drain_query_flag = drain[drain_query_slot];
 
-  // Find the lowest confirmed slot over three cycles
-  // Group flags and the lowest group are registered first. A group that has emptied since is skipped by the member
-  // check, so a picked slot is always confirmed.
-  logic [15:0] group_any;
-  logic [3:0]  group_low;
-  logic [15:0] group_flags;
-  logic [3:0]  member_low;
-  logic        pick_valid;
-  logic [7:0]  pick_slot;
+  // Find the next confirmed slot after the last flushed one over three cycles
+  // The slots above the last flushed slot are searched first and the rest after them, so the pick goes round the
+  // slots in order: a confirmed slot is flushed before any other slot is flushed twice. Group flags, the group and
+  // whether it was found above the last slot are registered first. A group that has emptied since is skipped by the
+  // member check, so a picked slot is always confirmed.
+  logic [7:0]   slot;
+  logic [15:0]  group_above;
+  logic [15:0]  member_above;
+  logic [255:0] above;
+  logic [15:0]  group_any;
+  logic [15:0]  group_any_above;
+  logic [3:0]   group_low;
+  logic         group_low_above;
+  logic [15:0]  group_flags;
+  logic [3:0]   member_low;
+  logic         pick_valid;
+  logic [7:0]   pick_slot;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_above[g] = 4'(g) > slot[7:4];
+      member_above[g] = 4'(g) > slot[3:0];
+    end
+    for (int i = 0; i < 256; i++) begin
+      above[i] = group_above[i / 16] || (4'(i / 16) == slot[7:4] && member_above[i % 16]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group_any <= '0;
+      group_any_above <= '0;
     end else begin
       for (int g = 0; g < 16; g++) begin
         group_any[g] <= |ready[g*16 +: 16];
+        group_any_above[g] <= |(ready[g*16 +: 16] & above[g*16 +: 16]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     group_low <= '0;
+    group_low_above <= 1'b0;
     for (int g = 15; g >= 0; g--) begin
       if (group_any[g]) begin
         group_low <= 4'(g);
       end
     end
+    for (int g = 15; g >= 0; g--) begin
+      if (group_any_above[g]) begin
+        group_low <= 4'(g);
+        group_low_above <= 1'b1;
+      end
+    end
   end
 
   always_comb begin
-    group_flags = ready[group_low*16 +: 16];
+    group_flags = ready[group_low*16 +: 16] & (group_low_above ? above[group_low*16 +: 16] : 16'hffff);
     member_low = '0;
     for (int m = 15; m >= 0; m--) begin
       if (group_flags[m]) begin
@@ -181,7 +208,6 @@ module tme_scan
   logic         idle_seen;
 
   assign idle_seen = idle_cycles == 2'd3;
-  logic [7:0]   slot;
   logic         slot_strict;
   logic [3:0]   settle;
   logic [8:0]   bin_next;
@@ -241,9 +267,17 @@ module tme_scan
     end
   end
 
+  // The last slot starts at the top, so that the first pick after reset is the lowest confirmed slot.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot <= 8'hff;
+    end else if (state == FLUSH_IDLE && idle_seen && pick_valid) begin
+      slot <= pick_slot;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == FLUSH_IDLE && idle_seen && pick_valid) begin
-      slot <= pick_slot;
       slot_strict <= drain_strict[pick_slot];
     end
   end
