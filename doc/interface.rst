@@ -340,7 +340,7 @@ pass records of older operations of the slot that wait for the strict walker.
 
 After the flush-done record, firmware holds the communicator's flushed entries and the operations sent to it during
 the drain, and has matched them among themselves. Each of them is older than anything that the slice holds of the
-communicator. Firmware keeps MPI order and loses no match with two rules:
+communicator. Firmware keeps MPI order and loses no match with these rules:
 
 * It posts the receives that it holds to the slice again, in sequence order, ahead of any newer receive of the
   communicator.
