@@ -326,7 +326,12 @@ firmware as records 3 and 4: a relaxed slot
 by scanning all 256 bins, a strict slot by walking its posted-receive list and then its unexpected list, each in list
 order. A flush-done record (5) ends it. The slot then takes the mode after the drain: the mode that the configuration
 write asked for, or its own mode after a full bin or pool. Its firmware flag is set, its relaxed count is 0 and its
-lists are empty. Flushes run one slot at a time, normally lowest slot first.
+lists are empty.
+
+Flushes run one slot at a time. When a flush ends, the slice takes the next confirmed slot above the one that it
+flushed last, going round from slot 255 to slot 0, and after a reset it starts from slot 0. Once a drain is confirmed,
+at most one flush of each other slot starts before the slot's own flush starts, so a confirmed slot waits for at most
+255 flushes besides the one in progress, however often other slots drain again.
 
 The flush-done record marks the switch in the slot's arrival order. Every record of an operation that entered before
 the switch comes ahead of it, and every operation that enters after the switch is handled in the new mode. Match

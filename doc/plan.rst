@@ -506,8 +506,15 @@ clears it at the end of the flush, for a relaxed flush at FLUSH_END and for a st
 A second bit per slot confirms the drain. Decide sets it for every configuration write of a relaxed, strict or
 draining slot, so the write that starts a drain confirms it at once, and a drain after a full bin or pool waits for
 firmware's next write of the slot. Flush control picks only confirmed slots, and the unit's clock request counts only
-them, so a drain that waits for firmware lets the clock stop. Flushes run one at a time. The lowest flagged slot is found over three
-registered steps, so a slot flagged in the last two cycles can wait behind a higher one picked at that moment.
+them, so a drain that waits for firmware lets the clock stop. Flushes run one at a time.
+
+Flush control takes the next confirmed slot after the last flushed slot, which resets to 255. Three registered steps
+find it: the group flags of 16 slots each, both over all slots and over the slots above the last one, then the lowest
+group, taken from the flags above the last slot when any is set, and then the lowest member of that group under the
+same mask. A slot that drains again right after its flush therefore waits until every other confirmed slot has been
+served once. Once a drain is confirmed, at most one flush of each other slot starts before its own, whatever the
+traffic, so with both links saturated it waits for at most 255 flushes besides the one in progress. A slot confirmed in
+the last two cycles before a pick is not yet seen and can be passed once in the round, which the same bound covers.
 
 A relaxed flush issues SCAN operations for the bins from 0 to 255. A scan operation reads the bin in both tables and
 flushes at most one entry whose context bits 7:0 equal the slot, the lowest such way with the posted-receive table
@@ -1814,8 +1821,8 @@ for the strict engine are therefore not checked here, and the message model cove
 request mode 0 or 1 only, so a slot never leaves a flush strict, and the decode of a requested mode 3 is not checked.
 Wildcard receives, refused headers, invalid host words, configuration reads, reset and the initialization sweep are
 left out. The output queues are not modelled: an issue wait for reservations looks like an idle edge, which the model
-already takes at will. Flush control may take any flagged slot at any time, which covers the lowest-slot choice and
-the settle time of the RTL. Configuration writes go to slot 0 only.
+already takes at will. Flush control may take any flagged slot at any time, which covers the RTL's round of the slots
+and its settle time, but not the bound on the wait. Configuration writes go to slot 0 only.
 
 Every run stays within 300 s, but the message run and the pipeline run at 1 way from slot 0 relaxed come close. The
 message model fits only because it keeps the reference matcher for a strict communicator alone (a relaxed one is not
