@@ -413,13 +413,24 @@ global route and detailed route.
    * - repair-2
      - RTL of 5359862; clone of 8f74fc0, advanced to cc7f79b at the ECO stage
      - 1.30 ns
-     - route of both slices with 0 markers; the base's ECO stage stopped on DRT-1231, resumed at cc7f79b
+     - route of both slices with 0 markers; the base's ECO stage stopped on DRT-1231, resumed at cc7f79b, and both
+       commands were ended in their ECO stages by the machine's stop
      - +35.2 ps, -9.8 ps (estimated after the global-route repair)
      - 0, -16.0 ps
      - +4.5 ps, +7.0 ps
      - not read
      - 0
      - not read
+   * - release-1.4
+     - ed2509d (the mode-switch repair, the flush confirmation and the flush round)
+     - 1.30 ns, raised to 1.25 ns
+     - running
+     - not yet read
+     - not yet read
+     - not yet read
+     - not yet read
+     - not yet read
+     - not yet read
 
 The records below give the cause and the fix of each run that changed the design.
 
@@ -472,3 +483,4 @@ The records below give the cause and the fix of each run that changed the design
    repair-1
    merge-checks-1
    repair-2
+   release-1.4

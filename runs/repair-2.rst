@@ -38,4 +38,7 @@ started again in it. Make found synthesis through the route and extraction up to
 and began again at the ECO stages, which take three memory slots each and so run one after the other. Since the clone
 changed during the run, repair-2 is not a release run.
 
-The results follow below as they come.
+Both commands were ended in their ECO stages when the machine stopped, before either slice's ECO stage finished, and
+the build folder was lost with the machine. Repair-2 therefore gives no sign-off, no own check and no hand-off, and
+the ECO stage's route of every signal net after DRT-1231 did not run to its end. Its RTL also lacks the flush pick of
+ed2509d, so the next layout is run release-1.4 of the RTL that carries both changes.
