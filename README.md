@@ -14,18 +14,18 @@ west zone and the FIFO RAMs in the north-west corner, under the M8 (blue) and M9
 
 ## Targets and results
 
-The RTL carries the mode-switch repair (ffea2b8, ab12c10) and the flush confirmation (merge 5359862): a slot that
-drains takes the mode after the drain when its flush ends, so a communicator comes back to hardware under steady
-traffic, and a drain after a full bin or pool is flushed only after a configuration write of its slot confirms it, so
-MPI order holds. The bench passes on both slices with coverage and mutants (runs switch-1 and confirm-1), the new tests
-fail on the RTL before each change, and the proofs pass on the merged RTL (run merge-checks-1). **No database of this
-RTL is signed off yet.** Run repair-2 lays out the four databases `tme`, `tme_raise`, `tme_w6` and `tme_w6_raise` from
-it, with `make signoff` and `make signoff_w6` in a fresh clone of 8f74fc0. The base's ECO stage
-stopped there on a pin without an access point (DRT-1231) in its incremental route, so the clone was advanced to
-cc7f79b, which routes every signal net again on that stop, and both commands resumed from the ECO stage; repair-2 is
-therefore not a release run. Run repair-1 laid out the repair without the confirmation: `make signoff` passed every
-part (flow, both sign-offs, the own checks and the raise's scan shift), and `make signoff_w6` stopped at the derivative
-raise's incremental route on the same DRT-1231.
+The RTL carries the mode-switch repair (ffea2b8, ab12c10), the flush confirmation (merge 5359862) and the flush
+round (ed2509d). A slot that drains takes the mode after the drain when its flush ends, so a communicator comes back to
+hardware under steady traffic. A drain after a full bin or pool is flushed only after a configuration write of its
+slot confirms it, so MPI order holds. Flush control takes the next confirmed slot after the last flushed one, so a
+confirmed slot waits for at most one flush of each other slot. The bench passes on both slices with coverage and
+mutants for the first two changes (runs switch-1 and confirm-1), their new tests fail on the RTL before each change,
+and the proofs pass on the merged RTL (run merge-checks-1). **No database of this RTL is signed off yet.** Run release-1.4 lays out the four databases `tme`,
+`tme_raise`, `tme_w6` and `tme_w6_raise` from it, with `make signoff` and `make signoff_w6` in a fresh clone of
+ed2509d. Run repair-2, which laid out the RTL without the flush round, was ended in its ECO stages by the machine's
+stop and gives no sign-off. Run repair-1 laid out the mode-switch repair alone: `make signoff` passed every part
+(flow, both sign-offs, the own checks and the raise's scan shift), and `make signoff_w6` stopped at the derivative
+raise's incremental route on a pin without an access point (DRT-1231).
 
 The table gives release 1.3 (commit a34c766), which signed off all four databases of the previous RTL, whose mode
 switch left a communicator in firmware. Every figure was made by run release-1.3 from a fresh clone with an empty
@@ -57,21 +57,20 @@ for setup and 8 ps for hold.
 
 ## Closed and open
 
-Closed: the specification, plan and review, the RTL with the mode-switch repair and the flush confirmation and its
-reference model and testbench, the proofs, the constraints of both modes, the flow to GDS with 16 stitched scan chains,
-and the hand-off views and top read of release 1.3. `make signoff` depends on the flow's status again, so it builds the
+Closed: the specification, plan and review, the RTL with the mode-switch repair, the flush confirmation and the flush
+round, with its reference model and testbench, the proofs, the constraints of both modes, the flow to GDS with 16
+stitched scan chains, and the hand-off views and top read of release 1.3. `make signoff` depends on the flow's status again, so it builds the
 hand-off, and its raise checks include the scan shift simulation of the raised database (both shown by run repair-1).
 
 Open:
-- Run repair-2: the four databases of the final RTL through `make signoff` and `make signoff_w6`, with their
+- Run release-1.4: the four databases of the final RTL through `make signoff` and `make signoff_w6`, with their
   sign-offs, own checks and hand-off. Until it lands, no database of the final RTL is signed off, and the table above
-  is that of the previous RTL. A release run (one fresh clone, unchanged during the run) of the final RTL is still to
-  come.
+  is that of the previous RTL.
 - A fence (the configuration write that confirms a drain) that firmware sends after a core reset, for a drain from
   before it, reaches the slot when it is off and enables it in the fence's mode. The interface (section Draining and
   flushes) tells firmware to drop such fences; no bench run provokes the case (run confirm-1).
 - The flow's ECO stage and each raise round now route every signal net again when the incremental route stops on a
-  pin without an access point (8f74fc0, cc7f79b). Until run repair-2 lands, that path has not run on a full database.
+  pin without an access point (8f74fc0, cc7f79b). That path has not yet run to its end on a full database.
 - Functional ECO 1 (arrival counter in record 6, spare cells) and release 2.0. The ECO was made on the release 1.3
   databases and not signed off (run eco1-stage); its scripts in `eco/eco1` name cells of those netlists, so they are
   outside the build and CI and run at commit 818858f. It will be made again on the databases of the repaired RTL.
