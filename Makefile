@@ -42,7 +42,7 @@ check:
 	@$(MAKE) --no-print-directory -j 2 check_rtl check_flow
 
 check_rtl:
-	@$(MAKE) --no-print-directory -j 4 bench xcheck gating proof
+	@$(MAKE) --no-print-directory -j 5 bench xcheck gating proof rotation
 
 check_flow:
 	@$(MAKE) --no-print-directory -j 1 SUPPLY_CHECK=placed place

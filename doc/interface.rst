@@ -383,8 +383,9 @@ Where requests meet
    * - operation of a slot whose flush is running
      - goes to firmware, reason 1; it is never stored
    * - flushes of two slots
-     - one after the other: every flush record (3, 4 and 5) of the first slot comes before those of the second; which
-       slot goes first is free, and so is the order of the two slots' other records
+     - one after the other: every flush record (3, 4 and 5) of the first slot comes before those of the second; the
+       first is the one that the round of section Draining and flushes reaches first, and the order of the two slots'
+       other records is free
    * - records of different slots
      - order free (but see flushes of two slots)
    * - match results

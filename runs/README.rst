@@ -421,6 +421,16 @@ global route and detailed route.
      - not read
      - 0
      - not read
+   * - rotation-1
+     - ed2509d, c9f7f30
+     - 1.30 ns, 1.25 ns
+     - RTL simulation: the flush round test passes at three, four and six ways and fails on the lowest-first pick
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - release-1.4
      - ed2509d (the mode-switch repair, the flush confirmation and the flush round)
      - 1.30 ns, raised to 1.25 ns
@@ -483,4 +493,5 @@ The records below give the cause and the fix of each run that changed the design
    repair-1
    merge-checks-1
    repair-2
+   rotation-1
    release-1.4

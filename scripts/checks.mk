@@ -3,7 +3,7 @@
 CHECKS_DIR ?= build/checks
 CHECKS_OPENROAD = openroad -no_init -exit -threads 4
 
-.PHONY: xcheck xcheck-bad slvt slvt-bad slvt-bad-empty checks-bad gating gating-bad gating-probe proof proof-bad
+.PHONY: rotation rotation_w6 rotation-bad xcheck xcheck-bad slvt slvt-bad slvt-bad-empty checks-bad gating gating-bad gating-probe proof proof-bad
 
 # Four-state reset check of the RTL
 xcheck:
@@ -117,6 +117,26 @@ proof-bad:
 	@grep -q "^PROOF FAIL: task bmc returned FAIL" $(CHECKS_DIR)/proof_bad.log \
 	  || (echo "proof-bad: FAILED, the proof failed for another reason"; exit 1)
 	@echo "proof-bad: passed, the proof failed on the bad issue stage with a counterexample"
+
+# Flush round test of the testbench at four and six ways
+rotation:
+	@BENCH_DESIGN=design.json bash tb/run_bench.sh . $(CHECKS_DIR)/rotation/design +test=rotation
+
+rotation_w6:
+	@BENCH_DESIGN=design_w6.json bash tb/run_bench.sh . $(CHECKS_DIR)/rotation/design_w6 +test=rotation
+
+# Show that the test fails on flush control that takes the lowest confirmed slot
+rotation-bad:
+	@rm -rf $(CHECKS_DIR)/rotation_bad
+	@mkdir -p $(CHECKS_DIR)/rotation_bad/copy
+	@cp -r design.json rtl macros model tb $(CHECKS_DIR)/rotation_bad/copy/
+	@echo "rotation-bad: applying tests/cases/flush_lowest_first.patch to a copy of the RTL"
+	@patch -s -d $(CHECKS_DIR)/rotation_bad/copy -p1 < tests/cases/flush_lowest_first.patch
+	@if bash tb/run_bench.sh $(CHECKS_DIR)/rotation_bad/copy $(CHECKS_DIR)/rotation_bad +test=rotation \
+	  > $(CHECKS_DIR)/rotation_bad.log 2>&1; then echo "rotation-bad: FAILED, the test passed the lowest-first pick"; exit 1; fi
+	@grep -h "^ERROR at .*flushes before its own" $(CHECKS_DIR)/rotation_bad/run.*.log \
+	  || (echo "rotation-bad: FAILED, the test failed for another reason"; exit 1)
+	@echo "rotation-bad: passed, the test failed on the lowest-first pick"
 
 # Show that the testbench's reset synchronizer check fails on a synchronizer bypassed in functional mode, at both way
 # counts: the core one, which is the surviving mutant 23 of the tme_w6 draw, and the host one. Each case is

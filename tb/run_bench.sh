@@ -10,7 +10,7 @@ tests=("$@")
 [ ${#tests[@]} -gt 0 ] || tests=("+test=resets")
 design=${BENCH_DESIGN:-design.json}
 build_seconds=1200
-run_seconds=300
+run_seconds=600
 
 fail() {
   echo "BENCH RUN FAIL: $*"

@@ -144,6 +144,14 @@ module tme_tb;
   int           fence_delay_max;
   int           fence_slots[$];
   longint       fence_due[$];
+  longint       first_full_cycle;
+
+  // flush and write records in their order
+  typedef struct {
+    int record_type;
+    int slot;
+  } slot_record_t;
+  slot_record_t slot_records[$];
 
   // generator view of slot ownership
   int           pushed_stream[256];
@@ -403,6 +411,10 @@ module tme_tb;
       default:
         ;
     endcase
+    if (record[127:124] == 4'd3 || record[127:124] == 4'd4 || record[127:124] == 4'd5 || record[127:124] == 4'd7)
+      slot_records.push_back('{int'(record[127:124]), slot});
+    if ((record[127:124] == 4'd1 || record[127:124] == 4'd2) && record[123:122] == 2'd2 && first_full_cycle < 0)
+      first_full_cycle = core_cycle;
     if (!firmware_fences || (record[127:124] != 4'd1 && record[127:124] != 4'd2) || record[123:122] != 2'd2)
       return;
     fence_slots.push_back(slot);
@@ -2117,6 +2129,178 @@ module tme_tb;
     watch_slot = -1;
   endtask
 
+  // Drain slots 20 and 21 again and again from one full bin each, with both links saturated, and drain slot 200 once
+  // in between. Besides the flush in progress when its write issues, at most one flush of each of the two may start
+  // before its own. A pick of the lowest confirmed slot would pass it over for as long as the traffic lasts.
+  task automatic run_rotation();
+    localparam int FIRST = 20;
+    localparam int WATCHED = 200;
+    localparam int OFF_SLOT = 30;
+    localparam int WRITE_DELAY = 1500;
+    localparam int WAIT_LIMIT = 260000;
+    bit [7:0] salts[2];
+    bit [7:0] watched_salt;
+    tme_op op;
+    bit stop;
+    bit write_seen;
+    bit watched_done;
+    bit passed_over;
+    int seen;
+    int open_slot;
+    int running;
+    int others;
+    int of_slot[2];
+    int log_start;
+    int watched_records[8];
+    longint write_cycle;
+    salts = '{8'h2b, 8'h91};
+    watched_salt = 8'hc8;
+    of_slot = '{0, 0};
+    others = 0;
+    open_slot = -1;
+    running = -1;
+    write_seen = 1'b0;
+    watched_done = 1'b0;
+    passed_over = 1'b0;
+    stop = 1'b0;
+    deadline = $realtime + real'(WAIT_LIMIT + 80000) * core_period;
+    start_run();
+
+    // enable the three slots and store receives in slot 200
+    progress("enable slots 20, 21 and 200 relaxed, three receives stored in slot 200");
+    enable_slot(FIRST, MODE_RELAXED, salts[0]);
+    enable_slot(FIRST + 1, MODE_RELAXED, salts[1]);
+    enable_slot(WATCHED, MODE_RELAXED, watched_salt);
+    for (int i = 0; i < 3; i++)
+      void'(send_post(context_of(WATCHED), 24'(i), spread_tag(context_of(WATCHED), 24'(i), watched_salt, i)));
+    host_fence();
+    log_start = slot_records.size();
+    seen = log_start;
+    first_full_cycle = -1;
+
+    // Fill bins 0 and 1, which the flush scans first, so that each flush of slot 20 or 21 shows its start within a
+    // few hundred cycles.
+    progress("headers of slots 20 and 21 into bins 0 and 1, receives of the off slot 30 on the host link");
+    fork
+      // header link: a new key in the bin of either slot
+      for (int count = 0; !stop; count++) begin
+        int which;
+        bit [15:0] context_id;
+        bit [23:0] source;
+        which = pick(0, 1);
+        context_id = context_of(FIRST + which);
+        source = 24'(next_random());
+        wait_header_queue(1);
+        void'(send_header(context_id, source, tag_for_bin(context_id, source, 24'(count), salts[which], 8'(which))));
+      end
+
+      // host link: receives that go to firmware with reason 0
+      for (int count = 0; !stop; count++) begin
+        wait_host_queue(1);
+        void'(send_post(context_of(OFF_SLOT), 24'(count), 32'(count)));
+      end
+
+      begin
+        // drain slot 200 some time after the first full bin
+        while (first_full_cycle < 0 && model.errors == 0)
+          @(posedge core_clk);
+        while (core_cycle < first_full_cycle + WRITE_DELAY && model.errors == 0)
+          @(posedge core_clk);
+        progress($sformatf("write of mode 0 to slot 200, %0d cycles after the first full bin", WRITE_DELAY));
+        void'(send_config_write(WATCHED, MODE_OFF, watched_salt, 1'b0));
+
+        // Follow the flush and write records as the monitor logged them. A flush starts with the first record of a
+        // slot other than the open one, and its record 5 closes it.
+        while (!watched_done && !passed_over && model.errors == 0
+               && (!write_seen || core_cycle - write_cycle < WAIT_LIMIT)) begin
+          while (!watched_done && !passed_over && seen < slot_records.size()) begin
+            slot_record_t entry;
+            entry = slot_records[seen];
+            seen++;
+
+            // write record of slot 200: its drain is confirmed, and the open flush is the one in progress
+            if (entry.record_type == 7 && entry.slot == WATCHED && !write_seen) begin
+              write_seen = 1'b1;
+              write_cycle = core_cycle;
+              running = open_slot;
+              check_slot_record(last_write[WATCHED], MODE_DRAINING, MODE_OFF, 1'b0, "write of mode 0 to slot 200");
+              if (running < 0)
+                model.fail("no flush had shown its start when the write of slot 200 issued, so the bound is untested");
+              else
+                progress($sformatf("write record of slot 200 while the flush of slot %0d runs", running));
+              continue;
+            end
+            if (entry.record_type == 7)
+              continue;
+
+            // flush start, counted against the bound once slot 200 is confirmed
+            if (entry.slot != open_slot) begin
+              open_slot = entry.slot;
+              if (write_seen) begin
+                progress($sformatf("flush of slot %0d starts, %0d cycles after the write record of slot 200",
+                                   entry.slot, core_cycle - write_cycle));
+                if (entry.slot != WATCHED) begin
+                  others++;
+                  if (entry.slot == FIRST || entry.slot == FIRST + 1)
+                    of_slot[entry.slot - FIRST]++;
+                  passed_over = others > 2 || of_slot[0] > 1 || of_slot[1] > 1;
+                end
+              end
+            end
+
+            // flush end
+            if (entry.record_type == 5) begin
+              open_slot = -1;
+              if (write_seen && entry.slot == WATCHED) begin
+                watched_done = 1'b1;
+                progress($sformatf("flush-done record of slot 200, %0d cycles after its write record",
+                                   core_cycle - write_cycle));
+              end
+            end
+          end
+          @(posedge core_clk);
+        end
+        stop = 1'b1;
+      end
+    join
+
+    // check the bound
+    if (passed_over)
+      model.fail({$sformatf("besides the flush of slot %0d in progress at the write of slot 200, ", running),
+                  $sformatf("slots 20 and 21 started %0d and %0d flushes before its own, ", of_slot[0], of_slot[1]),
+                  $sformatf("%0d cycles after its write record (at most one each allowed)", core_cycle - write_cycle)});
+    else if (write_seen && !watched_done)
+      model.fail({$sformatf("no flush-done record of slot 200 in %0d cycles after its write record, ", WAIT_LIMIT),
+                  $sformatf("after the flush of slot %0d in progress and %0d and %0d flushes of slots 20 and 21",
+                            running, of_slot[0], of_slot[1])});
+    else if (!write_seen)
+      model.fail("no write record of slot 200");
+    else
+      $display("test %s: slot 200 flushed behind the flush of slot %0d in progress and %0d and %0d of slots 20 and 21",
+               test_name, running, of_slot[0], of_slot[1]);
+
+    // slot 200 is off and its three receives came back as records 4
+    wait_quiet(60000);
+    op = send_config_read(WATCHED);
+    wait_evidence(op);
+    check_slot_record(last_read[WATCHED], MODE_OFF, MODE_OFF, 1'b0, "read of slot 200 after its flush");
+    watched_records = '{default: 0};
+    for (int i = log_start; i < slot_records.size(); i++)
+      if (slot_records[i].slot == WATCHED)
+        watched_records[slot_records[i].record_type]++;
+    if (watched_records[4] != 3 || watched_records[3] != 0 || watched_records[5] != 1)
+      model.fail($sformatf("slot 200 gave %0d records 4, %0d records 3 and %0d records 5, expected 3, 0 and 1",
+                           watched_records[4], watched_records[3], watched_records[5]));
+
+    // turn slots 20 and 21 off
+    for (int slot = FIRST; slot <= FIRST + 1; slot++)
+      if (model.mode_of(slot) != MODE_OFF)
+        void'(send_config_write(slot, MODE_OFF, 8'h00, 1'b0));
+    wait_quiet(60000);
+    for (int slot = FIRST; slot <= FIRST + 1; slot++)
+      void'(send_config_read(slot));
+  endtask
+
   // random mix of everything, with slot ownership kept between the links
   task automatic run_random();
     int slot_list[8];
@@ -2303,6 +2487,7 @@ module tme_tb;
       first_flush_time[s] = 0.0;
     end
     fences_sent = 0;
+    first_full_cycle = -1;
     deadline = 0.0;
     next_id = 1000;
     watch_slot = -1;
@@ -2348,6 +2533,7 @@ module tme_tb;
         "full": run_full();
         "modes": run_modes();
         "switch": run_switch();
+        "rotation": run_rotation();
         "backpressure": run_backpressure();
         "resets": run_resets();
         "wake": run_wake();

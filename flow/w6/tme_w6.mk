@@ -66,10 +66,10 @@ test_place_gate_w6:
 	  echo "test_place_gate_w6: FAILED, the gate passed negative slack"; exit 1; fi
 	@echo "test_place_gate_w6: passed, the gate failed on negative slack"
 
-# Checks of every landing for the derivative: lock, design and bench, then the flow through placement with the
-# floorplan check and the early sign-off
+# Checks of every landing for the derivative: lock, design and bench, the flush round test, then the flow through
+# placement with the floorplan check and the early sign-off
 check_w6:
-	@$(MAKE) --no-print-directory -f flow/w6/tme_w6.mk -j 2 bench_check_w6 check_flow_w6
+	@$(MAKE) --no-print-directory -f flow/w6/tme_w6.mk -j 3 bench_check_w6 check_flow_w6 rotation_w6
 
 bench_check_w6:
 	signoff run $(SIGNOFF_TOML) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_bench_check -j 4

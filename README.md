@@ -19,8 +19,9 @@ round (ed2509d). A slot that drains takes the mode after the drain when its flus
 hardware under steady traffic. A drain after a full bin or pool is flushed only after a configuration write of its
 slot confirms it, so MPI order holds. Flush control takes the next confirmed slot after the last flushed one, so a
 confirmed slot waits for at most one flush of each other slot. The bench passes on both slices with coverage and
-mutants for the first two changes (runs switch-1 and confirm-1), their new tests fail on the RTL before each change,
-and the proofs pass on the merged RTL (run merge-checks-1). **No database of this RTL is signed off yet.** Run release-1.4 lays out the four databases `tme`,
+mutants for the first two changes (runs switch-1 and confirm-1), the proofs pass on the merged RTL (run
+merge-checks-1), and the flush round test passes at three, four and six ways (run rotation-1). Each change's new test
+fails on the RTL before it. **No database of this RTL is signed off yet.** Run release-1.4 lays out the four databases `tme`,
 `tme_raise`, `tme_w6` and `tme_w6_raise` from it, with `make signoff` and `make signoff_w6` in a fresh clone of
 ed2509d. Run repair-2, which laid out the RTL without the flush round, was ended in its ECO stages by the machine's
 stop and gives no sign-off. Run repair-1 laid out the mode-switch repair alone: `make signoff` passed every part
@@ -66,6 +67,10 @@ Open:
 - Run release-1.4: the four databases of the final RTL through `make signoff` and `make signoff_w6`, with their
   sign-offs, own checks and hand-off. Until it lands, no database of the final RTL is signed off, and the table above
   is that of the previous RTL.
+- The flush round test runs in `make check` and `make check_w6` through `tb/run_bench.sh` (about 2 minutes), not
+  among the twelve runs of the sign-off's bench, which must stay short because the sign-off repeats them on netlists
+  and mutants. The sign-off's coverage and mutant figures therefore do not include it. It checks the bound of the
+  round, not its exact order (run rotation-1).
 - A fence (the configuration write that confirms a drain) that firmware sends after a core reset, for a drain from
   before it, reaches the slot when it is off and enables it in the fence's mode. The interface (section Draining and
   flushes) tells firmware to drop such fences; no bench run provokes the case (run confirm-1).
@@ -111,7 +116,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and rumur for the protocol mo
 | `make signoff` | everything for `tme` and `tme_raise` from a clean checkout, the hand-off, both sign-offs and the own checks (about 3.4 to 4.2 hours in release 1.3) |
 | `make raise_w6 raise_views_w6`, `make signoff_raise_w6` | the derivative's ECO round on its final database and the round's views in `build/tme_w6/raise/round1`, then its sign-off and own checks alone |
 | `make signoff_w6` | the same as `make signoff` for `tme_w6` and `tme_w6_raise`, with `signoff/tme_w6.toml`, `signoff/tme_w6_raise.toml`, `own_checks_w6` and `raise_checks_w6` (every target ending in `_w6` runs `flow/w6/tme_w6.mk`) |
-| `make own_checks`, `raise_checks`, `gating`, `proof`, `walker_proof_w6`, `idle_power DB=...`, `check_supply` | the own checks, or one of them (the proofs take about 2 and 6 minutes), and every `-bad` target in `scripts/checks.mk` and `scripts/checks_w6.mk` shows a check failing on a bad input |
+| `make own_checks`, `raise_checks`, `gating`, `proof`, `walker_proof_w6`, `rotation`, `rotation_w6`, `idle_power DB=...`, `check_supply` | the own checks, or one of them (the proofs take about 2 and 6 minutes), and every `-bad` target in `scripts/checks.mk` and `scripts/checks_w6.mk` shows a check failing on a bad input |
 | `make -f scripts/checks.mk top_read VIEWS=... TOP=... PERIOD=... DATABASE=...` | the top-level read of a database's views, which fails on more than 5 ps of optimism (about 4 minutes) |
 | `make model` | the Murphi models, outside CI (about 5 minutes) |
 | `make CORE_PERIOD_PS=1250 BUILD_DIR=build/p1250 place` | the same flow at 1.25 ns, which is a new database and not the raise |
