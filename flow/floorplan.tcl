@@ -22,16 +22,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for 48% utilization at 1.5:1
-# Synthesized cells grow by about 30% through scan flops, taps, timing repair, the clock tree and hold buffers, so
-# the core is sized for that final area. Height is a multiple of 2.16 um, the common pitch of rows (0.27) and M4
-# tracks (0.048), so that macros flush with both core edges keep their pins on track.
+# Keep the core outline fixed at RTL freeze
+# The outline was sized for 48% utilization at 1.5:1, with synthesized cells grown by about 30% through scan flops,
+# taps, timing repair, the clock tree and hold buffers. It is kept when the RTL changes, because the die area is a
+# goal of the sign-off and the hand-off. Height is a multiple of 2.16 um, the common pitch of rows (0.27) and M4
+# tracks (0.048), so that macros flush with both core edges keep their pins on track, and width a multiple of 0.432 um.
 set growth 1.30
-set utilization 0.48
-set aspect 1.5
-set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / 2.16) * 2.16}]
-set core_width [expr {round($core_area / $core_height / 0.432) * 0.432}]
+set core_width 301.536
+set core_height 203.04
+set core_area [expr {$core_width * $core_height}]
+set utilization [expr {($cell_area * $growth + $macro_area) / $core_area}]
 
 # Lay out the central way columns
 set ram_width 16.72
@@ -53,7 +53,8 @@ set derivation [join [list \
   "standard cells after synthesis, buffers aside  [format %.1f $cell_area] um2" \
   "macros                                         [format %.1f $macro_area] um2" \
   "growth through scan, taps, repair and clocks   [format %.2f $growth]" \
-  "core area at [format %.0f [expr {$utilization * 100}]]% utilization                 [format %.1f $core_area] um2" \
+  "core area, fixed                               [format %.1f $core_area] um2" \
+  "utilization after growth                       [format %.1f [expr {$utilization * 100}]]%" \
   "core                                           [format %.3f $core_width] x [format %.3f $core_height] um" \
   "zones west, centre, east                       [format %.2f $west_width], [format %.2f $centre_width], $east_width um"] "\n"]
 puts $derivation

@@ -117,63 +117,60 @@ module tme_scan
   assign drain_query_flag = drain[drain_query_slot];
 
   // Find the next confirmed slot after the last flushed one over three cycles
-  // The slots above the last flushed slot are searched first and the rest after them, so the pick goes round the
-  // slots in order: a confirmed slot is flushed before any other slot is flushed twice. Group flags, the group and
-  // whether it was found above the last slot are registered first. A group that has emptied since is skipped by the
-  // member check, so a picked slot is always confirmed.
-  logic [7:0]   slot;
-  logic [15:0]  group_above;
-  logic [15:0]  member_above;
-  logic [255:0] above;
-  logic [15:0]  group_any;
-  logic [15:0]  group_any_above;
-  logic [3:0]   group_low;
-  logic         group_low_above;
-  logic [15:0]  group_flags;
-  logic [3:0]   member_low;
-  logic         pick_valid;
-  logic [7:0]   pick_slot;
+  // The search goes round the slots: first the members of the last slot's group above it, then the groups above
+  // that group, then every group from 0, so a confirmed slot is flushed before any other slot is flushed twice. Group
+  // flags and the group are registered first. A group that has emptied since is skipped by the member check, so a
+  // picked slot is always confirmed.
+  logic [7:0]  slot;
+  logic [15:0] member_above;
+  logic [15:0] group_any;
+  logic        same_group_any;
+  logic [3:0]  group_low;
+  logic        group_low_masked;
+  logic [15:0] group_flags;
+  logic [3:0]  member_low;
+  logic        pick_valid;
+  logic [7:0]  pick_slot;
 
   always_comb begin
-    for (int g = 0; g < 16; g++) begin
-      group_above[g] = 4'(g) > slot[7:4];
-      member_above[g] = 4'(g) > slot[3:0];
-    end
-    for (int i = 0; i < 256; i++) begin
-      above[i] = group_above[i / 16] || (4'(i / 16) == slot[7:4] && member_above[i % 16]);
+    for (int m = 0; m < 16; m++) begin
+      member_above[m] = 4'(m) > slot[3:0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group_any <= '0;
-      group_any_above <= '0;
+      same_group_any <= 1'b0;
     end else begin
       for (int g = 0; g < 16; g++) begin
         group_any[g] <= |ready[g*16 +: 16];
-        group_any_above[g] <= |(ready[g*16 +: 16] & above[g*16 +: 16]);
       end
+      same_group_any <= |(ready[slot[7:4]*16 +: 16] & member_above);
     end
   end
 
   always_ff @(posedge clk) begin
     group_low <= '0;
-    group_low_above <= 1'b0;
+    group_low_masked <= 1'b0;
     for (int g = 15; g >= 0; g--) begin
       if (group_any[g]) begin
         group_low <= 4'(g);
       end
     end
     for (int g = 15; g >= 0; g--) begin
-      if (group_any_above[g]) begin
+      if (group_any[g] && 4'(g) > slot[7:4]) begin
         group_low <= 4'(g);
-        group_low_above <= 1'b1;
       end
+    end
+    if (same_group_any) begin
+      group_low <= slot[7:4];
+      group_low_masked <= 1'b1;
     end
   end
 
   always_comb begin
-    group_flags = ready[group_low*16 +: 16] & (group_low_above ? above[group_low*16 +: 16] : 16'hffff);
+    group_flags = ready[group_low*16 +: 16] & (group_low_masked ? member_above : 16'hffff);
     member_low = '0;
     for (int m = 15; m >= 0; m--) begin
       if (group_flags[m]) begin
