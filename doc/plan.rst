@@ -509,12 +509,14 @@ firmware's next write of the slot. Flush control picks only confirmed slots, and
 them, so a drain that waits for firmware lets the clock stop. Flushes run one at a time.
 
 Flush control takes the next confirmed slot after the last flushed slot, which resets to 255. Three registered steps
-find it: the group flags of 16 slots each, both over all slots and over the slots above the last one, then the lowest
-group, taken from the flags above the last slot when any is set, and then the lowest member of that group under the
-same mask. A slot that drains again right after its flush therefore waits until every other confirmed slot has been
-served once. Once a drain is confirmed, at most one flush of each other slot starts before its own, whatever the
-traffic, so with both links saturated it waits for at most 255 flushes besides the one in progress. A slot confirmed in
-the last two cycles before a pick is not yet seen and can be passed once in the round, which the same bound covers.
+find it. The first registers the flag of each group of 16 slots and whether the last slot's own group holds a confirmed
+slot above it. The second takes that group when it does, else the lowest flagged group above the last slot's group,
+else the lowest flagged group. The third takes the lowest confirmed member of the chosen group, above the last slot's
+member when the group is the last slot's own. A slot that drains again right after its flush therefore waits until
+every other confirmed slot has been served once. Once a drain is confirmed, at most one flush of each other slot starts
+before its own, whatever the traffic, so with both links saturated it waits for at most 255 flushes besides the one
+in progress. A slot confirmed in the last two cycles before a pick is not yet seen and can be passed once in the
+round, which the same bound covers.
 
 A relaxed flush issues SCAN operations for the bins from 0 to 255. A scan operation reads the bin in both tables and
 flushes at most one entry whose context bits 7:0 equal the slot, the lowest such way with the posted-receive table
@@ -1197,11 +1199,13 @@ repair, the clock tree and hold buffers:
 * width 61,306.7 / 203.04 = 301.9 um, rounded to a multiple of 0.432 um, which gives 301.968 um
 
 2.16 um is the common pitch of the 0.270 um rows and the 0.048 um M4 tracks, so that RAMs flush with both core edges
-keep their pins on track. The core is 301.97 x 203.04 um, an aspect of 1.49:1. The floorplan script repeats this
-derivation from the netlist and writes it to ``floorplan_size.txt`` in the build folder. On the frozen netlist, with
-10,283.8 um2 of standard cells, it gives 61,208.4 um2 and a core of 301.536 x 203.04 um (1.485:1). With the 2.16 um
-ring the die is 305.856 x 207.36 um, 63,422 um2 (runs signoff-7 and release-1), which the specification's outline goal
-of at most 63,500 um2 now holds. The placed design with scan
+keep their pins on track. The core is 301.97 x 203.04 um, an aspect of 1.49:1. On the frozen netlist, with
+10,283.8 um2 of standard cells, the derivation gave 61,208.4 um2 and a core of 301.536 x 203.04 um (1.485:1). With the
+2.16 um ring the die is 305.856 x 207.36 um, 63,422 um2 (runs signoff-7 and release-1), which the specification's
+outline goal of at most 63,500 um2 holds. That outline is now fixed in the floorplan script, because later RTL changes
+grew the derived core past the goal: the flush confirmation to 303.696 um and the flush round to 304.128 um. The script
+writes the synthesized area and the utilization that it implies to ``floorplan_size.txt`` in the build folder, 48.4%
+after the growth allowance for the RTL of 5eb53a2 (10,499.5 um2 of standard cells). The placed design with scan
 chains comes to 46% utilization (12,274 um2 of cells and 16,011 um2 of macros), which leaves 2 points for the clock
 tree and hold buffers.
 
@@ -2155,8 +2159,9 @@ which is 21,629.0 um2 in all. The derivation of the released slice gives, with 1
 
 The core is 333.936 x 222.48 um (1.501:1), and the die with its 2.16 um ring 338.256 x 226.8 um, 76,716 um2. The west
 zone is 333.936 - 188.96 - 40 = 104.98 um. The RAM rows leave 222.48 - 2 x 84 = 54.48 um between them. The outline
-is now fixed. The first full pass kept it (run signoff-w6-1), and the derivative's locked limits hold it as a goal of
-at most 76,800 um2 of die area.
+is now fixed. The first full pass kept it (run signoff-w6-1), the derivative's locked limits hold it as a goal of
+at most 76,800 um2 of die area, and ``flow/w6/floorplan.tcl`` sets it rather than deriving it. With the RTL of ed2509d
+(11,023 um2 of synthesized cells) the derivation would have given 336.528 um.
 
 Routing over the columns
 ~~~~~~~~~~~~~~~~~~~~~~~~
