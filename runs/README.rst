@@ -432,7 +432,17 @@ global route and detailed route.
      - not run
      - not run
    * - release-1.4
-     - ed2509d (the mode-switch repair, the flush confirmation and the flush round)
+     - ed2509d
+     - 1.30 ns
+     - sign-off of tme: FAIL on clock slew (60.02 ps at TT) and die area (64,139 um2); tme_w6 stopped before sign-off
+     - +22.6 ps (tme); -32.4 ps (tme_w6, own timing run)
+     - 0 (tme); -1.32 ns (tme_w6)
+     - +7.2 ps (tme)
+     - 0
+     - 0
+     - 64,139 um2 die (tme)
+   * - release-1.4b
+     - 5eb53a2
      - 1.30 ns, raised to 1.25 ns
      - running
      - not yet read
@@ -495,3 +505,4 @@ The records below give the cause and the fix of each run that changed the design
    repair-2
    rotation-1
    release-1.4
+   release-1.4b
