@@ -63,6 +63,11 @@ modes, strict, workload and random (seed 1) still pass at ed2509d.
 and ``rotation-bad`` failed the test on a copy of the RTL patched with ``tests/cases/flush_lowest_first.patch`` with
 the error above. ``make check`` runs ``rotation`` and ``make check_w6`` runs ``rotation_w6``.
 
+Commit 5eb53a2 then made the round cheaper with the same order. On its RTL the test passed at four ways with seeds 1
+and 2 (113 and 176 s) and at six ways through ``make rotation_w6`` (145 s), and ``rotation-bad``, with the patch
+regenerated against that RTL, failed the test on the lowest-first pick with the error above. Three ways and 1.25 ns
+were not run again on it.
+
 Weaknesses: seed 1 has slot 21 in progress at every width, so the longest path (20, then 21, then 200) ran only with
 seed 2 at four ways. The test checks the bound, not the exact order of the round. The test is not among the twelve
 runs of the sign-off's bench (``design.json``), whose runs must stay within about 40 s together and which the

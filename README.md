@@ -15,18 +15,21 @@ west zone and the FIFO RAMs in the north-west corner, under the M8 (blue) and M9
 ## Targets and results
 
 The RTL carries the mode-switch repair (ffea2b8, ab12c10), the flush confirmation (merge 5359862) and the flush
-round (ed2509d). A slot that drains takes the mode after the drain when its flush ends, so a communicator comes back to
-hardware under steady traffic. A drain after a full bin or pool is flushed only after a configuration write of its
-slot confirms it, so MPI order holds. Flush control takes the next confirmed slot after the last flushed one, so a
-confirmed slot waits for at most one flush of each other slot. The bench passes on both slices with coverage and
-mutants for the first two changes (runs switch-1 and confirm-1), the proofs pass on the merged RTL (run
-merge-checks-1), and the flush round test passes at three, four and six ways (run rotation-1). Each change's new test
-fails on the RTL before it. **No database of this RTL is signed off yet.** Run release-1.4 lays out the four databases `tme`,
-`tme_raise`, `tme_w6` and `tme_w6_raise` from it, with `make signoff` and `make signoff_w6` in a fresh clone of
-ed2509d. Run repair-2, which laid out the RTL without the flush round, was ended in its ECO stages by the machine's
-stop and gives no sign-off. Run repair-1 laid out the mode-switch repair alone: `make signoff` passed every part
-(flow, both sign-offs, the own checks and the raise's scan shift), and `make signoff_w6` stopped at the derivative
-raise's incremental route on a pin without an access point (DRT-1231).
+round (ed2509d, made cheaper in 5eb53a2). A slot that drains takes the mode after the drain when its flush ends, so a
+communicator comes back to hardware under steady traffic. A drain after a full bin or pool is flushed only after a
+configuration write of its slot confirms it, so MPI order holds. Flush control takes the next confirmed slot after
+the last flushed one, so a confirmed slot waits for at most one flush of each other slot. The bench passes on both
+slices with coverage and mutants for the first two changes (runs switch-1 and confirm-1), the proofs pass on the
+merged RTL (run merge-checks-1), and the flush round test passes at three, four and six ways (run rotation-1). Each
+change's new test fails on the RTL before it.
+
+**No database of this RTL is signed off yet.** Run release-1.4 laid out ed2509d: the sign-off of `tme` failed on the
+clock slew of one register (60.02 ps against 60 ps at the typical corner) and on the die area goal (64,139 um2
+against 63,500 um2), because the floorplan derived the core from the grown netlist, and `tme_w6` missed setup by
+32.4 ps on its header port paths (own timing run, no sign-off). Commits 7f77a87 (a buffer on each long register clock
+stub) and 5eb53a2 (a flush round of a tenth of the cells, and the frozen core outlines kept) answer the first two.
+Run release-1.4b lays out `tme` and `tme_raise` from a fresh clone of 5eb53a2 with `make signoff`. `tme_w6` and
+`tme_w6_raise` wait for a fix of the header port paths.
 
 The table gives release 1.3 (commit a34c766), which signed off all four databases of the previous RTL, whose mode
 switch left a communicator in firmware. Every figure was made by run release-1.3 from a fresh clone with an empty
@@ -64,9 +67,14 @@ stitched scan chains, and the hand-off views and top read of release 1.3. `make 
 hand-off, and its raise checks include the scan shift simulation of the raised database (both shown by run repair-1).
 
 Open:
-- Run release-1.4: the four databases of the final RTL through `make signoff` and `make signoff_w6`, with their
-  sign-offs, own checks and hand-off. Until it lands, no database of the final RTL is signed off, and the table above
-  is that of the previous RTL.
+- Run release-1.4b: `tme` and `tme_raise` of the final RTL through `make signoff`, with their sign-offs, own checks
+  and hand-off. Until it lands, no database of the final RTL is signed off, and the table above is that of the
+  previous RTL.
+- `tme_w6` misses setup at 1.30 ns by 32.4 ps on the layout of run release-1.4 (own timing run on its final database
+  with extracted parasitics, SS): 137 endpoints, all reached from hdr_valid through the issue choice into the header
+  skid buffer and the issue stage. Its ECO stage reached -16.0 ps on its own estimate, and a trial with delay
+  buffers on the capture registers' clock leaves moved the misses into issue_op (run release-1.4). `tme_w6_raise`
+  is not laid out. Both wait for a fix of these paths, and `make signoff_w6` was not run on the final RTL.
 - The flush round test runs in `make check` and `make check_w6` through `tb/run_bench.sh` (about 2 minutes), not
   among the twelve runs of the sign-off's bench, which must stay short because the sign-off repeats them on netlists
   and mutants. The sign-off's coverage and mutant figures therefore do not include it. It checks the bound of the
@@ -74,8 +82,9 @@ Open:
 - A fence (the configuration write that confirms a drain) that firmware sends after a core reset, for a drain from
   before it, reaches the slot when it is off and enables it in the fence's mode. The interface (section Draining and
   flushes) tells firmware to drop such fences; no bench run provokes the case (run confirm-1).
-- The flow's ECO stage and each raise round now route every signal net again when the incremental route stops on a
-  pin without an access point (8f74fc0, cc7f79b). That path has not yet run to its end on a full database.
+- The flow's ECO stage and each raise round route every signal net again when the incremental route stops on a pin
+  without an access point (8f74fc0, cc7f79b). The ECO stage's fallback ran on the base of run release-1.4 and left no
+  marker. A raise round's fallback has not yet run on a full database.
 - Functional ECO 1 (arrival counter in record 6, spare cells) and release 2.0. The ECO was made on the release 1.3
   databases and not signed off (run eco1-stage); its scripts in `eco/eco1` name cells of those netlists, so they are
   outside the build and CI and run at commit 818858f. It will be made again on the databases of the repaired RTL.
