@@ -110,33 +110,6 @@ foreach port [$block getBTerms] {
   puts "eco: buffered [$port getName]"
 }
 
-# Buffer each register clock pin at the end of a long clock stub
-# A register placed far from the rest of its leaf sees the slew of the whole stub, which broke the sign-off's 60 ps
-# clock slew bar at the typical corner (60.02 ps at match_out_active). A buffer beside the register drives its clock
-# pin alone. 50 ps at the slow corner is about 44 ps at the typical one.
-set stub_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set stub_index 0
-foreach pin [all_registers -clock_pins] {
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  set slew [get_property $pin slew_max]
-  if {[[$inst getMaster] isBlock] || $slew <= 50.0} {
-    continue
-  }
-  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-  set buffer [odb::dbInst_create $block $stub_buffer clock_stub_buffer_$stub_index]
-  set buffer_net [odb::dbNet_create $block clock_stub_$stub_index]
-  $buffer_net setSigType CLOCK
-  [$buffer findITerm A] connect [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $buffer_net
-  [$buffer findITerm Y] connect $buffer_net
-  lassign [$inst getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "eco: buffered clock pin %s, slew %.1f ps at the slow corner" [get_full_name $pin] $slew]
-  incr stub_index
-}
-
 # Repair slews, then setup and hold, on the extracted parasitics
 # Long routed nets of high fanout came out over the 320 ps slew limit, which the global-route estimate hid. Nets that
 # the repair creates carry only their pin loads until the next extraction, so the repairs keep a margin and the

@@ -41,9 +41,41 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 35 -repair_tns 100
 repair_timing -hold -hold_margin 10
 
-# Repair the slews that resizing and hold buffers left, then legalize
+# Repair the slews that resizing and hold buffers left
 repair_design -slew_margin 20
 global_route -start_incremental
+
+# Buffer each register clock pin at the end of a long clock stub
+# A register placed far from the rest of its leaf sees the slew of the whole stub, which broke the sign-off's 60 ps
+# clock slew bar at the typical corner (60.02 ps at match_out_active). A buffer beside the register drives its clock
+# pin alone. 50 ps at the slow corner is about 44 ps at the typical one. The buffer goes in before the detailed route,
+# so that the ECO stage repairs the hold that its delay costs on extracted wires: added there, on parasitics read
+# from the routed wires, its clock net had none, and the register missed hold by 5.8 ps at sign-off.
+set block [ord::get_db_block]
+set stub_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set stub_index 0
+foreach pin [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set slew [get_property $pin slew_max]
+  if {[[$inst getMaster] isBlock] || $slew <= 50.0} {
+    continue
+  }
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  set buffer [odb::dbInst_create $block $stub_buffer clock_stub_buffer_$stub_index]
+  set buffer_net [odb::dbNet_create $block clock_stub_$stub_index]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $buffer_net
+  [$buffer findITerm Y] connect $buffer_net
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "route: buffered clock pin %s, slew %.1f ps at the slow corner" [get_full_name $pin] $slew]
+  incr stub_index
+}
+
+# Legalize and route the changes globally
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_map
 check_placement -verbose
