@@ -447,26 +447,26 @@ asynchronous flops of the reset synchronizers. The chains are stitched by locati
 numbers run from west to east in the order of the scan pins, and each chain starts and ends at the south edge. No
 chain crosses a clock, so none has a lockup latch.
 
-.. list-table:: Chains of run release-1 (``build/tme/scan_chains.txt``)
+.. list-table:: Chains of run release-1.4b (``build/tme/scan_chains.txt``)
    :header-rows: 1
    :widths: 30 30 40
 
    * - chains
      - clock
      - flops in each
-   * - 0 to 12
+   * - 0
      - core_clk
-     - 957
-   * - 13 and 14
+     - 975
+   * - 1 to 14
      - core_clk
-     - 956
+     - 974
    * - 15
      - host_clk
      - 157
 
 The raise has the chains of the base, since its frozen logic showed 0 changes in release-1. In the shift mode
 scan_en and test_mode are 1 and both clocks run at 10 ns (100 MHz), with 300 ps of setup uncertainty and 8 ps of
-hold. The longest chain then shifts in 957 cycles, 9.57 us. test_mode opens all clock gates and bypasses the reset
+hold. The longest chain then shifts in 975 cycles, 9.75 us. test_mode opens all clock gates and bypasses the reset
 synchronizers, so each reset port acts directly on its domain. Hold both resets high while you shift. The testbench
 changes test_mode only while both resets are asserted. In the functional mode scan_en and test_mode must be 0 and
 static. ``make signoff`` runs the scan shift simulation through all 16 chains of the base's final database and of the
