@@ -444,13 +444,13 @@ global route and detailed route.
    * - release-1.4b
      - 5eb53a2
      - 1.30 ns, raised to 1.25 ns
-     - running
-     - not yet read
-     - not yet read
-     - not yet read
-     - not yet read
-     - not yet read
-     - not yet read
+     - sign-off of tme: FAIL on one hold miss at FF (-5.8 ps), every other check passed
+     - +29.2 ps
+     - 0
+     - -5.8 ps
+     - 0
+     - 0
+     - 63,422 um2 die
 
 The records below give the cause and the fix of each run that changed the design.
 

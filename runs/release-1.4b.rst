@@ -11,4 +11,66 @@ time left.
 Before the layout the bench at 5eb53a2 passed rotation (seeds 1 and 2, 113 and 176 s), switch, modes, full, strict,
 random (seeds 1 and 2) and the other tests of the sign-off's list on the four-way slice (``tb/run_bench.sh``).
 
-The results follow below as they come.
+The base was routed with no marker, and its ECO stage routed its changed nets incrementally, with no marker, in 984
+s. The ECO stage buffered one clock pin::
+
+   eco: buffered clock pin match_out_active$_DFF_P_/CLK, slew 73.4 ps at the slow corner
+
+Sign-off of tme
+---------------
+
+::
+
+   FAIL  slack        40 of 42 items passed, 1402 s
+           fail hold/func/FF: -0.005843 ns (at least 0), u_relaxed.unexp_capture[27]$_DFFE_PP_/QN to match_out_active$_DFF_P_/SI; 1 of 31165 endpoints miss, by 0.005843 ns in all
+           fail hold/shift/FF: -0.005843 ns (at least 0), u_relaxed.unexp_capture[27]$_DFFE_PP_/QN to match_out_active$_DFF_P_/SI; 1 of 31165 endpoints miss, by 0.005843 ns in all
+   SIGNOFF FAIL tme (not signed off): 26 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed, the clocks check and the die area goal among them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``tme`` of 5eb53a2
+     - ``tme`` of ed2509d (run release-1.4)
+   * - setup slack at SS, TT, FF (func)
+     - +29.2, +180.8, +248.8 ps
+     - +22.6, +174.2, +236.9 ps
+   * - hold slack at SS, TT, FF
+     - +19.3, +11.7, -5.8 ps
+     - +13.0, +11.3, +7.2 ps
+   * - worst register clock slew at TT
+     - 36.5 ps
+     - 60.02 ps
+   * - die area
+     - 63,422 um2
+     - 64,139 um2
+   * - cells synthesized, placed, cell area
+     - 87,151, 90,338, 12,846 um2
+     - 87,643, 91,105, 12,920 um2
+   * - power on the workload at TT
+     - 119.9 mW
+     - 120.0 mW
+   * - static IR drop
+     - 2.22% (15.6 mV)
+     - 2.05% (14.4 mV)
+   * - clock skew, insertion delay at SS
+     - 68.4 ps, 348 ps
+     - 65.9 ps, 326 ps
+   * - coverage of lines, branches
+     - 98.8%, 98.1%
+     - not read
+   * - mutants
+     - 27 of 30 (survivors 11, 16 and 19), control 20 of 20
+     - 26 of 30, control 20 of 20
+
+The hold miss is the cost of the clock stub buffer. The ECO stage inserted it on parasitics read from the routed
+wires, where its new clock net has none and the old stub no longer ends at a pin, so the stage timed the register's
+clock too early and its hold repair left the scan input short. Commit 4acebb2 moves the buffer into the route stage,
+before the detailed route, so that the extraction and the ECO stage's hold repair see it. That change has not yet run
+through a layout.
+
+The scan shift simulation passed through all 16 chains (975 flops in chain 0, 974 in chains 1 to 14 and 157 in the
+host chain), and xcheck passed. The raise's rounds ran on the base's final database, and its SLVT share is 0.58%.
+The rest follows below as it comes.
