@@ -444,7 +444,7 @@ global route and detailed route.
    * - release-1.4b
      - 5eb53a2
      - 1.30 ns, raised to 1.25 ns
-     - sign-off of tme: FAIL on one hold miss at FF (-5.8 ps), every other check passed
+     - sign-off of tme: FAIL on one hold miss at FF (-5.8 ps), every other check passed; tme_raise: SIGNOFF PASS
      - +29.2 ps
      - 0
      - -5.8 ps

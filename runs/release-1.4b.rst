@@ -71,6 +71,45 @@ clock too early and its hold repair left the scan input short. Commit 4acebb2 mo
 before the detailed route, so that the extraction and the ECO stage's hold repair see it. That change has not yet run
 through a layout.
 
-The scan shift simulation passed through all 16 chains (975 flops in chain 0, 974 in chains 1 to 14 and 157 in the
-host chain), and xcheck passed. The raise's rounds ran on the base's final database, and its SLVT share is 0.58%.
-The rest follows below as it comes.
+Sign-off of tme_raise and the parts of make signoff
+---------------------------------------------------
+
+The raise's two rounds on the base's final database resized 2 cells and added 2 in round 1 and resized 2 in round 2,
+moved none and removed no wire. Round 1's hold repair ran on the base's extracted wires and cleared the miss above::
+
+   SIGNOFF PASS tme_raise: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   signoff: flow: exit status 0
+   signoff: signoff_tme: exit status 1
+   signoff: own_checks: exit status 0
+   signoff: raise_checks: exit status 0
+   signoff: signoff_tme_raise: exit status 0
+   signoff: FAILED: signoff_tme
+
+``make signoff`` took 3 hours 19 minutes 40 s, with a peak of 22.9 GB in one process.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``tme_raise`` (round 2, 1.25 ns)
+   * - setup slack at SS, TT, FF (func)
+     - +28.0, +158.2, +226.3 ps
+   * - hold slack at SS, TT, FF
+     - +19.3, +11.7, +5.5 ps
+   * - frozen logic and ports
+     - 0 changes, 0 changes
+   * - placed cells, cell area
+     - 90,340, 12,846 um2
+   * - power on the workload at TT
+     - 122.4 mW
+   * - static IR drop
+     - 2.31% (16.2 mV)
+   * - worst register clock slew at TT
+     - 36.5 ps
+   * - mutants
+     - 27 of 30, control 20 of 20
+
+The own checks of the base passed: xcheck, gating, the proof, the scan shift through all 16 chains (975 flops in
+chain 0, 974 in chains 1 to 14 and 157 in the host chain), SLVT 0.57%, idle power 4.74% and the clock report. The
+raise checks passed: the scan shift through all 16 chains of round 2, SLVT 0.58% and idle power 4.70% at 1.25 ns.
+Since ``make signoff`` failed, the hand-off of this run is not a release.

@@ -23,15 +23,18 @@ slices with coverage and mutants for the first two changes (runs switch-1 and co
 merged RTL (run merge-checks-1), and the flush round test passes at three, four and six ways (run rotation-1). Each
 change's new test fails on the RTL before it.
 
-**No database of this RTL is signed off yet.** Run release-1.4 laid out ed2509d: the sign-off of `tme` failed on the
+**No release of this RTL is signed off yet.** Run release-1.4 laid out ed2509d: the sign-off of `tme` failed on the
 clock slew of one register (60.02 ps against 60 ps at the typical corner) and on the die area goal (64,139 um2
 against 63,500 um2), because the floorplan derived the core from the grown netlist, and `tme_w6` missed setup by
 32.4 ps on its header port paths (own timing run, no sign-off). Commit 5eb53a2 makes the flush round a tenth of its
 size and keeps the frozen core outlines. Run release-1.4b laid out `tme` from a fresh clone of 5eb53a2: its sign-off
 failed on one hold miss of 5.8 ps at the fast corner and passed every other check, the clock slew (36.5 ps), the die
-area (63,422 um2) and the mutants (27 of 30) among them. The miss is the cost of the clock stub buffer that the ECO
-stage added (7f77a87) on wires without parasitics, and commit 4acebb2, which has not yet run through a layout, moves
-that buffer into the route stage so that the ECO stage's hold repair sees it. `tme_w6` and `tme_w6_raise` wait for a
+area (63,422 um2) and the mutants (27 of 30) among them. Its clock raise `tme_raise` (1.25 ns), whose round 1
+repaired that hold on the base's extracted wires, gave SIGNOFF PASS with its raise checks (scan shift of all 16
+chains, SLVT 0.58%, idle power 4.70%), but `make signoff` failed on the base's part, so it is no release. The miss
+is the cost of the clock stub buffer that the ECO stage added (7f77a87) on wires without parasitics, and commit
+4acebb2, which has not yet run through a layout, moves that buffer into the route stage so that the ECO stage's hold
+repair sees it. `tme_w6` and `tme_w6_raise` wait for a
 fix of the header port paths.
 
 The table gives release 1.3 (commit a34c766), which signed off all four databases of the previous RTL, whose mode
@@ -72,8 +75,8 @@ hand-off, and its raise checks include the scan shift simulation of the raised d
 Open:
 - `tme` and `tme_raise` of the final RTL: run release-1.4b (5eb53a2) missed hold at FF by 5.8 ps at one register on
   `tme`. A layout with 4acebb2 and `make signoff` from a fresh clone are still to run, and until then no database of
-  the final RTL is signed off, and the table above is that of the previous RTL. The sign-off of `tme_raise` in
-  release-1.4b is given in its run record where it ended before this commit.
+  the final RTL is released, and the table above is that of the previous RTL. `tme_raise` of release-1.4b gave
+  SIGNOFF PASS, but it descends from a base that did not.
 - `tme_w6` misses setup at 1.30 ns by 32.4 ps on the layout of run release-1.4 (own timing run on its final database
   with extracted parasitics, SS): 137 endpoints, all reached from hdr_valid through the issue choice into the header
   skid buffer and the issue stage. Its ECO stage reached -16.0 ps on its own estimate, and a trial with delay
