@@ -80,6 +80,14 @@ the same registers launch into, and hold at -18.0 ps. ``repair_timing -setup`` w
 parasitics, crashed in the global router's dirty-net update (``SwapPinsMove``, signal 11). The derivative's header
 port paths stay open.
 
+The placement shows where the time goes. ``flow/floorplan.tcl`` and ``flow/w6/floorplan.tcl`` place hdr_valid and
+hdr_ready first in the header row, at y 4.7 and 5.9 um of the west edge, while hdr_data runs up to y 152.1 um and the
+header skid buffer's registers sit at y 87 to 122 um (mean 102 um) and the issue registers east and north of them. The
+hdr_valid net therefore crosses about 100 um before its first gate, and its input buffer stands 64 um from the pin.
+The base has the same order (hdr_valid at y 4.7 um, hdr_data up to 132.7 um) on a lower die and met setup. Placing
+hdr_valid and hdr_ready in the middle of the header row, beside the skid buffer, is the change to try first. It moves
+two pins of the interface and needs a new layout of both slices.
+
 What followed
 -------------
 
