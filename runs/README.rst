@@ -451,6 +451,16 @@ global route and detailed route.
      - 0
      - 0
      - 63,422 um2 die
+   * - release-1.4c
+     - 70f2a45 (RTL of 5eb53a2)
+     - 1.30 ns, raised to 1.25 ns
+     - make signoff: every part passed, SIGNOFF PASS for tme and tme_raise
+     - +26.3 ps, +25.2 ps
+     - 0
+     - +6.6 ps
+     - 0
+     - 0
+     - 63,422 um2 die
 
 The records below give the cause and the fix of each run that changed the design.
 
@@ -506,3 +516,4 @@ The records below give the cause and the fix of each run that changed the design
    rotation-1
    release-1.4
    release-1.4b
+   release-1.4c

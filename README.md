@@ -23,60 +23,60 @@ slices with coverage and mutants for the first two changes (runs switch-1 and co
 merged RTL (run merge-checks-1), and the flush round test passes at three, four and six ways (run rotation-1). Each
 change's new test fails on the RTL before it.
 
-**No release of this RTL is signed off yet.** Run release-1.4 laid out ed2509d: the sign-off of `tme` failed on the
-clock slew of one register (60.02 ps against 60 ps at the typical corner) and on the die area goal (64,139 um2
-against 63,500 um2), because the floorplan derived the core from the grown netlist, and `tme_w6` missed setup by
-32.4 ps on its header port paths (own timing run, no sign-off). Commit 5eb53a2 makes the flush round a tenth of its
-size and keeps the frozen core outlines. Run release-1.4b laid out `tme` from a fresh clone of 5eb53a2: its sign-off
-failed on one hold miss of 5.8 ps at the fast corner and passed every other check, the clock slew (36.5 ps), the die
-area (63,422 um2) and the mutants (27 of 30) among them. Its clock raise `tme_raise` (1.25 ns), whose round 1
-repaired that hold on the base's extracted wires, gave SIGNOFF PASS with its raise checks (scan shift of all 16
-chains, SLVT 0.58%, idle power 4.70%), but `make signoff` failed on the base's part, so it is no release. The miss
-is the cost of the clock stub buffer that the ECO stage added (7f77a87) on wires without parasitics, and commit
-4acebb2, which has not yet run through a layout, moves that buffer into the route stage so that the ECO stage's hold
-repair sees it. `tme_w6` and `tme_w6_raise` wait for a
-fix of the header port paths.
+**`tme` and `tme_raise` of the final RTL are signed off** by run release-1.4c: `make signoff` in a fresh clone of
+70f2a45 with an empty build folder, unchanged during the run, ended with "every part passed" (flow, both sign-offs
+with SIGNOFF PASS, the own checks and the raise checks with the scan shift of the raised database) and built the
+hand-off. The derivative `tme_w6` and its raise `tme_w6_raise` are not laid out on the final RTL, so the repair is not
+released yet (see Open).
 
-The table gives release 1.3 (commit a34c766), which signed off all four databases of the previous RTL, whose mode
-switch left a communicator in firmware. Every figure was made by run release-1.3 from a fresh clone with an empty
-build folder (`runs/release-1.3.rst`) and equals the figure of the run named in the last column, which first made it
-(`runs/README.rst`). Slack is the worst of the func and shift modes, with 5% OCV and a core_clk uncertainty of 39 ps
-for setup and 8 ps for hold.
+Two runs before it failed and changed the flow. Run release-1.4 (ed2509d) failed the base's sign-off on the clock slew
+of one register at the end of a long clock stub (60.02 ps against 60 ps at the typical corner) and on the die area
+goal (64,139 um2 against 63,500 um2), because the floorplan derived the core from the grown netlist, and `tme_w6`
+missed setup by 32.4 ps on its header port paths (own timing run). Commit 5eb53a2 makes the flush round a tenth of its
+size and keeps the frozen core outlines. Run release-1.4b (5eb53a2) then missed hold by 5.8 ps at the fast corner at
+the clock stub buffer that the ECO stage had added on wires without parasitics (7f77a87), and 4acebb2 moved that
+buffer into the route stage.
+
+The table gives `tme` and `tme_raise` of run release-1.4c (commit 70f2a45, `runs/release-1.4c.rst`, figures also in
+`runs/signoff.csv`), and `tme_w6` and `tme_w6_raise` of release 1.3 (commit a34c766, `runs/release-1.3.rst`), whose
+RTL is the previous one, with the mode switch that left a communicator in firmware. The last column names the runs
+that made the figures. Slack is the worst of the func and shift modes, with 5% OCV and a core_clk uncertainty of
+39 ps for setup and 8 ps for hold. The top read of the views was not run on release-1.4c.
 
 | | target | tme | tme_raise | tme_w6 | tme_w6_raise | first made by |
 |---|---|---|---|---|---|---|
 | core_clk period | 1.30 ns, raised to 1.25 ns | 1.30 ns | 1.25 ns | 1.30 ns | 1.25 ns | release-1.3 |
-| sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 29 checks | PASS, 30 checks | release-1.3 |
-| setup slack at SS, TT, FF | at least 0 | +30.5, +198.2, +256.2 ps | +29.4, +175.0, +234.0 ps | +13.1, +150.5, +222.7 ps | +25.3, +159.9, +218.6 ps | release-1.1, raise-w6-1 |
-| hold slack at SS, TT, FF | at least 0 | +7.3, +11.4, +6.9 ps | +7.3, +11.4, +6.9 ps | +9.7, +7.5, +4.5 ps | +9.6, +7.5, +7.9 ps | release-1.1, raise-w6-1 |
-| die area | goal 63,500 um2 (four ways), 76,800 um2 (six ways) | 63,422 um2 | 63,422 um2 | 76,716 um2 | 76,716 um2 | release-1.1, raise-w6-1 |
-| core, aspect, utilization | about 1.5:1 at 48% | 301.54 x 203.04 um, 1.485:1, 47.2% | the same as `tme` | 333.936 x 222.48 um, 1.501:1, 47.3% | the same as `tme_w6` | signoff-7, signoff-w6-1 |
+| sign-off | SIGNOFF PASS | PASS, 27 checks | PASS, 28 checks | PASS, 29 checks | PASS, 30 checks | release-1.4c, release-1.3 |
+| setup slack at SS, TT, FF | at least 0 | +26.3, +185.3, +252.2 ps | +25.2, +162.9, +230.4 ps | +13.1, +150.5, +222.7 ps | +25.3, +159.9, +218.6 ps | release-1.4c, release-1.1, raise-w6-1 |
+| hold slack at SS, TT, FF | at least 0 | +15.9, +11.5, +6.6 ps | +15.6, +11.5, +6.6 ps | +9.7, +7.5, +4.5 ps | +9.6, +7.5, +7.9 ps | release-1.4c, release-1.1, raise-w6-1 |
+| die area | goal 63,500 um2 (four ways), 76,800 um2 (six ways) | 63,422 um2 | 63,422 um2 | 76,716 um2 | 76,716 um2 | release-1.4c, release-1.1, raise-w6-1 |
+| core, aspect, utilization | about 1.5:1 at 48% | 301.54 x 203.04 um, 1.485:1, 47.1% | the same as `tme` | 333.936 x 222.48 um, 1.501:1, 47.3% | the same as `tme_w6` | release-1.4c, signoff-w6-1 |
 | SRAM macros | 15 to 21 | 17 | 17 | 21 | 21 | plan |
-| cells, synthesized and placed (sign-off's count) | ceiling 100,000 (four ways), 114,000 (six ways) | 84,970, 88,541 | 84,970, 88,542 | 89,905, 93,968 | 89,905, 93,972 | signoff-7, raise-2, signoff-w6-1, raise-w6-1 |
-| ECO instances touched | resize, swap, buffer, at most 3% moved, no flop added | | 21 resized, 1 buffer added, none moved | | 42 resized (37 in threshold only), 4 added, 1 moved | raise-2, raise-w6-1 |
-| SLVT share | at most 32% | 0.59% | 0.61% | 0.55% | 0.59% | release-1.2, raise-w6-1 |
-| idle power ratio | at most 15% | 4.85% | 4.81% (at 1.25 ns) | 4.62% | 4.58% (at 1.25 ns) | release-1.2, raise-w6-1 |
-| power on the workload at TT | reported | 119.5 mW | 122.0 mW | 145.2 mW | 148.1 mW | release-1.1, raise-w6-1 |
-| static IR drop | 3% per rail | 2.05% (14.4 mV) | 2.08% (14.6 mV) | 2.80% (19.6 mV) | 2.91% (20.4 mV) | signoff-7, signoff-w6-1, raise-w6-1 |
-| clock skew, insertion delay at SS | sign-off clocks check | 62.3 ps, 335 ps | 62.3 ps, 335 ps | 50.8 ps, 338 ps | 50.8 ps, 338 ps | signoff-7, signoff-w6-1, raise-w6-1 |
-| routing and DRC markers | none beyond a stock block's | 0, 0 | 0, 0 | 0, 0 | 0, 0 | signoff-7, signoff-w6-1, raise-w6-1 |
-| relaxed ops per 1000 cycles, latency, strict walk | at least 500, at most 7 cycles, at most 2 cycles per entry | 500.0, 6, 2.00 | 500.0, 6, 2.00 | 500, 6, 2 | 500, 6, 2 | signoff-7, bench-w6-1, bench-w6-2, raise-w6-1 |
-| coverage of lines, branches | 90% | 98.8%, 98.1% | 98.8%, 98.1% | 98.76%, 98.06% | 98.8%, 98.1% | signoff-7, signoff-w6-1, raise-w6-1 |
-| mutants caught, control | 85% of 30, 70% of 20 | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | release-1.1, raise-w6-1 |
-| top read of the views | TOP READ PASS, at most 5 ps optimistic | PASS | PASS | PASS | PASS | release-1.3 |
+| cells, synthesized and placed (sign-off's count) | ceiling 100,000 (four ways), 114,000 (six ways) | 87,151, 90,336 | 87,151, 90,337 | 89,905, 93,968 | 89,905, 93,972 | release-1.4c, signoff-w6-1, raise-w6-1 |
+| ECO instances touched | resize, swap, buffer, at most 3% moved, no flop added |  | 7 resized, 1 added, none moved |  | 42 resized (37 in threshold only), 4 added, 1 moved | release-1.4c, raise-w6-1 |
+| SLVT share | at most 32% | 0.57% | 0.58% | 0.55% | 0.59% | release-1.4c, raise-w6-1 |
+| idle power ratio | at most 15% | 4.74% | 4.69% (at 1.25 ns) | 4.62% | 4.58% (at 1.25 ns) | release-1.4c, raise-w6-1 |
+| power on the workload at TT | reported | 119.9 mW | 122.4 mW | 145.2 mW | 148.1 mW | release-1.4c, raise-w6-1 |
+| static IR drop | 3% per rail | 2.23% (15.6 mV) | 2.31% (16.2 mV) | 2.80% (19.6 mV) | 2.91% (20.4 mV) | release-1.4c, signoff-w6-1, raise-w6-1 |
+| clock skew, insertion delay at SS | sign-off clocks check | 69.3 ps, 347 ps | 69.3 ps, 347 ps | 50.8 ps, 338 ps | 50.8 ps, 338 ps | release-1.4c, signoff-w6-1, raise-w6-1 |
+| routing and DRC markers | none beyond a stock block's | 0, 0 | 0, 0 | 0, 0 | 0, 0 | release-1.4c, signoff-w6-1, raise-w6-1 |
+| relaxed ops per 1000 cycles, latency, strict walk | at least 500, at most 7 cycles, at most 2 cycles per entry | 500, 6, 2 | 500, 6, 2 | 500, 6, 2 | 500, 6, 2 | release-1.4c, bench-w6-1, bench-w6-2, raise-w6-1 |
+| coverage of lines, branches | 90% | 98.8%, 98.1% | 98.8%, 98.1% | 98.76%, 98.06% | 98.8%, 98.1% | release-1.4c, signoff-w6-1, raise-w6-1 |
+| mutants caught, control | 85% of 30, 70% of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | release-1.4c, raise-w6-1 |
+| top read of the views | TOP READ PASS, at most 5 ps optimistic | not run | not run | PASS | PASS | release-1.3 |
 
 ## Closed and open
 
 Closed: the specification, plan and review, the RTL with the mode-switch repair, the flush confirmation and the flush
 round, with its reference model and testbench, the proofs, the constraints of both modes, the flow to GDS with 16
-stitched scan chains, and the hand-off views and top read of release 1.3. `make signoff` depends on the flow's status again, so it builds the
-hand-off, and its raise checks include the scan shift simulation of the raised database (both shown by run repair-1).
+stitched scan chains, and `tme` and `tme_raise` of the final RTL, signed off by `make signoff` with every part passed
+(run release-1.4c at 70f2a45). `make signoff` depends on the flow's status, so it builds the hand-off, and its raise
+checks include the scan shift simulation of the raised database.
 
 Open:
-- `tme` and `tme_raise` of the final RTL: run release-1.4b (5eb53a2) missed hold at FF by 5.8 ps at one register on
-  `tme`. A layout with 4acebb2 and `make signoff` from a fresh clone are still to run, and until then no database of
-  the final RTL is released, and the table above is that of the previous RTL. `tme_raise` of release-1.4b gave
-  SIGNOFF PASS, but it descends from a base that did not.
+- Release of the repair: `tme_w6` and `tme_w6_raise` must be laid out on the final RTL and signed off with `make
+  signoff_w6`, and one run from a fresh clone must then sign off all four databases. Until then the derivative's
+  columns of the table are those of the previous RTL. The top read of the views has not run on release-1.4c.
 - `tme_w6` misses setup at 1.30 ns by 32.4 ps on the layout of run release-1.4 (own timing run on its final database
   with extracted parasitics, SS): 137 endpoints, all reached from hdr_valid through the issue choice into the header
   skid buffer and the issue stage. Its ECO stage reached -16.0 ps on its own estimate, and a trial with delay
