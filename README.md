@@ -8,7 +8,7 @@ six-way derivative `tme_w6` holds six ways per bin in 21 macros, with the same p
 
 ![Routed layout](doc/layout.png)
 
-The routed base of run release-1 (the same DEF as signoff-7), drawn by `make picture` (`scripts/layout_picture.py`)
+The routed base of run release-1.4c, drawn by `make picture` (`scripts/layout_picture.py`)
 without the signal wires. The way RAMs stand in four columns above and below the spine of logic, the strict pool in the
 west zone and the FIFO RAMs in the north-west corner, under the M8 (blue) and M9 (red) supply mesh every 21.6 um.
 
