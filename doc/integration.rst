@@ -806,7 +806,8 @@ gives the same layer and position for every pin.
      - pitch, tme_w6
      - span, tme
    * - west
-     - hdr_valid, hdr_ready, hdr_data
+     - hdr_data[0] to hdr_data[63], hdr_valid, hdr_ready, hdr_data[64] to hdr_data[127] (``tme``: hdr_valid,
+       hdr_ready, hdr_data)
      - 130
      - M4
      - y 4.716 to 152.076 um

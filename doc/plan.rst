@@ -2161,7 +2161,10 @@ The core is 333.936 x 222.48 um (1.501:1), and the die with its 2.16 um ring 338
 zone is 333.936 - 188.96 - 40 = 104.98 um. The RAM rows leave 222.48 - 2 x 84 = 54.48 um between them. The outline
 is now fixed. The first full pass kept it (run signoff-w6-1), the derivative's locked limits hold it as a goal of
 at most 76,800 um2 of die area, and ``flow/w6/floorplan.tcl`` sets it rather than deriving it. With the RTL of ed2509d
-(11,023 um2 of synthesized cells) the derivation would have given 336.528 um.
+(11,023 um2 of synthesized cells) the derivation would have given 336.528 um. The derivative puts hdr_valid and
+hdr_ready in the middle of the header pin row (y 77.8 and 79.0 um), beside the header skid buffer, because at the
+row's south end hdr_valid crossed about 100 um before its first gate and its paths into the skid buffer and the issue
+stage missed setup by 32.4 ps (run release-1.4).
 
 Routing over the columns
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -212,7 +212,8 @@ proc bus {name width} {
 }
 
 # Place headers west below the FIFO RAMs, and match results east
-place_edge [concat hdr_valid hdr_ready [bus hdr_data 128]] west [expr {$core_y0 + 2.0}] [expr {$core_y1 - 72.0}]
+place_edge [concat [lrange [bus hdr_data 128] 0 63] hdr_valid hdr_ready [lrange [bus hdr_data 128] 64 end]] west \
+  [expr {$core_y0 + 2.0}] [expr {$core_y1 - 72.0}]
 place_edge [concat match_valid match_ready [bus match_data 96]] east [expr {$core_y0 + 10.0}] [expr {$core_y1 - 10.0}]
 
 # Place the host stream north over the west half, and exceptions north over the east half
