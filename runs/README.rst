@@ -461,6 +461,16 @@ global route and detailed route.
      - 0
      - 0
      - 63,422 um2 die
+   * - w6-pins-1
+     - be43bc2, then 1fe5c2e
+     - 1.30 ns
+     - tme_w6 through global route, old header pin order against hdr_valid in the middle of the row
+     - +5.57 ps against +25.24 ps (estimated after the global-route repair)
+     - not read
+     - not read
+     - not read
+     - not read
+     - fixed outline
 
 The records below give the cause and the fix of each run that changed the design.
 
@@ -517,3 +527,4 @@ The records below give the cause and the fix of each run that changed the design
    release-1.4
    release-1.4b
    release-1.4c
+   w6-pins-1

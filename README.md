@@ -80,10 +80,11 @@ Open:
 - `tme_w6` misses setup at 1.30 ns by 32.4 ps on the layout of run release-1.4 (own timing run on its final database
   with extracted parasitics, SS): 137 endpoints, all reached from hdr_valid through the issue choice into the header
   skid buffer and the issue stage. Its ECO stage reached -16.0 ps on its own estimate, and a trial with delay
-  buffers on the capture registers' clock leaves moved the misses into issue_op (run release-1.4). The floorplans put
-  hdr_valid at the south end of the header pin row, about 100 um from the skid buffer that it enables, so moving it
-  and hdr_ready to the middle of the row is the fix to try next. `tme_w6_raise` is not laid out. Both wait for a fix
-  of these paths, and `make signoff_w6` was not run on the final RTL.
+  buffers on the capture registers' clock leaves moved the misses into issue_op (run release-1.4). The floorplan put
+  hdr_valid at the south end of the header pin row, about 100 um from the skid buffer that it enables. Commit 1fe5c2e
+  moves hdr_valid and hdr_ready to the middle of the derivative's row, which gave +25.2 ps against +5.6 ps after the
+  global-route repair (run w6-pins-1). Its layout through `make signoff_w6` is running and has no result yet, and
+  `tme_w6_raise` is not laid out.
 - The flush round test runs in `make check` and `make check_w6` through `tb/run_bench.sh` (about 2 minutes), not
   among the twelve runs of the sign-off's bench, which must stay short because the sign-off repeats them on netlists
   and mutants. The sign-off's coverage and mutant figures therefore do not include it. It checks the bound of the
