@@ -62,3 +62,10 @@ The lock check reads "there is no ../shared/lock, so nothing was compared", beca
      - scan shift (16 chains), SLVT 0.58%, idle power 4.69% at 1.25 ns
 
 The figures were written to ``runs/signoff.csv`` by ``--record`` and that file is committed with this record.
+
+After the run, in the same clone and build folder, the top-level read of the views passed for both databases::
+
+   make -f scripts/checks.mk top_read VIEWS=build/tme/views TOP=tme PERIOD=1300 DATABASE=build/tme
+   TOP READ PASS: tme from build/tme/views
+   make -f scripts/checks.mk top_read VIEWS=build/tme/raise/round2/views TOP=tme PERIOD=1250 DATABASE=build/tme/raise/round2
+   TOP READ PASS: tme from build/tme/raise/round2/views

@@ -41,7 +41,7 @@ The table gives `tme` and `tme_raise` of run release-1.4c (commit 70f2a45, `runs
 `runs/signoff.csv`), and `tme_w6` and `tme_w6_raise` of release 1.3 (commit a34c766, `runs/release-1.3.rst`), whose
 RTL is the previous one, with the mode switch that left a communicator in firmware. The last column names the runs
 that made the figures. Slack is the worst of the func and shift modes, with 5% OCV and a core_clk uncertainty of
-39 ps for setup and 8 ps for hold. The top read of the views was not run on release-1.4c.
+39 ps for setup and 8 ps for hold.
 
 | | target | tme | tme_raise | tme_w6 | tme_w6_raise | first made by |
 |---|---|---|---|---|---|---|
@@ -63,7 +63,7 @@ that made the figures. Slack is the worst of the func and shift modes, with 5% O
 | relaxed ops per 1000 cycles, latency, strict walk | at least 500, at most 7 cycles, at most 2 cycles per entry | 500, 6, 2 | 500, 6, 2 | 500, 6, 2 | 500, 6, 2 | release-1.4c, bench-w6-1, bench-w6-2, raise-w6-1 |
 | coverage of lines, branches | 90% | 98.8%, 98.1% | 98.8%, 98.1% | 98.76%, 98.06% | 98.8%, 98.1% | release-1.4c, signoff-w6-1, raise-w6-1 |
 | mutants caught, control | 85% of 30, 70% of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | release-1.4c, raise-w6-1 |
-| top read of the views | TOP READ PASS, at most 5 ps optimistic | not run | not run | PASS | PASS | release-1.3 |
+| top read of the views | TOP READ PASS, at most 5 ps optimistic | PASS | PASS | PASS | PASS | release-1.4c, release-1.3 |
 
 ## Closed and open
 
@@ -76,7 +76,7 @@ checks include the scan shift simulation of the raised database.
 Open:
 - Release of the repair: `tme_w6` and `tme_w6_raise` must be laid out on the final RTL and signed off with `make
   signoff_w6`, and one run from a fresh clone must then sign off all four databases. Until then the derivative's
-  columns of the table are those of the previous RTL. The top read of the views has not run on release-1.4c.
+  columns of the table are those of the previous RTL.
 - `tme_w6` misses setup at 1.30 ns by 32.4 ps on the layout of run release-1.4 (own timing run on its final database
   with extracted parasitics, SS): 137 endpoints, all reached from hdr_valid through the issue choice into the header
   skid buffer and the issue stage. Its ECO stage reached -16.0 ps on its own estimate, and a trial with delay
