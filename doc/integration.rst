@@ -5,7 +5,11 @@ The NIC carries four identical ``tme`` slices. Each one is a flat ASAP7 block wi
 two routed databases that share the outline, the pins, the macros and the clock tree structure. The base closes
 core_clk at 1.30 ns and serves the 400 Gb/s part. The clock raise is a timing ECO on the routed base that closes
 core_clk at 1.25 ns and serves the 800 Gb/s part. In run release-1 both databases gave SIGNOFF PASS, and the raise
-differed from the base by 21 resized cells and 1 added buffer.
+differed from the base by 21 resized cells and 1 added buffer. Release 1.4 (run release-1.4d, commit 7c1b52a) laid
+all databases out again on the repaired RTL with the same outlines and, for the released slice, the same pins. Each
+gave SIGNOFF PASS, the raise now differing from the base by 7 resized cells and 1 added buffer, and the manifests of
+its views are in its run record. Figures below that name runs before release 1.4 were measured on the earlier RTL's
+layouts.
 
 Each measured figure below names the run that made it. Run release-1 is ``make signoff`` from a clean clone of
 the release commit 9481639, and its figures equal those of the earlier clean run signoff-7. What the ports do is
@@ -699,7 +703,8 @@ Six-way derivative
 400 Gb/s part at core_clk 1.30 ns. It holds 21 SRAM macros, twelve of them way RAMs, in a larger outline. Its top
 (``rtl/tme_w6.sv``) wraps the released RTL with WAYS = 6 as instance ``u_slice`` and has the same ports, clocks, modes
 and port budgets. It is signed off at core_clk 1.30 ns and, after a clock raise by timing ECO (``tme_w6_raise``,
-section Clock raise of the derivative below), at 1.25 ns, both in release 1.3 (run release-1.3). Its floorplan and sizes are derived in Implementation plan of the tag-matching slice,
+section Clock raise of the derivative below), at 1.25 ns, both in release 1.3 (run release-1.3) and again on the
+repaired RTL in release 1.4 (run release-1.4d, setup slack +9.1 ps at 1.30 ns and +21.3 ps at 1.25 ns). Its floorplan and sizes are derived in Implementation plan of the tag-matching slice,
 section Six-way derivative.
 
 Each figure in this section names its run. Run signoff-w6-1 is ``make signoff_w6`` in a fresh clone with an empty

@@ -31,6 +31,11 @@ every figure given here.
      - a34c766
      - release-1.3
      - release 1.2 unchanged, and the six-way derivative's clock raise ``tme_w6_raise`` at 1.25 ns (800 Gb/s part)
+   * - 1.4
+     - 7c1b52a
+     - release-1.4d
+     - the same four databases, laid out again on the RTL with the mode-switch repair, the flush confirmation and the
+       flush round
 
 Release 1.0
 -----------
@@ -316,3 +321,28 @@ installed lock (run ci-time-6); no file that the release run reads changed.
 Release 1.3 closes the clock raise of the six-way derivative. It measured the five memory slots for the first time,
 and leaves open that stages without a slot take the machine into swap for about an hour (section Clock raise of the
 derivative in Implementation plan of the tag-matching slice).
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 7c1b52a, signed off by run release-1.4d (``runs/release-1.4d.rst``). Its RTL carries three
+changes of function. A communicator that leaves relaxed mode comes back to hardware when its flush ends, in the mode
+that it switched to, under steady traffic too. A drain after a full bin or pool is flushed only once a configuration
+write of the slot confirms it. Flush control takes the next confirmed slot after the one that it flushed last, so a
+confirmed slot waits for at most one flush of each other slot. Interface of the tag-matching slice (sections
+Configuration and Draining and flushes) gives the rules. ``make signoff`` depends on the flow's status again, so it
+builds the hand-off, and the raise checks run the scan shift simulation of each raised database.
+
+All four databases were laid out again by the flow from the RTL, not by functional ECO, with the frozen outlines of
+release 1.3. Their pins are those of release 1.3, except that the derivative's hdr_valid and hdr_ready stand in the
+middle of its header pin row (1fe5c2e, run w6-pins-1). One fresh clone of 7c1b52a with an empty build folder ran
+``make signoff`` and ``make signoff_w6`` side by side. Both ended with "every part passed" and SIGNOFF PASS for
+``tme``, ``tme_raise``, ``tme_w6`` and ``tme_w6_raise``, and the top read passed on all four databases. Run release-1.4d
+gives their figures.
+
+Three runs before it failed or were stopped: release-1.4 (ed2509d) on the base's clock slew and die-area goal and on
+the derivative's header port paths, release-1.4b (5eb53a2) on one hold miss of 5.8 ps at the fast corner, and
+release-1.4c (70f2a45), which signed off ``tme`` and ``tme_raise`` only. The records of those runs give the causes.
+
+After 7c1b52a, the commit with run rotation-2 changes the flush round test in ``tb/tme_tb.sv``, which is not one of
+the sign-off bench's runs; the sign-off was not run again on it. Functional ECO 1 is not part of release 1.4.

@@ -46,19 +46,19 @@ tme_w6,bench_relaxed_ops_per_kcycle,500
 tme_w6,bench_strict_cycles_per_entry,2
 tme_w6,bench_workload_end_ns,24379.5
 tme_w6,bench_workload_start_ns,3574.3
-tme_w6,cell_area_um2,13246.9
+tme_w6,cell_area_um2,13497
 tme_w6,core_area_um2,74294.1
 tme_w6,die_area_um2,76716.5
-tme_w6,excepted_endpoints,4144
+tme_w6,excepted_endpoints,4674
 tme_w6,exceptions,16
-tme_w6,hold_slack_ns,0.004479
+tme_w6,hold_slack_ns,0.00781
 tme_w6,max_delays_ns,11.3
 tme_w6,period_ns,1.3
-tme_w6,power_mw,145.248
-tme_w6,setup_slack_ns,0.013141
-tme_w6,synth_cells,89905
-tme_w6,timed_endpoints,64870
-tme_w6,wire_length_um,918920
+tme_w6,power_mw,146.011
+tme_w6,setup_slack_ns,0.009122
+tme_w6,synth_cells,92033
+tme_w6,timed_endpoints,65902
+tme_w6,wire_length_um,933999
 tme_w6_raise,bench_idle_end_ns,5857.1
 tme_w6_raise,bench_idle_start_ns,657.1
 tme_w6_raise,bench_relaxed_latency_cycles,6
@@ -66,16 +66,16 @@ tme_w6_raise,bench_relaxed_ops_per_kcycle,500
 tme_w6_raise,bench_strict_cycles_per_entry,2
 tme_w6_raise,bench_workload_end_ns,24379.5
 tme_w6_raise,bench_workload_start_ns,3574.3
-tme_w6_raise,cell_area_um2,13247.7
+tme_w6_raise,cell_area_um2,13497.3
 tme_w6_raise,core_area_um2,74294.1
 tme_w6_raise,die_area_um2,76716.5
-tme_w6_raise,excepted_endpoints,4144
+tme_w6_raise,excepted_endpoints,4674
 tme_w6_raise,exceptions,16
-tme_w6_raise,hold_slack_ns,0.007515
+tme_w6_raise,hold_slack_ns,0.00781
 tme_w6_raise,max_delays_ns,11.25
 tme_w6_raise,period_ns,1.25
-tme_w6_raise,power_mw,148.111
-tme_w6_raise,setup_slack_ns,0.025272
-tme_w6_raise,synth_cells,89905
-tme_w6_raise,timed_endpoints,64870
-tme_w6_raise,wire_length_um,918972
+tme_w6_raise,power_mw,148.905
+tme_w6_raise,setup_slack_ns,0.021312
+tme_w6_raise,synth_cells,92033
+tme_w6_raise,timed_endpoints,65902
+tme_w6_raise,wire_length_um,934001

@@ -8,7 +8,7 @@ six-way derivative `tme_w6` holds six ways per bin in 21 macros, with the same p
 
 ![Routed layout](doc/layout.png)
 
-The routed base of run release-1.4c, drawn by `make picture` (`scripts/layout_picture.py`)
+The routed base of run release-1.4c (the same layout as release-1.4d's), drawn by `make picture` (`scripts/layout_picture.py`)
 without the signal wires. The way RAMs stand in four columns above and below the spine of logic, the strict pool in the
 west zone and the FIFO RAMs in the north-west corner, under the M8 (blue) and M9 (red) supply mesh every 21.6 um.
 
@@ -23,11 +23,13 @@ slices with coverage and mutants for the first two changes (runs switch-1 and co
 merged RTL (run merge-checks-1), and the flush round test passes at three, four and six ways (run rotation-1). Each
 change's new test fails on the RTL before it.
 
-**`tme` and `tme_raise` of the final RTL are signed off** by run release-1.4c: `make signoff` in a fresh clone of
-70f2a45 with an empty build folder, unchanged during the run, ended with "every part passed" (flow, both sign-offs
-with SIGNOFF PASS, the own checks and the raise checks with the scan shift of the raised database) and built the
-hand-off. The derivative `tme_w6` and its raise `tme_w6_raise` are not laid out on the final RTL, so the repair is not
-released yet (see Open).
+**All four databases of the final RTL are signed off** by run release-1.4d (release 1.4, commit 7c1b52a): `make
+signoff` and `make signoff_w6` side by side in a fresh clone of 7c1b52a with an empty build folder, unchanged during
+the run but for `runs/signoff.csv`, which `--record` writes. Both ended with "every part passed" (flow, both
+sign-offs with SIGNOFF PASS, the own checks and the raise checks with the scan shift of each raised database) and
+built the hand-off, in 3 hours 56 minutes and 4 hours 53 minutes. The top read of the views passed for all four
+databases in the same build folder. The figures of `tme` and `tme_raise` equal those of the earlier run release-1.4c
+(70f2a45), whose flow inputs are the same.
 
 Two runs before it failed and changed the flow. Run release-1.4 (ed2509d) failed the base's sign-off on the clock slew
 of one register at the end of a long clock stub (60.02 ps against 60 ps at the typical corner) and on the die area
@@ -35,60 +37,54 @@ goal (64,139 um2 against 63,500 um2), because the floorplan derived the core fro
 missed setup by 32.4 ps on its header port paths (own timing run). Commit 5eb53a2 makes the flush round a tenth of its
 size and keeps the frozen core outlines. Run release-1.4b (5eb53a2) then missed hold by 5.8 ps at the fast corner at
 the clock stub buffer that the ECO stage had added on wires without parasitics (7f77a87), and 4acebb2 moved that
-buffer into the route stage.
+buffer into the route stage. On `tme_w6`, commit 1fe5c2e moved hdr_valid and hdr_ready from the south end of the
+header pin row to its middle, beside the skid buffer that they enable (run w6-pins-1), and release-1.4d then met
+setup with +9.1 ps.
 
-The table gives `tme` and `tme_raise` of run release-1.4c (commit 70f2a45, `runs/release-1.4c.rst`, figures also in
-`runs/signoff.csv`), and `tme_w6` and `tme_w6_raise` of release 1.3 (commit a34c766, `runs/release-1.3.rst`), whose
-RTL is the previous one, with the mode switch that left a communicator in firmware. The last column names the runs
-that made the figures. Slack is the worst of the func and shift modes, with 5% OCV and a core_clk uncertainty of
+The table gives all four databases of run release-1.4d (commit 7c1b52a, `runs/release-1.4d.rst`, figures also in
+`runs/signoff.csv`). The last column names the runs that made the figures. Slack is the worst of the func and shift modes, with 5% OCV and a core_clk uncertainty of
 39 ps for setup and 8 ps for hold.
 
 | | target | tme | tme_raise | tme_w6 | tme_w6_raise | first made by |
 |---|---|---|---|---|---|---|
-| core_clk period | 1.30 ns, raised to 1.25 ns | 1.30 ns | 1.25 ns | 1.30 ns | 1.25 ns | release-1.3 |
-| sign-off | SIGNOFF PASS | PASS, 27 checks | PASS, 28 checks | PASS, 29 checks | PASS, 30 checks | release-1.4c, release-1.3 |
-| setup slack at SS, TT, FF | at least 0 | +26.3, +185.3, +252.2 ps | +25.2, +162.9, +230.4 ps | +13.1, +150.5, +222.7 ps | +25.3, +159.9, +218.6 ps | release-1.4c, release-1.1, raise-w6-1 |
-| hold slack at SS, TT, FF | at least 0 | +15.9, +11.5, +6.6 ps | +15.6, +11.5, +6.6 ps | +9.7, +7.5, +4.5 ps | +9.6, +7.5, +7.9 ps | release-1.4c, release-1.1, raise-w6-1 |
-| die area | goal 63,500 um2 (four ways), 76,800 um2 (six ways) | 63,422 um2 | 63,422 um2 | 76,716 um2 | 76,716 um2 | release-1.4c, release-1.1, raise-w6-1 |
-| core, aspect, utilization | about 1.5:1 at 48% | 301.54 x 203.04 um, 1.485:1, 47.1% | the same as `tme` | 333.936 x 222.48 um, 1.501:1, 47.3% | the same as `tme_w6` | release-1.4c, signoff-w6-1 |
+| core_clk period | 1.30 ns, raised to 1.25 ns | 1.30 ns | 1.25 ns | 1.30 ns | 1.25 ns | release-1.4d |
+| sign-off | SIGNOFF PASS | PASS, 27 checks | PASS, 28 checks | PASS, 27 checks | PASS, 28 checks | release-1.4d |
+| setup slack at SS, TT, FF | at least 0 | +26.3, +185.3, +252.2 ps | +25.2, +162.9, +230.4 ps | +9.1, +200.0, +270.0 ps | +21.3, +177.0, +247.2 ps | release-1.4d |
+| hold slack at SS, TT, FF | at least 0 | +15.9, +11.5, +6.6 ps | +15.6, +11.5, +6.6 ps | +9.7, +9.5, +7.8 ps | +9.7, +9.5, +7.8 ps | release-1.4d |
+| die area | goal 63,500 um2 (four ways), 76,800 um2 (six ways) | 63,422 um2 | 63,422 um2 | 76,716 um2 | 76,716 um2 | release-1.4d |
+| core, aspect, utilization | about 1.5:1 at 48% | 301.54 x 203.04 um, 1.485:1, 47.6% | the same as `tme` | 333.936 x 222.48 um, 1.501:1, 47.7% | the same as `tme_w6` | release-1.4d (sign-off's utilization) |
 | SRAM macros | 15 to 21 | 17 | 17 | 21 | 21 | plan |
-| cells, synthesized and placed (sign-off's count) | ceiling 100,000 (four ways), 114,000 (six ways) | 87,151, 90,336 | 87,151, 90,337 | 89,905, 93,968 | 89,905, 93,972 | release-1.4c, signoff-w6-1, raise-w6-1 |
-| ECO instances touched | resize, swap, buffer, at most 3% moved, no flop added |  | 7 resized, 1 added, none moved |  | 42 resized (37 in threshold only), 4 added, 1 moved | release-1.4c, raise-w6-1 |
-| SLVT share | at most 32% | 0.57% | 0.58% | 0.55% | 0.59% | release-1.4c, raise-w6-1 |
-| idle power ratio | at most 15% | 4.74% | 4.69% (at 1.25 ns) | 4.62% | 4.58% (at 1.25 ns) | release-1.4c, raise-w6-1 |
-| power on the workload at TT | reported | 119.9 mW | 122.4 mW | 145.2 mW | 148.1 mW | release-1.4c, raise-w6-1 |
-| static IR drop | 3% per rail | 2.23% (15.6 mV) | 2.31% (16.2 mV) | 2.80% (19.6 mV) | 2.91% (20.4 mV) | release-1.4c, signoff-w6-1, raise-w6-1 |
-| clock skew, insertion delay at SS | sign-off clocks check | 69.3 ps, 347 ps | 69.3 ps, 347 ps | 50.8 ps, 338 ps | 50.8 ps, 338 ps | release-1.4c, signoff-w6-1, raise-w6-1 |
-| routing and DRC markers | none beyond a stock block's | 0, 0 | 0, 0 | 0, 0 | 0, 0 | release-1.4c, signoff-w6-1, raise-w6-1 |
-| relaxed ops per 1000 cycles, latency, strict walk | at least 500, at most 7 cycles, at most 2 cycles per entry | 500, 6, 2 | 500, 6, 2 | 500, 6, 2 | 500, 6, 2 | release-1.4c, bench-w6-1, bench-w6-2, raise-w6-1 |
-| coverage of lines, branches | 90% | 98.8%, 98.1% | 98.8%, 98.1% | 98.76%, 98.06% | 98.8%, 98.1% | release-1.4c, signoff-w6-1, raise-w6-1 |
-| mutants caught, control | 85% of 30, 70% of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | release-1.4c, raise-w6-1 |
-| top read of the views | TOP READ PASS, at most 5 ps optimistic | PASS | PASS | PASS | PASS | release-1.4c, release-1.3 |
+| cells, synthesized and placed (sign-off's count) | ceiling 100,000 (four ways), 114,000 (six ways) | 87,151, 90,336 | 87,151, 90,337 | 92,033, 95,744 | 92,033, 95,745 | release-1.4d |
+| ECO instances touched | resize, swap, buffer, at most 3% moved, no flop added |  | 7 resized, 1 added, none moved |  | 25 resized (22 in threshold only), 1 added, none moved | release-1.4d |
+| SLVT share | at most 32% | 0.57% | 0.58% | 0.62% | 0.64% | release-1.4d |
+| idle power ratio | at most 15% | 4.74% | 4.69% (at 1.25 ns) | 4.50% | 4.46% (at 1.25 ns) | release-1.4d |
+| power on the workload at TT | reported | 119.9 mW | 122.4 mW | 146.0 mW | 148.9 mW | release-1.4d |
+| static IR drop | 3% per rail | 2.23% (15.6 mV) | 2.31% (16.2 mV) | 2.09% (14.6 mV) | 2.17% (15.2 mV) | release-1.4d |
+| clock skew, insertion delay at SS | sign-off clocks check | 69.3 ps, 347 ps | 69.3 ps, 347 ps | 79.5 ps, 335 ps | 79.6 ps, 335 ps | release-1.4d |
+| routing and DRC markers | none beyond a stock block's | 0, 0 | 0, 0 | 0, 0 | 0, 0 | release-1.4d |
+| relaxed ops per 1000 cycles, latency, strict walk | at least 500, at most 7 cycles, at most 2 cycles per entry | 500, 6, 2 | 500, 6, 2 | 500, 6, 2 | 500, 6, 2 | release-1.4d |
+| coverage of lines, branches | 90% | 98.8%, 98.1% | 98.8%, 98.1% | 98.8%, 98.1% | 98.8%, 98.1% | release-1.4d |
+| mutants caught, control | 85% of 30, 70% of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | release-1.4d |
+| top read of the views | TOP READ PASS, at most 5 ps optimistic | PASS | PASS | PASS | PASS | release-1.4d |
 
 ## Closed and open
 
 Closed: the specification, plan and review, the RTL with the mode-switch repair, the flush confirmation and the flush
 round, with its reference model and testbench, the proofs, the constraints of both modes, the flow to GDS with 16
-stitched scan chains, and `tme` and `tme_raise` of the final RTL, signed off by `make signoff` with every part passed
-(run release-1.4c at 70f2a45). `make signoff` depends on the flow's status, so it builds the hand-off, and its raise
-checks include the scan shift simulation of the raised database.
+stitched scan chains, and all four databases of the final RTL (`tme`, `tme_raise`, `tme_w6`, `tme_w6_raise`),
+signed off by `make signoff` and `make signoff_w6` with every part passed (run release-1.4d at 7c1b52a, release 1.4).
+Both targets depend on the flow's status, so they build the hand-off, and their raise checks include the scan shift
+simulation of the raised database.
 
 Open:
-- Release of the repair: `tme_w6` and `tme_w6_raise` must be laid out on the final RTL and signed off with `make
-  signoff_w6`, and one run from a fresh clone must then sign off all four databases. Until then the derivative's
-  columns of the table are those of the previous RTL.
-- `tme_w6` misses setup at 1.30 ns by 32.4 ps on the layout of run release-1.4 (own timing run on its final database
-  with extracted parasitics, SS): 137 endpoints, all reached from hdr_valid through the issue choice into the header
-  skid buffer and the issue stage. Its ECO stage reached -16.0 ps on its own estimate, and a trial with delay
-  buffers on the capture registers' clock leaves moved the misses into issue_op (run release-1.4). The floorplan put
-  hdr_valid at the south end of the header pin row, about 100 um from the skid buffer that it enables. Commit 1fe5c2e
-  moves hdr_valid and hdr_ready to the middle of the derivative's row, which gave +25.2 ps against +5.6 ps after the
-  global-route repair (run w6-pins-1). Its layout through `make signoff_w6` is running and has no result yet, and
-  `tme_w6_raise` is not laid out.
-- The flush round test runs in `make check` and `make check_w6` through `tb/run_bench.sh` (about 2 minutes), not
+- The flush round test runs in `make check` and `make check_w6` through `tb/run_bench.sh` (about 5 minutes), not
   among the twelve runs of the sign-off's bench, which must stay short because the sign-off repeats them on netlists
-  and mutants. The sign-off's coverage and mutant figures therefore do not include it. It checks the bound of the
-  round, not its exact order (run rotation-1).
+  and mutants. The sign-off's coverage and mutant figures therefore do not include it. Mutant 1 of the derivative's
+  draw (bit 0 of the last flushed slot inverted in the round's comparison) survives the sign-off in release-1.4d,
+  and the test of release 1.4 passed it too, since it checked only the bound. The test after release 1.4 also checks
+  each flush against the round and makes slot 20's flush end while slots 21 and 201 wait: it fails on that mutant
+  and passes on the RTL (run rotation-2). That commit changes only `tb/tme_tb.sv` and records, and the sign-off was
+  not run again on it.
 - A fence (the configuration write that confirms a drain) that firmware sends after a core reset, for a drain from
   before it, reaches the slot when it is off and enables it in the fence's mode. The interface (section Draining and
   flushes) tells firmware to drop such fences; no bench run provokes the case (run confirm-1).
@@ -97,16 +93,18 @@ Open:
   marker. A raise round's fallback has not yet run on a full database.
 - Functional ECO 1 (arrival counter in record 6, spare cells) and release 2.0. The ECO was made on the release 1.3
   databases and not signed off (run eco1-stage); its scripts in `eco/eco1` name cells of those netlists, so they are
-  outside the build and CI and run at commit 818858f. It will be made again on the databases of the repaired RTL.
-- Three mutants of the repaired RTL's draw survive (27 of 30 caught at 9528791, run switch-1). Two change only clock
+  outside the build and CI and run at commit 818858f. It has not been made on the databases of release 1.4.
+- Three mutants of the base's draw survive (27 of 30 caught in release-1.4d, the same as at 9528791 in run switch-1),
+  and two of the derivative's (28 of 30: mutant 1 of the flush round, above, and mutant 7, which holds scan_active
+  at 1 and so keeps a clock gate open; no proof of it has run). Of the base's three, two change only clock
   gating (a clock gate held open by test_mode, and a pending write-back left out of the strict engine's busy term),
   and a trace comparison of all twelve runs showed no port difference; no proof of it has run. The third keeps the
   posted-receive FIFO's read-side clock on, which lets the first host word after an idle time leave one core cycle
   earlier, a latency that the interface does not bound.
-- The release run takes 4 hours 43 minutes (run release-1.3). The five memory slots keep rounds apart, but the own
-  checks, Liberty steps and a sign-off's routing subprocesses take no slot, so memory reached 46.7 GB of 47 GB with
-  11.3 GB in swap for about an hour. Give the machine at least 20 GB of swap.
-- The static drop of `tme_w6_raise` (2.91%) leaves 0.09 points of the 3% limit, and that of `tme_w6` 0.2 points.
+- The release run takes 4 hours 53 minutes (`make signoff_w6` beside `make signoff`, run release-1.4d; 4 hours 43
+  minutes in release-1.3). The five memory slots keep rounds apart, but the own checks, Liberty steps and a
+  sign-off's routing subprocesses take no slot, so memory reached 46.7 GB of 47 GB with 11.3 GB in swap for about an
+  hour in release-1.3. Give the machine at least 20 GB of swap.
 - Round 1 of the raise is equivalent and frozen but misses 1.25 ns by 4.5 ps when signed off alone (run
   signoff-round1), so only round 2 is handed off. Its "0 wires removed" is explained in `runs/raise.rst`.
 - On `tme_w6` the sign-off still counts mutant 95, which is proved harmless (run walker-proof-1), and the bench's check
