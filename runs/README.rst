@@ -471,6 +471,27 @@ global route and detailed route.
      - not read
      - not read
      - fixed outline
+   * - release-1.4d
+     - 7c1b52a (RTL of 5eb53a2)
+     - 1.30 ns, raised to 1.25 ns
+     - make signoff and make signoff_w6: every part passed, SIGNOFF PASS for tme, tme_raise, tme_w6 and tme_w6_raise
+     - +26.3, +25.2, +9.1, +21.3 ps
+     - 0
+     - +6.6, +6.6, +7.8, +7.8 ps
+     - 0
+     - 0
+     - 63,422 um2 and 76,716 um2 die
+   * - rotation-2
+     - ROT2_COMMIT
+     - 1.30 ns
+     - RTL simulation: the flush round test with the check of each flush against the round passes at four and six
+       ways, and fails on mutant 1 of the derivative's draw and on the lowest-first pick
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 The records below give the cause and the fix of each run that changed the design.
 
@@ -528,3 +549,5 @@ The records below give the cause and the fix of each run that changed the design
    release-1.4b
    release-1.4c
    w6-pins-1
+   release-1.4d
+   rotation-2

@@ -146,10 +146,12 @@ module tme_tb;
   longint       fence_due[$];
   longint       first_full_cycle;
 
-  // flush and write records in their order
+  // flush and write records in their order, with the core cycle at which each left the slice and the mode that it shows
   typedef struct {
     int record_type;
     int slot;
+    longint cycle;
+    bit [1:0] mode;
   } slot_record_t;
   slot_record_t slot_records[$];
 
@@ -412,7 +414,7 @@ module tme_tb;
         ;
     endcase
     if (record[127:124] == 4'd3 || record[127:124] == 4'd4 || record[127:124] == 4'd5 || record[127:124] == 4'd7)
-      slot_records.push_back('{int'(record[127:124]), slot});
+      slot_records.push_back('{int'(record[127:124]), slot, core_cycle, record[9:8]});
     if ((record[127:124] == 4'd1 || record[127:124] == 4'd2) && record[123:122] == 2'd2 && first_full_cycle < 0)
       first_full_cycle = core_cycle;
     if (!firmware_fences || (record[127:124] != 4'd1 && record[127:124] != 4'd2) || record[123:122] != 2'd2)
@@ -2132,12 +2134,30 @@ module tme_tb;
   // Drain slots 20 and 21 again and again from one full bin each, with both links saturated, and drain slot 200 once
   // in between. Besides the flush in progress when its write issues, at most one flush of each of the two may start
   // before its own. A pick of the lowest confirmed slot would pass it over for as long as the traffic lasts.
+  // Every flush is also checked against the round: when a flush ends, the next one must be of the first confirmed
+  // slot above the slot just flushed, going round from 255 to 0. A slot counts as confirmed once a write record of it
+  // with mode 3 has left the slice ORDER_MARGIN core cycles before the flush-done record of the flush before, and
+  // until its own flush-done record. After the flush of slot 200, the first flush of slot 20 is followed by a write
+  // of mode 0 to slot 201, so that slots 21 and 201 are both confirmed when it ends: the next flush must be slot 21's.
   task automatic run_rotation();
     localparam int FIRST = 20;
     localparam int WATCHED = 200;
     localparam int OFF_SLOT = 30;
     localparam int WRITE_DELAY = 1500;
     localparam int WAIT_LIMIT = 260000;
+    localparam int ORDER_MARGIN = 32;
+    localparam int ABOVE = 201;
+    localparam int ORDER_LIMIT = 420000;
+    bit [7:0] above_salt;
+    bit order_armed;
+    bit order_done;
+    bit order_tested;
+    int order_next;
+    string order_error;
+    longint confirmed_at[256];
+    int last_flushed;
+    longint last_end_cycle;
+    int flushes_checked;
     bit [7:0] salts[2];
     bit [7:0] watched_salt;
     tme_op op;
@@ -2163,14 +2183,26 @@ module tme_tb;
     watched_done = 1'b0;
     passed_over = 1'b0;
     stop = 1'b0;
-    deadline = $realtime + real'(WAIT_LIMIT + 80000) * core_period;
+    foreach (confirmed_at[i])
+      confirmed_at[i] = -1;
+    above_salt = 8'h5e;
+    order_armed = 1'b0;
+    order_done = 1'b0;
+    order_tested = 1'b0;
+    order_next = -1;
+    order_error = "";
+    last_flushed = -1;
+    last_end_cycle = 0;
+    flushes_checked = 0;
+    deadline = $realtime + real'(ORDER_LIMIT + 80000) * core_period;
     start_run();
 
-    // enable the three slots and store receives in slot 200
-    progress("enable slots 20, 21 and 200 relaxed, three receives stored in slot 200");
+    // enable the four slots and store receives in slot 200
+    progress("enable slots 20, 21, 200 and 201 relaxed, three receives stored in slot 200");
     enable_slot(FIRST, MODE_RELAXED, salts[0]);
     enable_slot(FIRST + 1, MODE_RELAXED, salts[1]);
     enable_slot(WATCHED, MODE_RELAXED, watched_salt);
+    enable_slot(ABOVE, MODE_RELAXED, above_salt);
     for (int i = 0; i < 3; i++)
       void'(send_post(context_of(WATCHED), 24'(i), spread_tag(context_of(WATCHED), 24'(i), watched_salt, i)));
     host_fence();
@@ -2211,9 +2243,10 @@ module tme_tb;
 
         // Follow the flush and write records as the monitor logged them. A flush starts with the first record of a
         // slot other than the open one, and its record 5 closes it.
-        while (!watched_done && !passed_over && model.errors == 0
-               && (!write_seen || core_cycle - write_cycle < WAIT_LIMIT)) begin
-          while (!watched_done && !passed_over && seen < slot_records.size()) begin
+        while (!order_done && !passed_over && model.errors == 0
+               && (!write_seen
+                   || core_cycle - write_cycle < (watched_done ? ORDER_LIMIT : WAIT_LIMIT))) begin
+          while (!order_done && !passed_over && seen < slot_records.size()) begin
             slot_record_t entry;
             entry = slot_records[seen];
             seen++;
@@ -2222,6 +2255,8 @@ module tme_tb;
             if (entry.record_type == 7 && entry.slot == WATCHED && !write_seen) begin
               write_seen = 1'b1;
               write_cycle = core_cycle;
+              if (confirmed_at[WATCHED] < 0)
+                confirmed_at[WATCHED] = entry.cycle;
               running = open_slot;
               check_slot_record(last_write[WATCHED], MODE_DRAINING, MODE_OFF, 1'b0, "write of mode 0 to slot 200");
               if (running < 0)
@@ -2230,13 +2265,47 @@ module tme_tb;
                 progress($sformatf("write record of slot 200 while the flush of slot %0d runs", running));
               continue;
             end
-            if (entry.record_type == 7)
+            // a write record with mode 3 of a slot that is not being flushed confirms its drain
+            if (entry.record_type == 7) begin
+              if (entry.mode == MODE_DRAINING && entry.slot != open_slot && confirmed_at[entry.slot] < 0)
+                confirmed_at[entry.slot] = entry.cycle;
               continue;
+            end
 
             // flush start, counted against the bound once slot 200 is confirmed
             if (entry.slot != open_slot) begin
+              // no slot between the last flushed one and this one in the round was confirmed before the last flush
+              // ended
+              if (last_flushed >= 0) begin
+                for (int k = 1; k <= 256; k++) begin
+                  int q;
+                  q = (last_flushed + k) % 256;
+                  if (q == entry.slot)
+                    break;
+                  if (confirmed_at[q] >= 0 && confirmed_at[q] + ORDER_MARGIN < last_end_cycle && order_error == "")
+                    order_error = {$sformatf("flush of slot %0d started after the flush of slot %0d ended at cycle %0d, ",
+                                             entry.slot, last_flushed, last_end_cycle),
+                                   $sformatf("but slot %0d, which comes first in the round, was confirmed at cycle %0d",
+                                             q, confirmed_at[q])};
+                end
+                flushes_checked++;
+                // the flush after the armed flush of slot 20
+                if (order_armed && last_flushed == FIRST) begin
+                  order_done = 1'b1;
+                  order_next = entry.slot;
+                  order_tested = confirmed_at[FIRST + 1] >= 0 && confirmed_at[FIRST + 1] + ORDER_MARGIN < last_end_cycle
+                                 && confirmed_at[ABOVE] >= 0 && confirmed_at[ABOVE] + ORDER_MARGIN < last_end_cycle;
+                  progress($sformatf("flush of slot %0d starts after the flush of slot 20", entry.slot));
+                end
+              end
               open_slot = entry.slot;
-              if (write_seen) begin
+              // the first flush of slot 20 after that of slot 200: confirm slot 201 while it runs
+              if (watched_done && !order_armed && entry.slot == FIRST) begin
+                order_armed = 1'b1;
+                progress("flush of slot 20 starts after that of slot 200, write of mode 0 to slot 201");
+                void'(send_config_write(ABOVE, MODE_OFF, above_salt, 1'b0));
+              end
+              if (write_seen && !watched_done) begin
                 progress($sformatf("flush of slot %0d starts, %0d cycles after the write record of slot 200",
                                    entry.slot, core_cycle - write_cycle));
                 if (entry.slot != WATCHED) begin
@@ -2251,6 +2320,9 @@ module tme_tb;
             // flush end
             if (entry.record_type == 5) begin
               open_slot = -1;
+              last_flushed = entry.slot;
+              last_end_cycle = entry.cycle;
+              confirmed_at[entry.slot] = -1;
               if (write_seen && entry.slot == WATCHED) begin
                 watched_done = 1'b1;
                 progress($sformatf("flush-done record of slot 200, %0d cycles after its write record",
@@ -2278,6 +2350,35 @@ module tme_tb;
     else
       $display("test %s: slot 200 flushed behind the flush of slot %0d in progress and %0d and %0d of slots 20 and 21",
                test_name, running, of_slot[0], of_slot[1]);
+    // check the round, after the bound
+    if (order_error != "")
+      model.fail(order_error);
+    else if (model.errors == 0) begin
+      if (!order_done)
+        model.fail({"no flush started after a flush of slot 20 that followed slot 200's, ",
+                    $sformatf("in %0d cycles after the write record of slot 200", ORDER_LIMIT)});
+      else if (!order_tested)
+        model.fail({"slots 21 and 201 were not both confirmed when the flush of slot 20 ended, ",
+                    "so the round after slot 20 is untested"});
+      else if (order_next != FIRST + 1)
+        model.fail($sformatf("after the flush of slot 20, slot %0d was flushed while slot 21 was confirmed",
+                             order_next));
+      else
+        $display("test %s: %0d flushes followed the round, slot 21 after slot 20 ahead of slot 201", test_name,
+                 flushes_checked);
+    end
+
+    // slot 201 ends its flush
+    for (int waited = 0; waited < 200000 && model.errors == 0; waited++) begin
+      bit ended;
+      ended = 1'b0;
+      for (int i = seen; i < slot_records.size(); i++)
+        if (slot_records[i].slot == ABOVE && slot_records[i].record_type == 5)
+          ended = 1'b1;
+      if (ended)
+        break;
+      @(posedge core_clk);
+    end
 
     // slot 200 is off and its three receives came back as records 4
     wait_quiet(60000);
