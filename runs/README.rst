@@ -482,7 +482,7 @@ global route and detailed route.
      - 0
      - 63,422 um2 and 76,716 um2 die
    * - rotation-2
-     - ROT2_COMMIT
+     - c50ddb1 (test bench), RTL of 5eb53a2
      - 1.30 ns
      - RTL simulation: the flush round test with the check of each flush against the round passes at four and six
        ways, and fails on mutant 1 of the derivative's draw and on the lowest-first pick
