@@ -2164,7 +2164,8 @@ at most 76,800 um2 of die area, and ``flow/w6/floorplan.tcl`` sets it rather tha
 (11,023 um2 of synthesized cells) the derivation would have given 336.528 um. The derivative puts hdr_valid and
 hdr_ready in the middle of the header pin row (y 77.8 and 79.0 um), beside the header skid buffer, because at the
 row's south end hdr_valid crossed about 100 um before its first gate and its paths into the skid buffer and the issue
-stage missed setup by 32.4 ps (run release-1.4).
+stage missed setup by 32.4 ps (run release-1.4). With the pins in the middle it met setup by 9.1 ps at 1.30 ns and,
+after its raise, 21.3 ps at 1.25 ns (run release-1.4d).
 
 Routing over the columns
 ~~~~~~~~~~~~~~~~~~~~~~~~
