@@ -4,11 +4,9 @@ Integration of the tag-matching slice
 The NIC carries four identical ``tme`` slices. Each one is a flat ASAP7 block with 17 SRAM macros, and it comes as
 two routed databases that share the outline, the pins, the macros and the clock tree structure. The base closes
 core_clk at 1.30 ns and serves the 400 Gb/s part. The clock raise is a timing ECO on the routed base that closes
-core_clk at 1.25 ns and serves the 800 Gb/s part. In run release-1 both databases gave SIGNOFF PASS, and the raise
-differed from the base by 21 resized cells and 1 added buffer. Release 1.4 (run release-1.4d, commit 7c1b52a) laid
-all databases out again on the repaired RTL with the same outlines and, for the released slice, the same pins. Each
-gave SIGNOFF PASS, the raise now differing from the base by 7 resized cells and 1 added buffer, and the manifests of
-its views are in its run record. Figures below that name runs before release 1.4 were measured on the earlier RTL's
+core_clk at 1.25 ns and serves the 800 Gb/s part. In release 1.4 (run release-1.4d, commit 7c1b52a) both databases
+give SIGNOFF PASS, the raise differs from the base by 7 resized cells and 1 added buffer, and the manifests of their
+views are in the run's record. Figures below that name runs before release 1.4 were measured on the earlier RTL's
 layouts.
 
 Each measured figure below names the run that made it. Run release-1 is ``make signoff`` from a clean clone of

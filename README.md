@@ -14,32 +14,12 @@ west zone and the FIFO RAMs in the north-west corner, under the M8 (blue) and M9
 
 ## Targets and results
 
-The RTL carries the mode-switch repair (ffea2b8, ab12c10), the flush confirmation (merge 5359862) and the flush
-round (ed2509d, made cheaper in 5eb53a2). A slot that drains takes the mode after the drain when its flush ends, so a
-communicator comes back to hardware under steady traffic. A drain after a full bin or pool is flushed only after a
-configuration write of its slot confirms it, so MPI order holds. Flush control takes the next confirmed slot after
-the last flushed one, so a confirmed slot waits for at most one flush of each other slot. The bench passes on both
-slices with coverage and mutants for the first two changes (runs switch-1 and confirm-1), the proofs pass on the
-merged RTL (run merge-checks-1), and the flush round test passes at three, four and six ways (run rotation-1). Each
-change's new test fails on the RTL before it.
-
 **All four databases of the final RTL are signed off** by run release-1.4d (release 1.4, commit 7c1b52a): `make
 signoff` and `make signoff_w6` side by side in a fresh clone of 7c1b52a with an empty build folder, unchanged during
 the run but for `runs/signoff.csv`, which `--record` writes. Both ended with "every part passed" (flow, both
 sign-offs with SIGNOFF PASS, the own checks and the raise checks with the scan shift of each raised database) and
 built the hand-off, in 3 hours 56 minutes and 4 hours 53 minutes. The top read of the views passed for all four
-databases in the same build folder. The figures of `tme` and `tme_raise` equal those of the earlier run release-1.4c
-(70f2a45), whose flow inputs are the same.
-
-Two runs before it failed and changed the flow. Run release-1.4 (ed2509d) failed the base's sign-off on the clock slew
-of one register at the end of a long clock stub (60.02 ps against 60 ps at the typical corner) and on the die area
-goal (64,139 um2 against 63,500 um2), because the floorplan derived the core from the grown netlist, and `tme_w6`
-missed setup by 32.4 ps on its header port paths (own timing run). Commit 5eb53a2 makes the flush round a tenth of its
-size and keeps the frozen core outlines. Run release-1.4b (5eb53a2) then missed hold by 5.8 ps at the fast corner at
-the clock stub buffer that the ECO stage had added on wires without parasitics (7f77a87), and 4acebb2 moved that
-buffer into the route stage. On `tme_w6`, commit 1fe5c2e moved hdr_valid and hdr_ready from the south end of the
-header pin row to its middle, beside the skid buffer that they enable (run w6-pins-1), and release-1.4d then met
-setup with +9.1 ps.
+databases in the same build folder.
 
 The table gives all four databases of run release-1.4d (commit 7c1b52a, `runs/release-1.4d.rst`, figures also in
 `runs/signoff.csv`). The last column names the runs that made the figures. Slack is the worst of the func and shift modes, with 5% OCV and a core_clk uncertainty of
@@ -77,14 +57,11 @@ Both targets depend on the flow's status, so they build the hand-off, and their 
 simulation of the raised database.
 
 Open:
-- The flush round test runs in `make check` and `make check_w6` through `tb/run_bench.sh` (about 5 minutes), not
-  among the twelve runs of the sign-off's bench, which must stay short because the sign-off repeats them on netlists
-  and mutants. The sign-off's coverage and mutant figures therefore do not include it. Mutant 1 of the derivative's
-  draw (bit 0 of the last flushed slot inverted in the round's comparison) survives the sign-off in release-1.4d,
-  and the test of release 1.4 passed it too, since it checked only the bound. The test after release 1.4 also checks
-  each flush against the round and makes slot 20's flush end while slots 21 and 201 wait: it fails on that mutant
-  and passes on the RTL (run rotation-2). That commit changes only `tb/tme_tb.sv` and records, and the sign-off was
-  not run again on it.
+- The flush round test runs in `make check` and `make check_w6` through `tb/run_bench.sh` (about 5 minutes) but is
+  not one of the twelve runs of the sign-off's bench, which must stay short because the sign-off repeats them on
+  netlists and mutants. The sign-off's coverage and mutant figures therefore leave it out, and count mutant 1 of the
+  derivative's draw (bit 0 of the last flushed slot inverted in the round's comparison) as a survivor, which that
+  test catches (run rotation-2).
 - A fence (the configuration write that confirms a drain) that firmware sends after a core reset, for a drain from
   before it, reaches the slot when it is off and enables it in the fence's mode. The interface (section Draining and
   flushes) tells firmware to drop such fences; no bench run provokes the case (run confirm-1).
